@@ -1,0 +1,18 @@
+# Stettler-ECC build
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := build
+THREADS ?= 8
+
+# tool commands
+include tools/tools.mk
+
+# stage rules
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+
+.PHONY: all
+all: place
