@@ -7,12 +7,14 @@ BUILD := build
 THREADS ?= 8
 
 # tool commands
-include tools/tools.mk
+-include tools/tools.mk
 
 # stage rules
-include model/model.mk
-include tb/tb.mk
-include flow/flow.mk
+-include model/model.mk
+-include tb/tb.mk
+-include flow/ecc_channel.mk
+-include flow/stettler_ecc.mk
+-include flow/checks.mk
 
 .PHONY: all
 all: place
