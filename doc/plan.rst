@@ -1,0 +1,832 @@
+Stettler-ECC specification
+==========================
+
+Stettler-ECC is the ECC slice between an HBM4 memory controller and its PHY for
+eight channels of an AI accelerator. It is built in ASAP7 at a 1.0 GHz core
+clock as two levels. The partition ``ecc_channel`` serves one channel of two
+pseudo-channels (p0 and p1). It is hardened once and placed eight times as
+``u_chan0`` to ``u_chan7``, west to east. The top ``stettler_ecc`` holds the
+eight partitions in one row together with the APB4 registers, the error
+counters, the log readout, the MBIST controller, an IEEE 1149.1 TAP and the
+shift stagger logic.
+
+On the write path each pseudo-channel encodes every 32-byte write once, keeps
+it in a retry buffer of 64 writes and sends it to the PHY. The stack's link
+check and on-die repair reuse the same check symbols, as in the encode-once,
+decode-many scheme of *Cerberus: Cross-Layer ECC Co-Design for Robust and
+Efficient Memory Protection* (abstract). On the read path the block
+computes syndromes, corrects one symbol, detects two, weighs the result with
+the stack's severity bits and returns data, corrected data or poison. Error
+records go through a capture queue into a log SRAM per channel, which you read
+over APB.
+
+The ports, registers and the outcome of every collision are specified in
+:doc:`interface`. The replay protocol is model-checked as described in
+:doc:`retry_model`.
+
+
+The code
+--------
+
+Field and generator
+~~~~~~~~~~~~~~~~~~~
+
+All layers use one Reed-Solomon code over GF(2^8). The field polynomial is
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the primitive element is a = 0x02. The
+generator is
+
+  g(x) = (x + 1)(x + a)(x + a^2) = x^3 + 0x07 x^2 + 0x0E x + 0x08
+
+A codeword has 35 symbols and distance 4. Symbol position i is the coefficient
+of x^i. The check symbols c0, c1 and c2 sit at positions 0 to 2 and are the
+remainder of m(x) x^3 divided by g(x). Data symbol j (0 to 31) sits at position
+3 + j.
+
+The syndromes are S_k = sum over i of c_i a^(i k), for k = 0, 1, 2, so S0 is
+the XOR of all 35 symbols. The decoder classifies a read as follows:
+
+* S0 = S1 = S2 = 0 is no error (NE).
+* If S0 is nonzero and exactly one position i has S1 = S0 a^i and
+  S2 = S1 a^i, the read is correctable (CE) at position i with error value
+  S0. The corrected symbol is the received symbol XOR S0.
+* Every other syndrome is a detected uncorrectable error (DUE).
+
+The locator makes the 35 comparisons in parallel with constant multipliers, so
+no divider is needed. Because the powers a^0 to a^34 are distinct, at most one
+position can match when S0 is nonzero.
+
+Lines and symbols
+~~~~~~~~~~~~~~~~~
+
+A pseudo-channel has 35 lines, 32 DQ and 3 ECC, and a burst has eight beats.
+One symbol is one line over the eight beats, and beat b is symbol bit b. A
+fault on one pin therefore stays inside one symbol, which the code corrects.
+The same map holds for ``wr_data``, ``wrdata``, ``rddata`` and ``rd_data``
+(256 bits, written *data* below) and for ``wrecc`` and ``rdecc`` (24 bits,
+written *ecc*).
+
+The table gives the locator constant a^i for each position in hex.
+
+======== ====== ======================== ======
+position line   symbol bit b             a^i
+======== ====== ======================== ======
+0        ECC0   ecc[3b]                  01
+1        ECC1   ecc[3b + 1]              02
+2        ECC2   ecc[3b + 2]              04
+3        DQ0    data[32b]                08
+4        DQ1    data[32b + 1]            10
+5        DQ2    data[32b + 2]            20
+6        DQ3    data[32b + 3]            40
+7        DQ4    data[32b + 4]            80
+8        DQ5    data[32b + 5]            1D
+9        DQ6    data[32b + 6]            3A
+10       DQ7    data[32b + 7]            74
+11       DQ8    data[32b + 8]            E8
+12       DQ9    data[32b + 9]            CD
+13       DQ10   data[32b + 10]           87
+14       DQ11   data[32b + 11]           13
+15       DQ12   data[32b + 12]           26
+16       DQ13   data[32b + 13]           4C
+17       DQ14   data[32b + 14]           98
+18       DQ15   data[32b + 15]           2D
+19       DQ16   data[32b + 16]           5A
+20       DQ17   data[32b + 17]           B4
+21       DQ18   data[32b + 18]           75
+22       DQ19   data[32b + 19]           EA
+23       DQ20   data[32b + 20]           C9
+24       DQ21   data[32b + 21]           8F
+25       DQ22   data[32b + 22]           03
+26       DQ23   data[32b + 23]           06
+27       DQ24   data[32b + 24]           0C
+28       DQ25   data[32b + 25]           18
+29       DQ26   data[32b + 26]           30
+30       DQ27   data[32b + 27]           60
+31       DQ28   data[32b + 28]           C0
+32       DQ29   data[32b + 29]           9D
+33       DQ30   data[32b + 30]           27
+34       DQ31   data[32b + 31]           4E
+======== ====== ======================== ======
+
+Poison codeword
+~~~~~~~~~~~~~~~
+
+A poisoned write is sent as the poison codeword, whose data symbol j is
+0xB5 XOR j. Its check symbols are c0 = 0x08, c1 = 0xE4 and c2 = 0xEC. It is a
+valid codeword, so the link check and the on-die repair treat it as ordinary
+data and a read returns it unchanged or corrected.
+
+A read whose 256 data bits after correction equal the poison pattern returns
+poisoned. Real data that happens to equal the pattern is also read as
+poisoned. For random data the probability is 2^-256, which the design accepts.
+
+
+Partition ``ecc_channel``
+-------------------------
+
+Each pseudo-channel has its own write path, retry buffer and read path. The
+capture queue, the log and the ring node are shared.
+
+=================== ==============================================================
+unit                function
+=================== ==============================================================
+``rs_encoder``      three check symbols per write, XOR trees
+``retry_buffer``    ``fakeram7_64x256`` (data) and ``fakeram7_64x28`` (check
+                    symbols and parity) per pseudo-channel, 64 slots, a valid
+                    flop per slot
+``retry_ctrl``      write and replay pointers, report acceptance, drain and
+                    go-back-N replay
+``syndrome_calc``   S0, S1 and S2 from the registered 280-bit codeword
+``symbol_locator``  correction of one symbol, detection of two
+``budget_arbiter``  outcome from the decoder class and the stack's severity bits
+``capture_queue``   flop FIFO of ``CAPTURE_DEPTH`` 64-bit error records
+``error_log``       ``fakeram_256x64`` circular log with write pointer and wrap flag
+``ring_node``       the partition's stop on the service ring
+wrappers            ``sram_*`` (functional and MBIST ports, compare logic),
+                    ``clock_gate``, ``sync_cell``, ``reset_sync``
+=================== ==============================================================
+
+Every partition port is registered, except the clock, the reset, the scan
+ports, ``test_mode`` and ``chan_id``.
+
+Write pipeline
+~~~~~~~~~~~~~~
+
+Edges are counted from the controller port. A write is accepted at an edge
+where ``wr_valid`` and ``wr_ready`` are both high.
+
+==== ===================== =========================================================
+edge register              work before it
+==== ===================== =========================================================
+1    controller input      none (data, poison, accept)
+2    check                 encoder, poison codeword substituted, slot assigned,
+                           four quarter parities
+3    PHY output            none (``wrdata_en``, ``wrdata``, ``wrecc``, ``wrptr``,
+                           ``wrreplay`` = 0)
+==== ===================== =========================================================
+
+A write accepted in cycle t is at the PHY port in cycle t + 3, against the
+specification's limit of 4. At edge 3 both retry SRAMs are written at the
+write's slot from the check register. The 64x256 takes the data and the 64x28
+takes the parity in bits 27:24 and the check symbols (``ecc``) in bits 23:0.
+Parity bit q is the XOR of data bits 64q + 63 to 64q.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+Edges are counted from the PHY port.
+
+==== ===================== =========================================================
+edge register              work before it
+==== ===================== =========================================================
+1    PHY input             none (``rddata_valid``, ``rddata``, ``rdecc``, ``rdsev``)
+2    syndrome              syndrome trees, codeword and SEV delayed
+3    corrected             locator and correction, class NE, CE or DUE
+4    verdict               budget arbiter, poison compare, ``rd_status``, data mux
+5    controller output     none (``rd_valid``, ``rd_data``, ``rd_status``), error
+                           record formed
+==== ===================== =========================================================
+
+Data at the PHY port in cycle t appears at the controller port in cycle t + 5,
+against the specification's limit of 6. The path from the syndrome register to
+the corrected register is one cycle and holds the whole locator, which is the
+tightest logic stage (see `Read-path budget`_).
+
+Correction budget
+~~~~~~~~~~~~~~~~~
+
+``rdsev[1:0]`` reports what the stack did to the read: 00 nothing, 01 one bit
+corrected, 10 several bits corrected inside one symbol, 11 uncorrectable. The
+arbiter returns:
+
+========== ========== ========== ========== ==========
+decoder    SEV 00     SEV 01     SEV 10     SEV 11
+========== ========== ========== ========== ==========
+NE         data       data       data       poison
+CE         corrected  corrected  corrected  poison
+DUE        poison     poison     poison     poison
+========== ========== ========== ========== ==========
+
+When the outcome is data or corrected and the corrected data equals the poison
+pattern, the outcome becomes poison. A poisoned read carries the poison data
+pattern on ``rd_data``, not the received bits. ``rd_status`` is 00 for data,
+01 for corrected and 10 for poisoned. The value 11 is never driven.
+
+A read that reaches the controller output stage while ``rd_ready`` is low is
+dropped. It is not held or retried, and it is counted and logged as an
+overrun. The controller keeps ``rd_ready`` high while reads are outstanding,
+because DFI read data can't be stalled.
+
+
+Link retry
+----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+Each pseudo-channel's ``retry_ctrl`` keeps a write pointer ``wptr``, the next
+slot to allocate (six bits, reset 0). Every write takes the slot ``wptr`` in
+the check register, and ``wptr`` advances. The slot goes to the PHY as
+``wrptr``, and the stack's link check names it in ``wrerr_ptr`` if the write
+fails. The age of slot x is (``wptr`` - 1 - x) mod 64, so the newest write
+has age 0.
+
+Each slot has a valid flop, set when the slot is written and cleared by reset
+and at MBIST exit, and a two-bit replay count, cleared when the slot is
+written.
+
+Reports
+~~~~~~~
+
+A report is ``wrerr`` with ``wrerr_ptr`` = x, registered in the PHY input
+register. It is accepted when all three conditions hold:
+
+* ``valid[x]`` is set,
+* the age of x is at most 52,
+* the replay count of x is below 2.
+
+Every report is counted as a link-retry event. An accepted report increments
+the replay count of x and makes a record with the ``link_error`` bit. A
+rejected report makes a record with the ``link_fatal`` bit, and x is not
+replayed. A rejected report never stops or shortens a running replay.
+
+Acceptance window
+~~~~~~~~~~~~~~~~~
+
+The stack reports a failed write before it has received 48 further writes of
+the same pseudo-channel. Writes that already hold a slot but have not reached
+the PHY port are not in the stack's count. When the report is at the PHY port
+in cycle t, these are:
+
+========================================================== ======
+writes newer than the failed one                           slots
+========================================================== ======
+received by the stack up to cycle t                        48
+in the check register in cycle t                           1
+in the controller input register in cycle t                1
+accepted at the edge that registers the report             1
+accepted at the next edge, before ``wr_ready`` is low      1
+total                                                      52
+========================================================== ======
+
+After the drain no slot is allocated until the replay ends. A second report
+taken after the drain therefore sees every drained write in the age of its
+slot, and a window of 48 would reject it. The window is 52 slots, 12 short of
+the slot being reused, so a slot in the window has never been overwritten. A
+report that names a write more than 64 slots old aliases to a younger slot and
+can't be detected, which is why the 48-write bound is an obligation of the
+stack.
+
+Drain and replay
+~~~~~~~~~~~~~~~~
+
+An accepted report while no recovery is running starts one:
+
+1. ``wr_ready`` goes low at the next edge, and ``wr_retry`` rises.
+2. The writes already accepted drain through the check register into the
+   retry SRAMs and out to the PHY, in order.
+3. The replay reads both SRAMs at the named slot and continues slot by slot,
+   in order, up to the last drained slot. A slot read at one edge loads the PHY
+   output register at the next, with ``wrreplay`` = 1 and ``wrptr`` = the
+   slot. No SRAM drives a port.
+4. ``wr_ready`` rises in the cycle after the last replay transfer has been
+   loaded into the PHY output register. ``wr_retry`` falls in the same cycle.
+
+A report accepted during the drain or the replay for a slot older than the
+current replay read pointer moves the read pointer back to that slot, and the
+replay continues from there to the same last slot. A report for a slot that
+the replay has not yet reached only raises its replay count.
+
+Replay parity
+~~~~~~~~~~~~~
+
+The replay recomputes the four quarter parities of the data read from the
+64x256 and compares them with the stored ones. On a mismatch the poison
+codeword is sent instead, with the same ``wrptr`` and ``wrreplay`` = 1, and a
+record with the ``replay_parity`` bit is made. A soft error in a retry SRAM
+word thus costs that write its data but can't hold ``wr_ready`` low forever.
+
+Repeated reports
+~~~~~~~~~~~~~~~~
+
+A write is replayed at most twice. A third report for the same slot is
+rejected and logged as fatal. The running replay still finishes through the
+last drained write, because the other writes it carries may be the subject of
+their own accepted reports.
+
+Obligations of the stack and the controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block sees no read command and no address, so it can't order a read
+behind a write that is being replayed. The stack and the controller must keep
+these rules for the read data to be current:
+
+1. The stack reports a failed write before it has received 48 further writes
+   of the same pseudo-channel.
+2. After a failed write the stack stores no later write of that pseudo-channel
+   until the named slot arrives with ``wrreplay`` = 1, and then stores the
+   writes in order (go-back-N).
+3. The stack reports a failed write no later than it returns data for any read
+   command that it received after that write.
+4. While ``ctl_pN_wr_retry`` is high, the controller issues no read command on
+   that pseudo-channel to an address written by any of the last 52 writes
+   accepted before ``wr_retry`` rose or by any write accepted since. Holding
+   every read of the pseudo-channel is a correct simplification.
+5. The controller discards the data of a read to such an address that it
+   issued before ``wr_retry`` rose, when that data reaches it while
+   ``wr_retry`` is high, and issues the read again after ``wr_retry`` falls.
+
+Rule 5 works because a report at the PHY port in cycle t raises ``wr_retry``
+at the controller port by cycle t + 2, while read data at the PHY port in
+cycle t reaches the controller port in cycle t + 5.
+
+
+Error records
+-------------
+
+Each pseudo-channel forms at most one 64-bit record per cycle, at the
+controller output stage. The record carries the read's outcome, a possible
+overrun and any link report registered in the same cycle, so the two
+pseudo-channels never offer more than two records in one cycle.
+
+======= ===================================================================
+bits    field
+======= ===================================================================
+63:48   timestamp, the low 16 bits of a free-running core cycle counter
+47:40   S0
+39:32   S1
+31:24   S2
+23:18   position 0 to 34 of a corrected symbol, 63 if none
+17:16   SEV of the read
+15:10   slot named by a link report in this cycle, 0 if none
+9       pseudo-channel
+8       ``replay_parity``: a replayed entry failed parity and was sent as the
+        poison codeword
+7       ``link_fatal``: report rejected (invalid slot, outside the window,
+        third report)
+6       ``link_error``: report accepted, replay started or extended
+5       ``overrun``: read dropped because ``rd_ready`` was low
+4       ``poison_codeword``: corrected data equalled the poison pattern
+3       ``poisoned``: ``rd_status`` poisoned, for any cause
+2       ``due``: decoder uncorrectable
+1       ``corrected``: decoder corrected one symbol and the read returned
+        corrected
+0       1, valid record
+======= ===================================================================
+
+A record is made when any of bits 1 to 8 is set. Bit 1 alone makes a record
+only while ``log_corrected_en`` is 1. A record without a read has S0 to S2 and
+SEV at 0 and the position at 63. The cycle counter resets to 0 with the core.
+
+
+Capture queue and log
+---------------------
+
+The capture queue is a flop FIFO of ``CAPTURE_DEPTH`` records, planned at 16
+and accepted from 8 to 24. In each cycle it takes up to two records, p0's
+first, and passes one to the log. When the queue is empty the first record
+goes straight to the log and the second enters the queue. A record that finds
+the queue full is lost and counted as a log-overflow event of its
+pseudo-channel.
+
+With the bypass, a burst of back-to-back records from both pseudo-channels
+leaves one record in the queue after the first cycle and one more after each
+further cycle. A depth of D therefore holds D cycles without loss, and in cycle
+D + 1 one record is lost.
+
+The log is one ``fakeram_256x64`` per channel. Each record is written at the
+log's write pointer, which then advances. The wrap flag is set when the
+pointer passes from 255 to 0. Pointer and flag are cleared by reset and at
+MBIST exit, so the log always holds the newest 256 records.
+
+A log read request from the ring waits while records are queued or arriving,
+for at most 32 cycles, and then takes the log port for one cycle. In that
+cycle no record is written and arriving records enter the queue. A readout
+inside a burst therefore costs the burst one cycle of its guarantee, and a
+depth of D holds D - r cycles when r readouts fall inside the burst. The
+32-cycle limit bounds the wait of an APB read during a sustained error stream.
+
+
+Service ring
+------------
+
+Nothing crosses the strip at 1 GHz without a register. Commands travel east
+through each partition's ring node, and responses and events travel west, one
+register stage per partition. Each hop is a short wire across a channel
+between registered ports. ``u_chan0`` takes its commands from the top and
+gives its responses and events to it. ``u_chan7``'s response inputs are tied
+to 0.
+
+Commands
+~~~~~~~~
+
+A command is ``cmd_valid``, ``cmd_op[2:0]``, ``cmd_chan[2:0]``,
+``cmd_addr[7:0]`` and ``cmd_data[1:0]``. Every node registers its command
+input, acts on it when it is addressed to its ``chan_id`` or broadcast, and
+forwards the registered copy east.
+
+==== ============= ==========================================================
+op   name          action
+==== ============= ==========================================================
+0    NOP           none
+1    CONFIG        broadcast, ``data[0]`` is ``log_corrected_en`` (reset 1)
+2    LOG_READ      node ``chan`` reads its log entry at ``addr``
+3    STATUS        node ``chan`` returns its status
+4    MBIST_ENTER   broadcast, enter the test state
+5    MBIST_OP      broadcast, ``addr`` is the SRAM address, ``data[0]`` 1 for
+                   write and 0 for read and compare, ``data[1]`` the
+                   background bit
+6    MBIST_EXIT    broadcast, leave the test state
+7    reserved      ignored
+==== ============= ==========================================================
+
+Responses
+~~~~~~~~~
+
+A response is ``rsp_valid`` and ``rsp_data[63:0]``. A node with a response to
+LOG_READ or STATUS drives it, registered, in place of what arrives from the
+east. Otherwise it forwards its response input registered. The LOG_READ
+response is the log entry. The STATUS response is:
+
+======== ============================================================
+bits     field
+======== ============================================================
+7:0      log write pointer
+8        log wrap flag
+13:9     MBIST fail bits: 0 p0 64x256, 1 p0 64x28, 2 p1 64x256,
+         3 p1 64x28, 4 log 256x64
+14       test state (MBIST entered)
+63:15    0
+======== ============================================================
+
+Events
+~~~~~~
+
+``rsp_event[87:0]`` holds eight slots of 11 bits, slot k at bits
+11k + 10 to 11k. Node k replaces slot ``chan_id`` with its own registered
+events and forwards the other slots registered. Each event bit is a
+one-cycle pulse per occurrence.
+
+======= ============================================================
+bits    event
+======= ============================================================
+4:0     p0 events
+9:5     p1 events
+10      ``test_ready``: partition in the test state, writes refused,
+        write pipeline drained, no replay running
+======= ============================================================
+
+Within each pseudo-channel's five bits, bit 0 is corrected, bit 1 poisoned,
+bit 2 link retry (any report), bit 3 overrun and bit 4 log overflow. The top's
+counters see an event from partition k after k + 1 hops, which is harmless for
+statistics.
+
+Reset
+~~~~~
+
+A node in reset drives ``cmd_out_valid``, ``rsp_out_valid`` and
+``rsp_out_event`` to 0 and drops whatever arrives. A command lost this way is
+covered by the top's time-out (see :doc:`interface`).
+
+MBIST over the ring
+~~~~~~~~~~~~~~~~~~~
+
+On MBIST_ENTER a partition refuses writes, lets accepted writes drain and any
+running replay finish, and then enters the test state, in which it drops reads
+(counted as overruns, without a record because the log is under test). Each
+SRAM wrapper applies MBIST_OP when ``addr`` is below its depth. A read and
+compare reads at the command's edge and compares the SRAM output with the
+background pattern (every bit equal to ``data[1]``) at the next edge, setting
+a sticky fail bit on a mismatch. MBIST_EXIT clears the retry valid flops and
+replay counts, the log pointer and the wrap flag, leaves the test state and
+accepts writes again. The fail bits stay until the next MBIST_ENTER.
+
+
+Top ``stettler_ecc``
+--------------------
+
+=================== ========== ===========================================================
+unit                clock      function
+=================== ========== ===========================================================
+``apb_regs``        pclk       APB4 slave, registers, request and acknowledge to core
+``error_counters``  core_clk   five saturating counters per pseudo-channel from the events
+``log_readout``     core_clk   LOG_READ and STATUS over the ring for APB, with time-out
+``mbist_ctrl``      core_clk   March sequence over the ring for all 40 SRAMs
+``jtag_tap``        tck        TAP controller, IDCODE, BYPASS and the MBIST instructions
+``shift_stagger``   core_clk   phase counter, group clock gates, delay steps and muxes,
+                               per-group scan enables, capture window, ``scan_phase``
+=================== ========== ===========================================================
+
+The top adds no pipeline stage on the data path. Its PHY and controller ports
+wire straight to the partition pins under them. The block has no boundary
+register of its own.
+
+
+Clocks, resets and modes
+------------------------
+
+========================= =========================== ========== ===================
+clock                     port or source              period     setup / hold
+                                                                 uncertainty
+========================= =========================== ========== ===================
+``core_clk``              ``core_clk``                1.0 ns     30 / 8 ps
+``pclk``                  ``pclk``                    4.0 ns     100 / 8 ps
+``tck``                   ``tck``                     20.0 ns    400 / 8 ps
+``shift_g0`` to           group gates, shift mode     5.0 ns     30 / 8 ps
+``shift_g3``              only
+========================= =========================== ========== ===================
+
+The three source clocks are asynchronous to each other. Every handshake
+between them is reset from both sides, so a reset of one domain alone can't
+leave a request pending or repeat one. ``core_rst_n``, ``presetn`` and
+``trst_n`` assert asynchronously and release through a ``reset_sync`` in their
+domain after two edges of its clock. Each partition synchronizes
+``core_rst_n`` itself. ASAP7's scan flops have no asynchronous reset, so every
+other register uses a synchronous reset, and the reset synchronizers stay out
+of the scan chains. In test mode the synchronizers are bypassed so that the
+tester drives the reset directly.
+
+======== ============= =========== ==================================================
+mode     ``test_mode`` ``scan_en`` clocks at the partitions
+======== ============= =========== ==================================================
+func     0             0           ``core_clk`` through open group gates
+shift    1             1           gate g passes core cycle g of every five, then a
+                                   delay of g steps
+capture  1             0           all gates open together for two core cycles
+mbist    0             0           as func, with MBIST selected at the SRAM wrappers
+======== ============= =========== ==================================================
+
+In test mode the pclk domain is clocked from group 0's clock through a test
+clock mux. The TAP and the stagger logic are not scanned.
+
+
+Stagger and scan
+----------------
+
+Groups
+~~~~~~
+
+Shift uses four staggered groups to spread the package's peak shift current.
+Group g holds partitions 2g and 2g + 1. The top's own scanned flops are split
+between groups 0 and 1, so that no group holds more than 30% of the flops
+(planned 27%). No scan chain crosses from one group to another. If one ever
+must, it runs from a later group to an earlier one, which is a hold-safe
+crossing.
+
+Group clocks
+~~~~~~~~~~~~
+
+``shift_stagger`` runs a modulo-5 phase counter on ``core_clk``. In shift
+mode the ICG gate of group g passes core cycle g of every five, which gives
+each group a 200 MHz clock with the gates exactly one core period apart.
+These four gates are the design's own ICG cells, not ``clock_gate`` wrappers.
+Each group's clock then passes g ``delay_step`` wrappers behind a clock mux.
+Func and capture select the bypass, so they see no added skew. The mux select
+changes only while all four gates are closed.
+
+Scan enables
+~~~~~~~~~~~~
+
+``scan_en`` can't reach four staggered groups within its 2 ns budget, so
+``shift_stagger`` registers it once for each group. The per-group enables are
+registered on the free-running ``core_clk``, never on a gated group clock.
+A register on the gated clock would update only at its group's next pulse,
+which is the first pulse of the capture window, so that pulse would shift
+instead of launching. An enable changes only while its group's gate is
+closed, and the gates stay closed for one core cycle after an enable change.
+The test protocol in :doc:`integration` counts the resulting delay.
+
+Phase marker
+~~~~~~~~~~~~
+
+The tester supplies ``core_clk`` but can't see the phase counter. The top
+output ``scan_phase`` is a register on ``shift_g0``, outside the chains, that
+toggles at every group 0 shift edge and is 0 in func mode. Group g's edge
+follows group 0's by g core cycles and g delay steps.
+
+Capture window
+~~~~~~~~~~~~~~
+
+When ``scan_en`` falls in test mode, the stagger logic waits for the
+per-group enables to fall with the gates closed, switches the clock muxes to
+the bypass, and opens all four gates together for two core cycles, which
+launch and capture at 1.0 GHz. The gates then stay closed until shift
+resumes.
+
+Chains
+~~~~~~
+
+Each partition has four chains (``scan_in[3:0]`` and ``scan_out[3:0]``,
+declared in the RTL with the outputs tied low). The top has two chains of its
+own. At the top, chain 4k + c is chain c of partition k (0 to 31), and chains
+32 and 33 are the top's, in groups 0 and 1. Flops are swapped to scan flops
+after the floorplan and stitched by location after a first global placement.
+Clock gates are ``clock_gate`` wrappers on ICG cells with their test enable
+tied to ``test_mode``, except the four stagger gates. Chains must be within
+10% of each other in length. At the planned 5,400 flops per partition a
+partition chain holds 1,350 flops, so the top's two chains fit when the top
+has at most about 2,970 scanned flops. The chain report of the first scan
+insertion decides whether the top needs a third chain.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is about 125 x 125 um, derived in `Partition area`_.
+Pseudo-channel 0 takes the west half and p1 the east half. A band of about
+20 um along the south edge holds the PHY registers and the pin escapes, and no
+macro enters it. A like band along the north edge holds the controller
+registers.
+
+=================== ================ ============================== ===========
+macro               size (um)        place                          orientation
+=================== ================ ============================== ===========
+p0 64x256 (data)    33.25 x 46.80    west edge, above the south     MY
+                                     band
+p0 64x28 (check)    14.63 x 6.00     above p0's 64x256              MY
+p1 64x256 (data)    33.25 x 46.80    east edge, above the south     R0
+                                     band
+p1 64x28 (check)    14.63 x 6.00     above p1's 64x256              R0
+256x64 (log)        16.72 x 42.00    middle of the north half,      R0
+                                     beside the capture queue
+=================== ================ ============================== ===========
+
+The macros' pins are on their west side at R0, so every macro faces the logic
+between the two pseudo-channels.
+
+PHY pins run along the south edge on M5 and controller pins along the north
+edge, each pseudo-channel under its own half and symbol by symbol. Ring,
+clock, reset and scan pins sit on the west and east edges above the retry
+SRAMs, at the same heights on both edges so that each hop runs straight. The
+read path flows north from the PHY input registers and the write path south
+from the controller registers. Each syndrome bit gathers about half of the 280
+codeword bits from the partition's full width, so the PHY input registers sit
+in a compact band and the trees are built from partial XORs per symbol group.
+
+One third of the M6 tracks form a routing blockage band across the full width
+of every partition, at the same height in all of them, for the top's and the
+chip's routes along the strip. Partition signals route on M1 to M6. Supply
+straps run on M5 and M6, and the supply pins are on M6.
+
+Top
+~~~
+
+The die is about 1,140 x 133 um, close to 8.6 to 1. The top logic takes about
+30 um at the west end, with the APB, TAP and scan pins on the west edge. The
+partitions follow in one row, ``u_chan0`` westmost, with channels of at most
+10 um. They sit a few um inside the south and north edges, and the top's PHY
+and controller ports sit directly under and over the partition pins. Top
+signals route up to M7. M7 connects the partitions' M6 supply pins to an M8
+and M9 mesh, which is fed from bumps on a 50 um grid with VDD and VSS
+alternating in a checkerboard.
+
+
+Sizes and margins
+-----------------
+
+Partition area
+~~~~~~~~~~~~~~
+
+================================================ ============
+item                                             area (um2)
+================================================ ============
+5,400 scan flops                                 1,960
+about 7,800 XOR cells                            1,020
+other logic                                      1,150
+cells                                            4,130
+two ``fakeram7_64x256`` (33.25 x 46.80)          3,112
+two ``fakeram7_64x28`` (14.63 x 6.00)            176
+one ``fakeram_256x64`` (16.72 x 42.00)           702
+macros                                           3,990
+core at 52% utilization                          15,615
+================================================ ============
+
+A square core of 125 x 125 um gives 15,625 um2. The outline is set from the
+first synthesis so that the routed utilization (cells, taps and macros over
+the core) is 52%. ``CAPTURE_DEPTH`` is set in the same synthesis to the value
+that comes nearest the planned 26,000 cells, and the locked ceiling is 52,000.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+Each pseudo-channel has 578 PHY pins under a 62.5 um half. At the M5 pitch of
+48 nm that half has 1,302 tracks, so the pins take every second track with 146
+to spare. A retry SRAM flush with the south edge would cover 33 um of the half
+with no escape for the pins above it, hence the south band. The west stack of
+macros reaches 20 + 46.8 + 6.0 = 72.8 um from the south edge, which leaves
+the edge from there to the north band for the ring, clock, reset and scan
+pins.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The row needs 30 um of top logic, 8 x 125 um of partitions and 7 channels of
+10 um, 1,100 um in all, and the die adds about 20 um at each end. The height
+is the partition's 125 um plus about 4 um at each edge. A channel carries
+only the ring hop, clock, reset and scan wires between facing pins at equal
+heights, so its width is set by spacing, not by tracks. The channels' width is
+checked by the project's floorplan script against the specification's 10 um.
+
+Stagger margin
+~~~~~~~~~~~~~~
+
+The group gates sit at the root, so each group's whole insertion delay L, up
+to about 0.6 ns to ``u_chan7``, is uncommon between groups. With 5% OCV, a
+spread s inside a group and a delay step d, the gap between the latest edge of
+group g and the earliest edge of group g + 1 at SS is
+
+  T + 0.95 (L + (g + 1) d) - 1.05 (L + g d) - s = T - 0.1 L - s + (0.95 - 0.1 g) d
+
+with T = 1.0 ns. The specification asks for 1.0 ns. With L = 0.6 ns and s
+equal to the 100 ps skew target:
+
+=========================== ========== ========== ==========
+pair                        d = 0      d = 200 ps d = 215 ps
+=========================== ========== ========== ==========
+group 0 to 1                0.84 ns    1.03 ns    1.04 ns
+group 1 to 2                0.84 ns    1.01 ns    1.02 ns
+group 2 to 3                0.84 ns    0.99 ns    1.00 ns
+group 3 to group 0, next    1.84 ns    1.21 ns    1.16 ns
+=========================== ========== ========== ==========
+
+The last pair is the tightest because the earlier group's longer delay string
+is derated late. The step must therefore be at least 215 ps at SS, late
+derate applied, unless flat timing shows less spread inside a group. Groups
+further east have longer trees, which only adds to the gap. Delaying each
+group's tree in func mode instead would put over 200 ps of skew into func,
+against the 100 ps target, which is why the delay is shift-only. The stagger
+report compares the latest clock arrival in group g with the earliest in
+group g + 1, at SS with OCV.
+
+Read-path budget
+~~~~~~~~~~~~~~~~
+
+Every stage has the 1.0 ns period less 30 ps of uncertainty, at SS with 5%
+OCV.
+
+========================== ============================================================
+path                       budget
+========================== ============================================================
+PHY pin to PHY input reg   1,000 - 350 - 30 = 620 ps, wire across the south band
+PHY output reg to pin      620 ps, the same band
+controller pins            1,000 - 500 - 30 = 470 ps each way
+syndrome to corrected      970 ps for the locator and correction across the full width
+replay SRAM to PHY output  970 ps for the SRAM's clock-to-output (estimate below),
+                           parity check and poison mux
+========================== ============================================================
+
+The SRAM's clock-to-output is 218 ps in its typical-only view and 240 ps with
+the 10% derate applied for SS, an estimate because no slow view exists. The
+SRAM clock pins take an early tap of the partition's tree, about 50 ps, to
+meet the macros' 50 ps hold without strings of hold buffers. The tap gives the
+SRAM-to-register paths 50 ps more and takes 50 ps from the register-to-SRAM
+paths. Read latency is 5 cycles against 6, and the spare cycle is kept as
+margin, not spent.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop per rail at 1.25 times the power of
+the full-rate read and write workload. A partition fed over its whole M6
+straps drops little, and the top's checkerboard bumps carry the rest.
+
+============ ============== ===================== ===================
+level        share at 1.25x at 1.0x workload       where it is checked
+============ ============== ===================== ===================
+partition    0.625%         0.5%                  sign-off, locked
+top          2.375%         1.9%                  sign-off, locked
+============ ============== ===================== ===================
+
+The sign-off command computes the drop at 1.0 times the workload, so the
+locked limits are the shares divided by 1.25. The project's own script checks
+the 1.25 times case and the shift case with random patterns. The SRAM power
+used for the analysis is an estimate of 2.5 mW per 64x256, 0.5 mW per 64x28
+and 2.0 mW per 256x64 at full rate, 8.0 mW per partition. The 63 bump sites
+on the 50 um grid give each rail about 31 bumps, 71 um apart diagonally and
+100 um along a row. The split is revisited after the first top-level IR run.
+
+Cells and other targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ===================== ======================
+target                        value                 checked by
+============================= ===================== ======================
+partition cells               26,000 planned        sign-off, ceiling
+                                                    52,000
+top cells                     14,000 planned        sign-off, ceiling
+                                                    28,000
+SLVT cells                    at most 32%           project script
+hold buffers                  under 8% of cell area project script
+                              at each level
+core skew                     100 ps                project script
+shift group share             at most 30% of flops  project script
+chain balance                 within 10%            project script
+============================= ===================== ======================
+
+The testbench reports ``FIGURE pc_transfers_per_cycle`` (lowest
+pseudo-channel in the sustained workload, at least 0.99),
+``FIGURE read_latency_cycles`` (at most 6) and
+``FIGURE write_latency_cycles`` (at most 4). The figures that the runs
+produce are in the run record.
