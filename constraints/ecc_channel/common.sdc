@@ -1,0 +1,81 @@
+# Partition constraints for every mode
+
+# Clock margins
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10% because their views are typical only
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drive and load of every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# PHY ports
+# The top adds no register here, only its port buffer and a few um of wire
+# (35 to 40 ps at SS with derate, rounded to 40). Another 30 ps covers the
+# offset between the top's mean clock arrival and this partition's registers.
+# 350 + 40 + 30 = 420 ps.
+set phy_inputs [get_ports -filter "direction == input" phy_*]
+set phy_outputs [get_ports -filter "direction == output" phy_*]
+set_input_delay {*}$outside -max 420 $phy_inputs
+set_input_delay {*}$outside -min 0 $phy_inputs
+set_output_delay {*}$outside -max 420 $phy_outputs
+set_output_delay {*}$outside -min 0 $phy_outputs
+
+# Controller ports
+# The same allowances on the top's 500 ps give 570 ps.
+set controller_inputs [get_ports -filter "direction == input" ctl_*]
+set controller_outputs [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$outside -max 570 $controller_inputs
+set_input_delay {*}$outside -min 0 $controller_inputs
+set_output_delay {*}$outside -max 570 $controller_outputs
+set_output_delay {*}$outside -min 0 $controller_outputs
+
+# Ring ports
+# A hop runs from a register in one partition to a register in its neighbour
+# over a channel of at most 10 um. With period T = 1000, setup uncertainty
+# U = 30, channel wire W = 10 and skew between neighbours S = 30, each side
+# keeps T - U - D and the hop needs 2 (T - U - D) + W + S <= T - U, so the
+# delay outside the pin is D = (T - U + W + S) / 2 = 505, rounded to 510 ps.
+# chan_id is tied at the top and takes the same budget.
+set ring_inputs [get_ports {cmd_in_* rsp_in_* chan_id*}]
+set ring_outputs [get_ports {cmd_out_* rsp_out_*}]
+set_input_delay {*}$outside -max 510 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 510 $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs
+
+# Scan and test pins
+# The mode file sets scan_budget. test_mode and scan_en are held by case
+# analysis in every mode, so their delays only complete the port set.
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Reset
+set_input_delay {*}$outside 0 [get_ports core_rst_n]
+
+# Bound the raw reset to one core period, since it reaches only the reset
+# synchronizer in func and mbist and is held steady around the capture pulses
+# in test modes, where it bypasses the synchronizer.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1000
+
+# Drop the hold check on the raw reset because it has no fixed timing against
+# the clock. Its release is resynchronized, or comes from the tester between
+# capture windows.
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,13 @@
+# Partition shift mode
+
+# In shift mode the core clock pin carries the stagger group's 200 MHz clock.
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+
+# Select test mode with the chains shifting
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Top scan budget of 2000 ps plus up to 800 ps of repeated wire along the strip
+# (about 1100 um on M7, 70 to 75 ps per 100 um at SS) to the farthest partition
+set scan_budget 2800
+source [file join [file dirname [info script]] common.sdc]
