@@ -1,0 +1,318 @@
+// Shift stagger and group clocks
+
+module shift_stagger (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  output logic [3:0] group_clock,
+  output logic [3:0] scan_enable_group,
+  output logic       scan_phase
+);
+
+  typedef enum logic [2:0] {
+    FUNC,
+    CLOSING,
+    SETTLE,
+    SHIFT,
+    CAPTURE,
+    IDLE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    TARGET_FUNC,
+    TARGET_SHIFT,
+    TARGET_CAPTURE,
+    TARGET_IDLE
+  } target_t;
+
+  // own reset, never bypassed
+  logic stagger_rst_n;
+
+  reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (stagger_rst_n)
+  );
+
+  // synchronize scan enable
+  logic shift_request;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_scan_en_sync (
+    .clk   (core_clk),
+    .rst_n (stagger_rst_n),
+    .d     (scan_en),
+    .q     (shift_request)
+  );
+
+  // decide the mode after the closing gap
+  state_t     state;
+  target_t    target;
+  logic       count;
+  logic       capture_armed;
+  logic [2:0] phase;
+  logic [3:0] gate_enable;
+  logic [3:1] delay_select;
+  target_t    closing_target;
+
+  always_comb begin
+    if (!test_mode) begin
+      closing_target = TARGET_FUNC;
+    end else if (shift_request) begin
+      closing_target = TARGET_SHIFT;
+    end else if (capture_armed) begin
+      closing_target = TARGET_CAPTURE;
+    end else begin
+      closing_target = TARGET_IDLE;
+    end
+  end
+
+  // step the stagger state
+  state_t     next_state;
+  target_t    next_target;
+  logic       next_count;
+  logic       next_capture_armed;
+  logic [2:0] next_phase;
+  logic [3:0] next_gate_enable;
+  logic [3:1] next_delay_select;
+  logic [3:0] next_scan_enable;
+
+  always_comb begin
+    next_state = state;
+    next_target = target;
+    next_count = count;
+    next_capture_armed = capture_armed;
+    next_phase = phase;
+    next_gate_enable = gate_enable;
+    next_delay_select = delay_select;
+    next_scan_enable = scan_enable_group;
+
+    case (state)
+      FUNC: begin
+        if (test_mode) begin
+          next_state = CLOSING;
+          next_count = 1'b0;
+          next_capture_armed = 1'b0;
+          next_gate_enable = 4'b0000;
+        end
+      end
+
+      CLOSING: begin
+        next_gate_enable = 4'b0000;
+        if (!count) begin
+          next_count = 1'b1;
+        end else begin
+          next_state = SETTLE;
+          next_target = closing_target;
+          next_capture_armed = 1'b0;
+          next_delay_select = {3{closing_target == TARGET_SHIFT}};
+          next_scan_enable = {4{closing_target == TARGET_SHIFT}};
+        end
+      end
+
+      SETTLE: begin
+        next_count = 1'b0;
+        next_phase = 3'd0;
+        case (target)
+          TARGET_FUNC: begin
+            next_state = FUNC;
+            next_gate_enable = 4'b1111;
+          end
+          TARGET_SHIFT: begin
+            next_state = SHIFT;
+            next_gate_enable = 4'b0001;
+          end
+          TARGET_CAPTURE: begin
+            next_state = CAPTURE;
+            next_gate_enable = 4'b1111;
+          end
+          default: begin
+            next_state = IDLE;
+            next_gate_enable = 4'b0000;
+          end
+        endcase
+      end
+
+      SHIFT: begin
+        if (phase != 3'd4) begin
+          next_phase = phase + 3'd1;
+          next_gate_enable = {gate_enable[2:0], 1'b0};
+        end else if (test_mode && shift_request) begin
+          next_phase = 3'd0;
+          next_gate_enable = 4'b0001;
+        end else begin
+          next_state = CLOSING;
+          next_count = 1'b0;
+          next_capture_armed = test_mode;
+          next_gate_enable = 4'b0000;
+        end
+      end
+
+      CAPTURE: begin
+        if (!count) begin
+          next_count = 1'b1;
+        end else begin
+          next_state = IDLE;
+          next_gate_enable = 4'b0000;
+        end
+      end
+
+      IDLE: begin
+        if (!test_mode || shift_request) begin
+          next_state = CLOSING;
+          next_count = 1'b0;
+        end
+      end
+
+      default: begin
+        next_state = CLOSING;
+        next_count = 1'b0;
+        next_gate_enable = 4'b0000;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stagger_rst_n) begin
+      state <= FUNC;
+      target <= TARGET_FUNC;
+      count <= 1'b0;
+      capture_armed <= 1'b0;
+      phase <= 3'd0;
+      gate_enable <= 4'b1111;
+      delay_select <= 3'b000;
+      scan_enable_group <= 4'b0000;
+    end else begin
+      state <= next_state;
+      target <= next_target;
+      count <= next_count;
+      capture_armed <= next_capture_armed;
+      phase <= next_phase;
+      gate_enable <= next_gate_enable;
+      delay_select <= next_delay_select;
+      scan_enable_group <= next_scan_enable;
+    end
+  end
+
+  // Scan enables and delay selects may change only at an edge with no gate enabled before
+  // or after it, because the partitions time them against the next group edge.
+  property quiet_switch;
+    @(posedge core_clk) disable iff (!stagger_rst_n)
+      ((next_scan_enable != scan_enable_group) || (next_delay_select != delay_select))
+        |-> ((gate_enable == 4'b0000) && (next_gate_enable == 4'b0000));
+  endproperty
+
+  assert property (quiet_switch);
+
+  // group gates
+  logic gate_clock_g0;
+  logic gate_clock_g1;
+  logic gate_clock_g2;
+  logic gate_clock_g3;
+
+  ICGx1_ASAP7_75t_R u_gate_g0 (
+    .CLK  (core_clk),
+    .ENA  (gate_enable[0]),
+    .SE   (1'b0),
+    .GCLK (gate_clock_g0)
+  );
+
+  ICGx1_ASAP7_75t_R u_gate_g1 (
+    .CLK  (core_clk),
+    .ENA  (gate_enable[1]),
+    .SE   (1'b0),
+    .GCLK (gate_clock_g1)
+  );
+
+  ICGx1_ASAP7_75t_R u_gate_g2 (
+    .CLK  (core_clk),
+    .ENA  (gate_enable[2]),
+    .SE   (1'b0),
+    .GCLK (gate_clock_g2)
+  );
+
+  ICGx1_ASAP7_75t_R u_gate_g3 (
+    .CLK  (core_clk),
+    .ENA  (gate_enable[3]),
+    .SE   (1'b0),
+    .GCLK (gate_clock_g3)
+  );
+
+  // shift-only delay steps
+  logic delayed_clock_g1;
+  logic delayed_clock_g2_s0;
+  logic delayed_clock_g2;
+  logic delayed_clock_g3_s0;
+  logic delayed_clock_g3_s1;
+  logic delayed_clock_g3;
+
+  delay_step u_delay_g1_s0 (
+    .clk_in  (gate_clock_g1),
+    .clk_out (delayed_clock_g1)
+  );
+
+  delay_step u_delay_g2_s0 (
+    .clk_in  (gate_clock_g2),
+    .clk_out (delayed_clock_g2_s0)
+  );
+
+  delay_step u_delay_g2_s1 (
+    .clk_in  (delayed_clock_g2_s0),
+    .clk_out (delayed_clock_g2)
+  );
+
+  delay_step u_delay_g3_s0 (
+    .clk_in  (gate_clock_g3),
+    .clk_out (delayed_clock_g3_s0)
+  );
+
+  delay_step u_delay_g3_s1 (
+    .clk_in  (delayed_clock_g3_s0),
+    .clk_out (delayed_clock_g3_s1)
+  );
+
+  delay_step u_delay_g3_s2 (
+    .clk_in  (delayed_clock_g3_s1),
+    .clk_out (delayed_clock_g3)
+  );
+
+  // group clock muxes, delayed path in shift only
+  AO22x2_ASAP7_75t_R u_mux_g1 (
+    .A1 (gate_clock_g1),
+    .A2 (~delay_select[1]),
+    .B1 (delayed_clock_g1),
+    .B2 (delay_select[1]),
+    .Y  (group_clock[1])
+  );
+
+  AO22x2_ASAP7_75t_R u_mux_g2 (
+    .A1 (gate_clock_g2),
+    .A2 (~delay_select[2]),
+    .B1 (delayed_clock_g2),
+    .B2 (delay_select[2]),
+    .Y  (group_clock[2])
+  );
+
+  AO22x2_ASAP7_75t_R u_mux_g3 (
+    .A1 (gate_clock_g3),
+    .A2 (~delay_select[3]),
+    .B1 (delayed_clock_g3),
+    .B2 (delay_select[3]),
+    .Y  (group_clock[3])
+  );
+
+  assign group_clock[0] = gate_clock_g0;
+
+  // mark shift edges for the tester
+  always_ff @(posedge gate_clock_g0) begin
+    if (!stagger_rst_n) begin
+      scan_phase <= 1'b0;
+    end else begin
+      scan_phase <= scan_enable_group[0] & ~scan_phase;
+    end
+  end
+
+endmodule
