@@ -657,17 +657,18 @@ The macros' pins are on their west side at R0, so every macro faces the logic
 between the two pseudo-channels.
 
 PHY pins run along the south edge on M5 and controller pins along the north
-edge, each pseudo-channel under its own half and symbol by symbol. Ring,
-clock, reset and scan pins sit on the west and east edges above the retry
-SRAMs, at the same heights on both edges so that each hop runs straight. The
+edge, also on M5, each pseudo-channel under its own half and symbol by
+symbol. Ring, clock, reset and scan pins sit on M4 on the west and east edges
+above the retry SRAMs, at the same heights on both edges so that each hop runs
+straight. The
 read path flows north from the PHY input registers and the write path south
 from the controller registers. Each syndrome bit gathers about half of the 280
 codeword bits from the partition's full width, so the PHY input registers sit
 in a compact band and the trees are built from partial XORs per symbol group.
 
-One third of the M6 tracks form a routing blockage band across the full width
-of every partition, at the same height in all of them, for the top's and the
-chip's routes along the strip. Partition signals route on M1 to M6. Supply
+The north third of every partition is a routing blockage on M6 across its
+full width, at the same height in all eight, which leaves a third of the M6
+tracks to the top's and the chip's routes along the strip. Partition signals route on M1 to M6. Supply
 straps run on M5 and M6, and the supply pins are on M6.
 
 Top
@@ -764,18 +765,28 @@ Read-path budget
 ~~~~~~~~~~~~~~~~
 
 Every stage has the 1.0 ns period less 30 ps of uncertainty, at SS with 5%
-OCV.
+OCV. The top adds no register on the PHY and controller paths, only its port
+buffer and a few um of wire, about 40 ps at SS. Another 30 ps covers the
+offset between the top's mean clock arrival and a partition's registers. The
+partition's port budgets are therefore the top's plus 70 ps. A ring hop runs
+between registers in neighbouring partitions. With 10 um of wire and 30 ps of
+skew between neighbours, each side gets half of what is left, so a ring port
+has 510 ps outside it.
 
-========================== ============================================================
-path                       budget
-========================== ============================================================
-PHY pin to PHY input reg   1,000 - 350 - 30 = 620 ps, wire across the south band
-PHY output reg to pin      620 ps, the same band
-controller pins            1,000 - 500 - 30 = 470 ps each way
-syndrome to corrected      970 ps for the locator and correction across the full width
-replay SRAM to PHY output  970 ps for the SRAM's clock-to-output (estimate below),
-                           parity check and poison mux
-========================== ============================================================
+========================== ============ ==========================================
+path                       outside the  inside the partition
+                           partition
+========================== ============ ==========================================
+PHY pin to input register  420 ps       1,000 - 420 - 30 = 550 ps
+output register to PHY pin 420 ps       550 ps
+controller pins            570 ps       400 ps each way
+ring pins                  510 ps       460 ps each way
+syndrome to corrected                   970 ps for the locator and correction
+                                        across the full width
+replay SRAM to PHY output               970 ps for the SRAM's clock-to-output
+register                                (estimate below), parity check and
+                                        poison mux
+========================== ============ ==========================================
 
 The SRAM's clock-to-output is 218 ps in its typical-only view and 240 ps with
 the 10% derate applied for SS, an estimate because no slow view exists. The

@@ -1,0 +1,374 @@
+Stettler-ECC interface
+======================
+
+This document gives what you see at the ports and registers of both levels,
+in enough detail to verify the block from it. The code, the pipelines, the
+record format and the ring formats are specified in :doc:`plan`, and this
+document refers to them by section.
+
+Every signal is sampled and driven on the rising edge of its clock. A budget
+is the delay outside the port, relative to the mean arrival of its clock at
+the level's registers. Outputs are registered unless the table says
+otherwise. At the top, each PHY and controller port of partition K appears
+with ``cK_`` inserted after its prefix (``phy_p0_wrdata`` of ``u_chan3`` is
+``phy_c3_p0_wrdata``) and wires straight to the partition pin. The driving
+cell of every input is BUFx4_ASAP7_75t_R and the load of every output is
+10 fF.
+
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ========= ========== ===============================================
+port            dir   width level     clock      meaning
+=============== ===== ===== ========= ========== ===============================================
+``core_clk``    in    1     both      clock      core clock, 1.0 GHz; at a partition in shift
+                                                 mode it carries its group's 200 MHz clock
+``core_rst_n``  in    1     both      async      core reset, low active, released through
+                                                 ``reset_sync`` after two core edges
+``pclk``        in    1     top       clock      APB clock, 250 MHz
+``presetn``     in    1     top       async      APB reset, low active
+``tck``         in    1     top       clock      TAP clock, 50 MHz
+``trst_n``      in    1     top       async      TAP reset, low active
+``test_mode``   in    1     both      static     1 in shift and capture
+``scan_en``     in    1     both      core_clk   1 to shift, 0 to capture; synchronized and
+                                                 registered per group in the top
+``scan_in``     in    34/4  top/part. group      chain inputs; top chain 4k + c is chain c of
+                                                 partition k, 32 and 33 are the top's
+``scan_out``    out   34/4  top/part. group      chain outputs; tied low in the partition RTL
+``scan_phase``  out   1     top       shift_g0   toggles at every group 0 shift edge, 0 outside
+                                                 shift
+``chan_id``     in    3     partition static     partition index, tied to K at the top
+=============== ===== ===== ========= ========== ===============================================
+
+The scan ports have a budget of 2 ns at the top, against the clock of the
+chain's group. The partition budgets them at 2.8 ns, which adds the repeated
+wire along the strip to the farthest partition.
+
+PHY and controller
+~~~~~~~~~~~~~~~~~~
+
+N is the pseudo-channel (0 or 1). Every port in this table is clocked by
+``core_clk``. The top's budgets are the specification's. The partition's add
+40 ps for the top's port buffer and wire and 30 ps for the offset of the top's
+mean clock arrival.
+
+========================= ===== ===== ============== =====================================================
+port (partition name)     dir   width budget         meaning
+                                      top / part.
+========================= ===== ===== ============== =====================================================
+``phy_pN_wrdata_en``      out   1     350 / 420 ps   a write transfer is on the PHY port this cycle
+``phy_pN_wrdata``         out   256   350 / 420 ps   write data, valid with ``wrdata_en``
+``phy_pN_wrecc``          out   24    350 / 420 ps   check symbols, valid with ``wrdata_en``
+``phy_pN_wrptr``          out   6     350 / 420 ps   retry slot of this transfer
+``phy_pN_wrreplay``       out   1     350 / 420 ps   the transfer is a replay
+``phy_pN_wrerr``          in    1     350 / 420 ps   link check failure report, one cycle per report
+``phy_pN_wrerr_ptr``      in    6     350 / 420 ps   slot named by the report, valid with ``wrerr``
+``phy_pN_rddata_valid``   in    1     350 / 420 ps   a read burst is on the PHY port this cycle
+``phy_pN_rddata``         in    256   350 / 420 ps   read data, valid with ``rddata_valid``
+``phy_pN_rdecc``          in    24    350 / 420 ps   read check symbols, valid with ``rddata_valid``
+``phy_pN_rdsev``          in    2     350 / 420 ps   stack severity, valid with ``rddata_valid``
+``ctl_pN_wr_valid``       in    1     500 / 570 ps   a write is offered
+``ctl_pN_wr_ready``       out   1     500 / 570 ps   a write is taken at an edge with ``wr_valid`` high
+``ctl_pN_wr_data``        in    256   500 / 570 ps   write data
+``ctl_pN_wr_poison``      in    1     500 / 570 ps   send this write as the poison codeword
+``ctl_pN_wr_retry``       out   1     500 / 570 ps   a link recovery is pending or running
+``ctl_pN_rd_valid``       out   1     500 / 570 ps   a read is returned this cycle
+``ctl_pN_rd_ready``       in    1     500 / 570 ps   the controller takes the read
+``ctl_pN_rd_data``        out   256   500 / 570 ps   read data, valid with ``rd_valid``
+``ctl_pN_rd_status``      out   2     500 / 570 ps   00 data, 01 corrected, 10 poisoned
+========================= ===== ===== ============== =====================================================
+
+The bit order of the data and check buses follows the line-to-symbol map in
+:doc:`plan` (section "Lines and symbols"). When ``wrdata_en`` is low,
+``wrdata``, ``wrecc`` and ``wrptr`` hold their last values and ``wrreplay``
+is 0. When ``rd_valid`` is low, ``rd_data`` and ``rd_status`` hold their last
+values.
+
+APB
+~~~
+
+All APB ports are at the top, clocked by ``pclk``, with a budget of 1.8 ns.
+
+=================== ===== ===== ============================================
+port                dir   width meaning
+=================== ===== ===== ============================================
+``apb_paddr``       in    12    byte address, bits 1:0 ignored
+``apb_psel``        in    1     select
+``apb_penable``     in    1     access phase
+``apb_pwrite``      in    1     1 write, 0 read
+``apb_pwdata``      in    32    write data
+``apb_pstrb``       in    4     byte strobes for RW registers
+``apb_pprot``       in    3     ignored
+``apb_prdata``      out   32    read data
+``apb_pready``      out   1     access ends
+``apb_pslverr``     out   1     error, valid with ``apb_pready``
+=================== ===== ===== ============================================
+
+TAP
+~~~
+
+=========== ===== ===== ============================================================
+port        dir   width meaning
+=========== ===== ===== ============================================================
+``tap_tms`` in    1     mode select, sampled on the rising edge of ``tck``
+``tap_tdi`` in    1     data in, sampled on the rising edge of ``tck``
+``tap_tdo`` out   1     data out, changes on the falling edge of ``tck``
+=========== ===== ===== ============================================================
+
+The TAP ports have a budget of 8 ns against ``tck``.
+
+Service ring
+~~~~~~~~~~~~
+
+The ring ports exist at the partition only. The west ports of ``u_chan0``
+connect to the top, the east ports of ``u_chan7``'s response inputs are tied
+to 0, and every other pair connects neighbours across a channel. All are
+clocked by ``core_clk`` with a budget of 510 ps, which splits one core cycle
+between the two partitions of a hop, a 10 um wire and 30 ps of skew between
+neighbours. The field meanings are in :doc:`plan` (section "Service ring").
+
+======================= ===== ===== =================================
+port                    dir   width meaning
+======================= ===== ===== =================================
+``cmd_in_valid``        in    1     command from the west
+``cmd_in_op``           in    3     command code
+``cmd_in_chan``         in    3     addressed partition
+``cmd_in_addr``         in    8     log index or SRAM address
+``cmd_in_data``         in    2     command data
+``cmd_out_valid``       out   1     registered copy to the east
+``cmd_out_op``          out   3
+``cmd_out_chan``        out   3
+``cmd_out_addr``        out   8
+``cmd_out_data``        out   2
+``rsp_in_valid``        in    1     response from the east
+``rsp_in_data``         in    64    response data
+``rsp_in_event``        in    88    event slots from the east
+``rsp_out_valid``       out   1     response to the west
+``rsp_out_data``        out   64
+``rsp_out_event``       out   88    event slots, own slot replaced
+======================= ===== ===== =================================
+
+
+Transfers
+---------
+
+Writes
+~~~~~~
+
+A write is accepted at an edge where ``ctl_pN_wr_valid`` and
+``ctl_pN_wr_ready`` are both high, and ``wr_data`` and ``wr_poison`` are
+taken at that edge. It leaves on the PHY port three cycles later with
+``wrdata_en`` high for one cycle. Writes leave in the order they were accepted,
+one per cycle at most, each with the next slot in ``wrptr`` (0 after reset,
+then counting modulo 64). A poisoned write leaves as the poison codeword.
+
+``wr_ready`` is low in reset, during a link recovery and in the MBIST test
+state. The controller may hold ``wr_valid`` high while ``wr_ready`` is low. The
+write is then taken at the first edge with ``wr_ready`` high.
+
+Link reports
+~~~~~~~~~~~~
+
+The stack reports a failed write by raising ``phy_pN_wrerr`` for one cycle
+with the slot in ``wrerr_ptr``. One report per cycle is possible. The rules
+for accepting it, the drain and the replay are in :doc:`plan` (section "Link
+retry"). On the PHY port a recovery shows as the drained writes, followed by
+the replayed slots in order with ``wrreplay`` high, from the named slot to the
+last drained one, one per cycle after a gap of one cycle for the first SRAM
+read.
+
+``ctl_pN_wr_retry`` rises in the cycle after an accepted report is
+registered, together with the fall of ``wr_ready``, and falls when
+``wr_ready`` rises again. A rejected report changes neither. The controller's
+and the stack's obligations while it is high are in :doc:`plan` (section
+"Obligations of the stack and the controller").
+
+Reads
+~~~~~
+
+A read enters with ``phy_pN_rddata_valid`` high for one cycle and leaves on
+the controller port five cycles later with ``rd_valid`` high for one cycle.
+Reads are returned in order. The read is transferred when ``rd_ready`` is high
+in that cycle. ``rd_valid`` does not wait for ``rd_ready``.
+
+Latencies
+~~~~~~~~~
+
+=========================================================== ==========
+from, to                                                    cycles
+=========================================================== ==========
+``wr_valid`` and ``wr_ready`` high, to ``wrdata_en`` high   3
+``rddata_valid`` high, to ``rd_valid`` high                 5
+``wrerr`` high with an accepted report, to ``wr_ready`` low 2
+``wrerr`` high, to ``wr_retry`` high                        2
+event in a partition k, to the top's counter                k + 2
+=========================================================== ==========
+
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. A register in the pclk
+domain answers in the access phase without wait states. A register in the core
+domain is reached through a four-phase request and acknowledge with the core,
+so ``apb_pready`` stays low for a few pclk cycles. A read of ``LOG_DATA_LO``
+or ``LOG_STATUS`` also travels the ring and waits for the log port, so it
+takes up to about 60 core cycles.
+
+============== =============== ====== ======== ============= ==============================================
+address        name            domain access   reset         contents
+============== =============== ====== ======== ============= ==============================================
+0x000          ``ID``          pclk   RO       0x5EC0_0100   block identifier
+0x004          ``CTRL``        core   RW       0x0000_0001   bit 0 ``log_corrected_en``; a write
+                                                             broadcasts CONFIG on the ring
+0x008          ``STATUS``      pclk   RO       see text      bit 0 core domain in reset, bit 1 MBIST
+                                                             running, bit 2 MBIST done
+0x00C          ``CNT_CLEAR``   core   WO       0             writing 1 to bit 0 clears every counter;
+                                                             reads 0
+0x010          ``LOG_SEL``     pclk   RW       0             bits 2:0 channel, bits 15:8 log index
+0x014          ``LOG_DATA_LO`` core   RO       0             reads the selected log entry over the ring,
+                                                             returns bits 31:0 and latches 63:32
+0x018          ``LOG_DATA_HI`` pclk   RO       0             bits 63:32 of the last ``LOG_DATA_LO`` read
+0x01C          ``LOG_STATUS``  core   RO       0             STATUS response of channel
+                                                             ``LOG_SEL.channel``, bits 31:0
+0x100 + 4 n    ``COUNT``       core   RO       0             saturating event counter n = 8 p + k
+============== =============== ====== ======== ============= ==============================================
+
+In ``COUNT``, p = 2 x channel + pseudo-channel (0 to 15) and k selects the
+event: 0 corrected, 1 poisoned, 2 link retry, 3 overrun, 4 log overflow.
+Addresses with k from 5 to 7 are unused. ``STATUS`` bit 0 reads 1 while the
+core is in reset and bits 2:1 reset to 0.
+
+These accesses end at once with ``apb_pslverr`` high:
+
+* any unused address,
+* a write to a read-only register,
+* an access to a core-domain register while ``STATUS`` bit 0 is 1,
+* a ``LOG_DATA_LO`` or ``LOG_STATUS`` read whose ring response has not
+  arrived 256 core cycles after the command left (the access then ends when
+  the time-out is seen in the pclk domain).
+
+``apb_pstrb`` masks byte writes to RW registers. ``apb_pprot`` is ignored.
+The counters count the events that reach the top, saturate at 2^32 - 1 and
+are cleared only by reset and ``CNT_CLEAR``.
+
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block has
+no boundary register of its own.
+
+====== ================= ====== ========================================================
+IR     instruction       DR     contents
+====== ================= ====== ========================================================
+0001   ``IDCODE``        32     0x0ECC_0001; reset instruction
+0100   ``MBIST_START``   1      at Update-DR with the bit set, MBIST starts
+0101   ``MBIST_STATUS``  42     captured: bit 0 done, bit 1 running, bits 41:2 fail bits
+1111   ``BYPASS``        1      bypass
+others                   1      bypass
+====== ================= ====== ========================================================
+
+In ``MBIST_STATUS`` the five fail bits of partition k are at bits 2 + 5k to
+6 + 5k, in the order of the STATUS response in :doc:`plan` (p0 64x256, p0
+64x28, p1 64x256, p1 64x28, log). The IR captures 0001 in Capture-IR.
+
+
+Where requests meet
+-------------------
+
+============================================ ===================================================================
+case                                         outcome
+============================================ ===================================================================
+two records in one cycle                     p0's goes first: to the log if the queue is empty, else into
+                                             the queue
+records with the queue full                  a pop in the same cycle frees one entry; a record that still
+                                             finds no entry is lost and counted, p1's before p0's
+log write against a readout                  the readout waits while records are queued or arriving, at
+                                             most 32 cycles, then takes the log port for one cycle; records
+                                             of that cycle enter the queue
+readout of an index being written            order free: the entry is read as stored in the readout's cycle
+replay against new writes                    new writes wait (``wr_ready`` low) until the replay's last
+                                             transfer; accepted writes drain before the first replay read,
+                                             so the two never interleave on the PHY port
+report during the drain or a replay, older   the replay read pointer moves back to the reported slot, and
+slot than the replay pointer                 the replay runs from there to the same last slot
+report during the drain or a replay, slot    only its replay count rises; the running replay sends it
+not yet reached
+report on an invalid slot                    record with ``link_fatal``, link-retry event, no replay;
+                                             a running replay goes on unchanged
+report outside the 52-slot window            as an invalid slot
+third report for a slot                      as an invalid slot; the running replay still ends at the last
+                                             drained write
+report and a read record in one cycle        one record holds both
+replayed entry with bad parity               the poison codeword is sent with the same slot and
+                                             ``wrreplay``; record with ``replay_parity``
+read meeting ``rd_ready`` low                the read is lost; overrun event and record with ``overrun``
+MBIST_START while MBIST runs                 ignored
+MBIST against writes                         MBIST waits until accepted writes have drained and any replay
+                                             has ended; new writes wait (``wr_ready`` low)
+MBIST against reads                          in the test state reads are dropped, ``rd_valid`` stays low,
+                                             each counts as an overrun, no record is made
+MBIST against reports                        in the test state a report counts as a link-retry event, is
+                                             not replayed and makes no record
+log readout during MBIST                     returns the entry as the test left it
+MBIST exit                                   retry valid flops, replay counts, log pointer and wrap flag
+                                             cleared; a later report on an old slot is fatal
+``CTRL`` write against reads in flight       order free: a read reaching the record stage in the same cycle
+                                             as the CONFIG command uses the old or the new value
+``CNT_CLEAR`` against an event               order free for events in the cycle of the clear
+============================================ ===================================================================
+
+
+Resets
+------
+
+Each reset asserts at once and releases after two edges of its own clock. No
+port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low, or the synchronized reset of a partition is
+still active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
+``wrdata_en`` and ``wrreplay`` low and ignores ``wr_valid``,
+``rddata_valid`` and ``wrerr``. Its ring node drives its outputs to 0. The
+retry valid flops, the write pointer, the queue, the log pointer and wrap
+flag, the cycle counter and the error counters are cleared. ``CTRL`` returns
+to its reset value. The SRAM contents are kept but unreachable, because every
+valid flop is clear.
+
+The APB side sees the core in reset through ``STATUS`` bit 0 and ends core
+accesses with PSLVERR. An access already waiting for the core when the reset
+starts also ends with PSLVERR. The TAP is unaffected, and a running MBIST is
+abandoned. ``MBIST_STATUS`` then reads neither running nor done.
+
+In the first cycle after the partition's reset ends, ``wr_ready`` is still low
+and rises at the next edge. A read at the PHY port in that cycle is taken and
+returned five cycles later. A report in that cycle names a slot whose valid
+flop is clear, so it is fatal. The APB side sees ``STATUS`` bit 0 fall a few
+pclk cycles later, and the first core access after that is served normally.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
+``apb_prdata`` is 0, so no access ends. ``LOG_SEL``, ``LOG_DATA_HI`` and the
+request side of the handshake to the core are cleared. A request already seen
+by the core is finished there but not repeated, because the core acts only on
+a request that it has seen rise after seeing it low. The core, the counters,
+the log and the TAP go on unchanged. In the first cycle after the reset ends,
+an access in its setup phase is served normally.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+While ``trst_n`` is low the TAP is in Test-Logic-Reset with ``IDCODE``
+selected and ``tap_tdo`` inactive. A pending MBIST start request is withdrawn
+without reaching the core. A MBIST already running goes on, and its result
+can be read after the reset. In the first ``tck`` cycle after the reset ends
+the TAP leaves Test-Logic-Reset as ``tap_tms`` directs.
