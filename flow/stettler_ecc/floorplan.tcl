@@ -1,0 +1,141 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# find the partitions, west to east by name
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ecc_channel"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {$partitions ne {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}} {
+  error "expected the partitions u_chan0 to u_chan7, found $partitions"
+}
+set channel_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [expr {[$channel_master getWidth] / double($dbu)}]
+set partition_height [expr {[$channel_master getHeight] / double($dbu)}]
+
+# Partition corners sit on a 0.432 um grid in x (sites and M5 tracks) and 2.16 um in y
+# (rows and M4 tracks), so that their pins stay on the top's tracks.
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# size the west band for the top logic
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set logic_utilization 0.55
+set logic_width [expr {max(30.0, $cell_area / ($partition_height * $logic_utilization))}]
+puts "top logic: [format %.0f $cell_area] um2 of cells, west band [format %.1f $logic_width] um"
+
+# derive the die from the partition
+set edge_gap 4.32
+set east_gap 4.32
+set first_x [snap_up $logic_width 0.432]
+set step [snap_down [expr {$partition_width + 10.0}] 0.432]
+set channel [expr {$step - $partition_width}]
+set die_width [snap_up [expr {$first_x + 7 * $step + $partition_width + $east_gap}] 0.432]
+set die_height [snap_up [expr {2 * $edge_gap + $partition_height}] 0.27]
+set core_bottom $edge_gap
+set core_top [expr {$core_bottom + [snap_down $partition_height 0.27]}]
+puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um" \
+  $die_width $die_height $partition_width $partition_height $channel]
+
+# The core spans only the partitions' height, so no rail or strap crosses the pin
+# escapes between the partitions and the south and north die edges.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_bottom $die_width $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# place the partitions west to east
+set index 0
+foreach name $partitions {
+  set x [expr {$first_x + $index * $step}]
+  place_macro -macro_name $name -location [list $x $edge_gap] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# cut rows around the partitions and add taps
+set halo 1.08
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y 0
+
+# put each port of a partition pin under or over that pin, on its layer
+array set placed {}
+set edge_band [expr {$dbu * 1.0}]
+foreach name $partitions {
+  set inst [$block findInst $name]
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$outline yMin] < $edge_band} {
+      set y 0
+    } elseif {[$outline yMax] - [$pin yMax] < $edge_band} {
+      set y $die_height
+    } else {
+      continue
+    }
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set bterm [lindex [$net getBTerms] 0]
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
+    set placed([$bterm getName]) 1
+  }
+}
+puts "[array size placed] ports placed at partition pins"
+
+# line up the remaining ports on the west edge, grouped by interface
+set west_order {apb_* pclk presetn core_clk core_rst_n test_mode scan_en scan_phase scan_in* scan_out* tck trst_n tap_*}
+set remaining {}
+foreach bterm [$block getBTerms] {
+  if {![info exists placed([$bterm getName])] && [$bterm getSigType] eq "SIGNAL"} {
+    lappend remaining [$bterm getName]
+  }
+}
+set remaining [lsort -dictionary $remaining]
+set west_ports {}
+foreach pattern [concat $west_order *] {
+  foreach name $remaining {
+    if {[string match $pattern $name] && ![info exists placed($name)]} {
+      lappend west_ports $name
+      set placed($name) 1
+    }
+  }
+}
+set pitch [snap_down [expr {min(0.96, ($core_top - $core_bottom - 4.0) / [llength $west_ports])}] 0.048]
+set y [snap_down [expr {($die_height - $pitch * ([llength $west_ports] - 1)) / 2.0}] 0.048]
+foreach name $west_ports {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+}
+puts "[llength $west_ports] ports on the west edge at a pitch of $pitch um"
+
+# route signals up to M7
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+source $::env(FLOW_DIR)/stettler_ecc/pdn.tcl
+
+save_stage floorplan
