@@ -1,0 +1,182 @@
+Integrating Stettler-ECC
+========================
+
+Stettler-ECC reaches chip integration as one hard block, ``stettler_ecc``,
+that contains eight placed instances of the hardened partition
+``ecc_channel``. You place it as a long strip between the memory controller
+to the north and the HBM4 PHY to the south. It adds no pipeline stage between
+its PHY and controller ports and the partition pins under them, so its
+latencies are those of the partition (see :doc:`interface`). Figures that
+come from runs are in the run record.
+
+
+What you receive
+----------------
+
+The Makefile builds every view below from a clean checkout of the
+repository. None of them is committed.
+
+========================== ===================== ================================================
+view                       levels                contents
+========================== ===================== ================================================
+layout database and GDS    top, partition        routed design, the partition's GDS merged into
+                                                 the top's
+netlist                    top, partition        routed Verilog netlist with the scan chains
+                                                 stitched
+LEF                        top, partition        abstract with pins and obstructions; the
+                                                 partition's keeps the M6 band of the north
+                                                 third free for the top
+Liberty                    top, partition        timing views at SS (0.63 V, 100 C) and FF,
+                                                 made from the func constraints
+SPEF                       top, partition        extracted parasitics at each corner
+SDC                        top, partition        one file per mode: func, shift, capture, mbist
+scan description           top                   34 chains with their ports, length, group,
+                                                 group clock and registered enable
+MBIST description          top                   the 40 SRAMs, their partition, wrapper and fail
+                                                 bit, and the TAP sequence below
+stagger report             top                   latest and earliest clock arrival per group at
+                                                 SS with OCV, and the gap between groups
+IR reports                 top, partition        static drop per rail at 1.0 and 1.25 times the
+                                                 workload power, and in shift
+========================== ===================== ================================================
+
+The SRAMs are ASAP7's fakeram macros, whose views are typical only. Timing
+through them is derated by 10% and every figure that rests on them is an
+estimate.
+
+
+Placing the block
+-----------------
+
+The block is a rectangle about 8.3 times as wide as tall. Its width is a west
+band for the top logic (at least 30 um), eight partitions of 126.1 um and
+seven channels of just under 10 um. Its height is a partition's 126.1 um plus
+4.3 um at the south and north edges. The exact outline is in the LEF.
+
+============= ================================================================
+edge          ports
+============= ================================================================
+south         ``phy_cK_pN_*``, on M5, each directly under its partition pin
+north         ``ctl_cK_pN_*``, on M5, each directly over its partition pin
+west          APB, ``pclk``, ``presetn``, ``core_clk``, ``core_rst_n``,
+              ``test_mode``, scan ports, ``scan_phase``, ``tck``, ``trst_n``
+              and TAP, on M4
+east          none
+============= ================================================================
+
+Channel K sits at the K-th position from the west, so you route each
+channel's PHY and controller buses straight north and south. The block
+routes signals up to M7. Over the north third of each partition M6 is left to
+you for routes along the strip, and M8 and M9 carry the block's power mesh.
+
+Power
+~~~~~
+
+The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
+mesh, which must be fed from bumps on a 50 um grid, centred on the die, with
+VDD and VSS alternating in a checkerboard. At this outline 66 sites of 16 um
+fit, 33 per rail. The sign-off configuration lists them as the power sources.
+Inside, M7 ties the mesh to each partition's M6 supply pins, and the
+partitions carry the supply on M5 and M6 straps. The static drop budget of 3%
+per rail at 1.25 times the workload power is split 0.625% to the partition and
+2.375% to the top, as derived in :doc:`plan`.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` (1.0 GHz), ``pclk`` (250 MHz) and ``tck`` (50 MHz) are
+asynchronous to each other. Drive ``core_clk`` from a tree whose insertion you
+account against the block's mean arrival. The block's own tree enters at the
+west end and spreads east along the strip. The three resets may assert at any
+time and release asynchronously. Each is synchronized inside the block.
+
+
+Test
+----
+
+Modes
+~~~~~
+
+============ ============== =========== ==============================================
+mode         ``test_mode``  ``scan_en`` what you drive
+============ ============== =========== ==============================================
+func         0              0           functional traffic
+shift        1              1           ``core_clk`` at 1.0 GHz; the block divides it
+capture      1              0           ``core_clk`` at 1.0 GHz; the block gives two
+                                        pulses to all groups
+mbist        0              0           TAP sequence below, no traffic needed
+============ ============== =========== ==============================================
+
+In test mode the reset synchronizers are bypassed, so ``core_rst_n`` reaches
+the flops directly. Hold it high during shift and capture unless a pattern
+needs it. The stagger logic keeps its own synchronized reset.
+
+Groups and chains
+~~~~~~~~~~~~~~~~~
+
+The chains are split over four groups that shift one core cycle apart. Group
+g contains partitions 2g and 2g + 1. Top chain 4k + c is chain c of partition
+k, so chains 0 to 7 are in group 0, 8 to 15 in group 1, 16 to 23 in group 2
+and 24 to 31 in group 3. Chains 32 and 33 are the top's own, in groups 0 and
+1. No chain crosses groups. Apply and compare each chain's data against its
+group's edge, within the 2 ns budget of the scan ports.
+
+Shift sequence
+~~~~~~~~~~~~~~
+
+``scan_en`` passes a two-flop synchronizer on ``core_clk``, and the stagger
+logic registers one enable per group on the free-running ``core_clk``. An
+enable changes only while every group gate is closed, and each gate stays
+closed for at least one core cycle around the change. Shift runs in frames of
+five core cycles. In a frame, group g's gate passes core edge E0 + g, where E0
+is group 0's edge, and the fifth edge reaches no group. Group g's edge then
+passes g delay steps of about 215 ps.
+
+``scan_phase`` toggles at every group 0 shift edge. Use it to find E0, since
+you can't see the divider otherwise.
+
+1. Set ``test_mode`` to 1 and ``scan_en`` to 1. The gates close and the
+   enables and delay selects switch while they are closed.
+2. Wait for the first toggle of ``scan_phase``. That edge is E0 of the first
+   frame, and it has already shifted group 0.
+3. In each frame, present the next bit on the scan inputs of group g before
+   its edge E0 + g and take the bit on its scan outputs after it.
+4. A frame is followed by another while ``scan_en`` is high at core edge
+   E0 + 2 of that frame. Keep ``scan_en`` high until the frame that shifts the
+   last bit.
+
+Capture window
+~~~~~~~~~~~~~~
+
+5. Lower ``scan_en`` so that it is low at edge E0 + 2 of the last shift frame.
+   That frame completes. The gates then stay closed while the enables fall
+   and the clock muxes switch to the undelayed path.
+6. All four gates open together for core edges E0 + 8 and E0 + 9 of the last
+   frame, which launch and capture at 1.0 GHz with no stagger between the
+   groups. ``scan_phase`` returns to 0 at the launch edge.
+7. The gates stay closed until ``scan_en`` rises again. Group 0's first shift
+   edge comes six core edges after the first edge at which ``scan_en`` is
+   high, marked by a toggle of ``scan_phase``, and unloading starts there.
+
+When ``test_mode`` falls, the running frame or capture window completes,
+the gates close while the enables and muxes return to func, and then all
+gates open.
+
+MBIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~
+
+MBIST tests all 40 SRAMs, five in each partition, over the service ring. It
+needs no traffic to stop first. The partitions refuse writes, finish any
+replay and drop reads while it runs.
+
+1. Load instruction ``MBIST_START`` (0100) and shift a 1 into its one-bit
+   data register. MBIST starts at Update-DR.
+2. Load instruction ``MBIST_STATUS`` (0101) and capture and shift its 42 bits
+   until bit 1 (running) is 0 and bit 0 (done) is 1.
+3. Read the fail bits, bits 41:2, five per partition as listed in
+   :doc:`interface`. A set bit names a failing SRAM.
+
+The same status is visible in APB ``STATUS`` bits 2:1. At MBIST exit the
+partitions clear their retry valid flops and log pointers, so reports on
+writes from before the test are rejected as fatal. The test's length in core
+cycles is in the run record.
