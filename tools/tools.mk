@@ -1,0 +1,33 @@
+# Tool commands
+
+# Installed tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+VERILATOR ?= verilator
+OPENROAD ?= openroad
+
+# Every layout and synthesis job runs on a fixed thread count, so that a rerun
+# gives the same database byte for byte.
+FLOW_THREADS ?= 6
+export FLOW_THREADS
+
+# ASAP7 platform of the installed flow scripts
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Helper folder for SDC files that call the sign-off helpers
+SDC_HELPER_DIR ?= /opt/signoff
+export SDC_HELPER_DIR
+
+# Command lines used by the flow fragments
+SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
+PNR_RUN = $(PNR) -exit -no_init -no_splash
+PNR_HOOK = $(ROOT)/tools/pnr_hook.tcl
+export PNR_HOOK
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
+CHECK_RUN = $(OPENROAD) -exit -no_init -no_splash
+EQUIV_RUN = $(ROOT)/tools/equiv.sh
+SIM_RUN = $(SIM) sim
+export SYNTH EQUIV
