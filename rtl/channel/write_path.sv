@@ -23,6 +23,7 @@ module write_path (
   input  logic [255:0] replay_data,
   input  logic [23:0]  replay_ecc,
   input  logic         replay_parity_error,
+  output logic         replay_poisoned,
 
   output logic         phy_wrdata_en,
   output logic [255:0] phy_wrdata,
@@ -140,9 +141,10 @@ module write_path (
   logic [23:0]  next_wrecc;
 
   assign output_load = check_valid || replay_load;
+  assign replay_poisoned = replay_load && replay_parity_error;
 
   always_comb begin
-    if (replay_load && replay_parity_error) begin
+    if (replay_poisoned) begin
       next_wrdata = POISON_DATA;
       next_wrecc = POISON_ECC;
     end else if (replay_load) begin
