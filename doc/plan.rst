@@ -484,7 +484,9 @@ Reset
 ~~~~~
 
 A node in reset drives ``cmd_out_valid``, ``rsp_out_valid`` and
-``rsp_out_event`` to 0 and drops whatever arrives. A command lost this way is
+``rsp_out_event`` to 0 and drops whatever arrives. A node's own response
+replaces a response arriving from the east in the same cycle, so the top keeps
+at most one LOG_READ or STATUS command on the ring at a time. A command lost this way is
 covered by the top's time-out (see :doc:`interface`).
 
 MBIST over the ring
@@ -587,13 +589,18 @@ Scan enables
 ~~~~~~~~~~~~
 
 ``scan_en`` can't reach four staggered groups within its 2 ns budget, so
-``shift_stagger`` registers it once for each group. The per-group enables are
+``shift_stagger`` synchronizes it through two flops and registers it once for
+each group. The per-group enables are
 registered on the free-running ``core_clk``, never on a gated group clock.
 A register on the gated clock would update only at its group's next pulse,
 which is the first pulse of the capture window, so that pulse would shift
-instead of launching. An enable changes only while its group's gate is
-closed, and the gates stay closed for one core cycle after an enable change.
-The test protocol in :doc:`integration` counts the resulting delay.
+instead of launching. Shift runs in frames of five core cycles, one edge for each group and a
+fifth that reaches none. The stagger logic looks at the synchronized
+``scan_en`` once per frame, after the frame's last group edge. When it has
+changed, all gates stay closed for three core cycles, and the enables and
+delay selects change at the middle edge of these, so that no gate passes the
+edge before or after a change. The test protocol in :doc:`integration`
+counts the resulting delay.
 
 Phase marker
 ~~~~~~~~~~~~
@@ -606,11 +613,11 @@ follows group 0's by g core cycles and g delay steps.
 Capture window
 ~~~~~~~~~~~~~~
 
-When ``scan_en`` falls in test mode, the stagger logic waits for the
-per-group enables to fall with the gates closed, switches the clock muxes to
-the bypass, and opens all four gates together for two core cycles, which
-launch and capture at 1.0 GHz. The gates then stay closed until shift
-resumes.
+When ``scan_en`` falls in test mode, the running frame completes. The
+per-group enables then fall and the clock muxes switch to the bypass with the
+gates closed, and all four gates open together for two core cycles, which
+launch and capture at 1.0 GHz. The gates then stay closed until ``scan_en``
+rises again or ``test_mode`` falls.
 
 Chains
 ~~~~~~
@@ -674,8 +681,8 @@ straps run on M5 and M6, and the supply pins are on M6.
 Top
 ~~~
 
-The die is about 1,140 x 133 um, close to 8.6 to 1. The top logic takes about
-30 um at the west end, with the APB, TAP and scan pins on the west edge. The
+The die is about 1,113 x 135 um (see `Die and channels`_). The top logic takes
+at least 30 um at the west end, with the APB, TAP and scan pins on the west edge. The
 partitions follow in one row, ``u_chan0`` westmost, with channels of at most
 10 um. They sit a few um inside the south and north edges, and the top's PHY
 and controller ports sit directly under and over the partition pins. Top
@@ -723,9 +730,12 @@ pins.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The row needs 30 um of top logic, 8 x 125 um of partitions and 7 channels of
-10 um, 1,100 um in all, and the die adds about 20 um at each end. The height
-is the partition's 125 um plus about 4 um at each edge. A channel carries
+A partition's outline is its core plus 0.54 um on each side, 126.1 um square.
+The row needs a west band for the top logic, sized for its cells at 55% and
+at least 30 um, then eight partitions and seven channels. The partitions sit
+on a 0.432 um grid so that their pins stay on the top's tracks, which makes
+each channel 9.9 um. With 4.3 um at the east end and at the south and north
+edges, the die comes to about 1,113 x 135 um, 8.3 to 1. A channel carries
 only the ring hop, clock, reset and scan wires between facing pins at equal
 heights, so its width is set by spacing, not by tracks. The channels' width is
 checked by the project's floorplan script against the specification's 10 um.
@@ -814,9 +824,9 @@ The sign-off command computes the drop at 1.0 times the workload, so the
 locked limits are the shares divided by 1.25. The project's own script checks
 the 1.25 times case and the shift case with random patterns. The SRAM power
 used for the analysis is an estimate of 2.5 mW per 64x256, 0.5 mW per 64x28
-and 2.0 mW per 256x64 at full rate, 8.0 mW per partition. The 63 bump sites
-on the 50 um grid give each rail about 31 bumps, 71 um apart diagonally and
-100 um along a row. The split is revisited after the first top-level IR run.
+and 2.0 mW per 256x64 at full rate, 8.0 mW per partition. On the 50 um grid,
+66 bump sites of 16 um fit the die, 33 per rail, so each rail's bumps are
+71 um apart diagonally and 100 um apart along a row. The split is revisited after the first top-level IR run.
 
 Cells and other targets
 ~~~~~~~~~~~~~~~~~~~~~~~
