@@ -1,0 +1,16 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+
+# Read views and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw the layout
+save_image -width 1200 $::env(PICTURE)

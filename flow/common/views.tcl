@@ -1,0 +1,43 @@
+# Abstract and timing views of a block
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+if {$::env(VIEW_KIND) eq "lef"} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set core [$block getCoreArea]
+
+  # Note the bands the block leaves to the routes of the level above
+  set open_bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend open_bands [[$box getTechLayer] getName] [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+
+  # Block the routing layers over the core, all but those bands
+  # The placed block has no signal wires yet, so its abstract must claim the
+  # layers that its own routes will take.
+  set top_layer [[$tech findLayer [lindex [split $::env(VIEW_TOP_LAYER) -] end]] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_layer} {
+      continue
+    }
+    set bottom [$core yMin]
+    set bands [expr {[dict exists $open_bands [$layer getName]] ? [dict get $open_bands [$layer getName]] : {}}]
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band band_bottom band_top
+      if {$band_bottom > $bottom} {
+        odb::dbObstruction_create $block $layer [$core xMin] $bottom [$core xMax] $band_bottom
+      }
+      set bottom [expr {max($bottom, $band_top)}]
+    }
+    if {$bottom < [$core yMax]} {
+      odb::dbObstruction_create $block $layer [$core xMin] $bottom [$core xMax] [$core yMax]
+    }
+  }
+  write_abstract_lef $::env(VIEW_OUT)
+} else {
+  estimate_parasitics -placement
+  write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_OUT)
+}

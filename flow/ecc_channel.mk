@@ -1,0 +1,120 @@
+# Partition ecc_channel: synthesis to detailed placement
+
+ECC_DIR := $(BUILD)/ecc_channel
+ECC_LOGS := $(ECC_DIR)/logs
+ECC_SDC ?= constraints/ecc_channel/func.sdc
+ECC_SDC_ALL = $(wildcard $(dir $(ECC_SDC))*.sdc)
+ECC_RTL = $(sort $(wildcard rtl/common/*_pkg.sv) $(wildcard rtl/channel/*_pkg.sv)) \
+          $(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(wildcard rtl/channel/*.sv)))
+ECC_MACROS := fakeram7_64x256 fakeram7_64x28 fakeram_256x64
+ECC_MACRO_LEFS = $(foreach macro,$(ECC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECC_MACRO_LIBS = $(foreach macro,$(ECC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECC_FLOW = flow/common/setup.tcl flow/ecc_channel/settings.tcl
+
+# CAPTURE_DEPTH overrides the RTL's default for a trial synthesis
+CAPTURE_DEPTH ?=
+ECC_PARAMS = $(if $(CAPTURE_DEPTH),CAPTURE_DEPTH=$(CAPTURE_DEPTH))
+
+# Environment of every layout session
+ECC_ENV = DESIGN=ecc_channel RESULTS=$(abspath $(ECC_DIR)) FLOW_DIR=$(ROOT)/flow \
+          MACRO_LEFS="$(ECC_MACRO_LEFS)" MACRO_LIBS="$(ECC_MACRO_LIBS)" \
+          FLOW_SDC=$(abspath $(ECC_SDC))
+
+# Hash the content of a stage's inputs and settings
+# The key file is rewritten only when the hash changes, so a stage reruns
+# after a real change of its inputs and never for a new date alone.
+define content_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE synth-ecc_channel floorplan-ecc_channel gpl-ecc_channel place-ecc_channel \
+        equiv-ecc_channel views-ecc_channel
+FORCE:
+
+synth-ecc_channel: $(ECC_DIR)/synth.v
+floorplan-ecc_channel: $(ECC_DIR)/floorplan.odb
+gpl-ecc_channel: $(ECC_DIR)/gpl.odb
+place-ecc_channel: $(ECC_DIR)/place.odb $(ECC_DIR)/place.png
+equiv-ecc_channel: $(ECC_DIR)/equiv/passed
+views-ecc_channel: $(ECC_DIR)/views/ecc_channel.lef \
+                   $(foreach corner,SS TT FF,$(ECC_DIR)/views/ecc_channel_$(corner).lib)
+
+# Synthesis
+$(ECC_DIR)/synth.key: $(ECC_RTL) $(ECC_SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_key,$(ECC_PARAMS) $(SYNTH_RUN))
+
+$(ECC_DIR)/synth.v: $(ECC_DIR)/synth.key
+	@mkdir -p $(ECC_LOGS)
+	@echo "synthesis of ecc_channel $(ECC_PARAMS)"
+	SYNTH_TOP=ecc_channel SYNTH_OUT=$(abspath $(ECC_DIR)) SYNTH_FILES="$(abspath $(ECC_RTL))" \
+	SYNTH_SDC=$(abspath $(ECC_SDC)) SYNTH_PARAMS="$(ECC_PARAMS)" SYNTH_MACRO_LIBS="$(ECC_MACRO_LIBS)" \
+	  $(SYNTH_RUN) > $(ECC_LOGS)/synth.log 2>&1 || { tail -20 $(ECC_LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECC_LOGS)/synth.log
+	@scripts/cell_count $(ECC_DIR)/cells.rpt | tee $(ECC_DIR)/cell_count.txt
+
+# Floorplan, power grid, pins and scan flops
+$(ECC_DIR)/floorplan.key: $(ECC_DIR)/synth.v $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/floorplan.tcl \
+                          flow/ecc_channel/pdn.tcl flow/ecc_channel/pins.tcl flow/common/scan.tcl \
+                          tools/pnr_hook.tcl FORCE
+	$(call content_key,$(PNR_RUN) $(FLOW_THREADS))
+
+$(ECC_DIR)/floorplan.odb: $(ECC_DIR)/floorplan.key
+	@mkdir -p $(ECC_LOGS)
+	@echo "floorplan of ecc_channel"
+	$(ECC_ENV) STAGE_NETLIST=$(abspath $(ECC_DIR)/synth.v) \
+	  $(PNR_RUN) flow/ecc_channel/floorplan.tcl > $(ECC_LOGS)/floorplan.log 2>&1 || { tail -20 $(ECC_LOGS)/floorplan.log; exit 1; }
+
+# Global placement and scan stitching
+$(ECC_DIR)/gpl.key: $(ECC_DIR)/floorplan.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/gpl.tcl \
+                    flow/common/scan.tcl tools/pnr_hook.tcl FORCE
+	$(call content_key,$(PNR_RUN) $(FLOW_THREADS))
+
+$(ECC_DIR)/gpl.odb: $(ECC_DIR)/gpl.key
+	@echo "global placement of ecc_channel"
+	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/floorplan.odb) \
+	  $(PNR_RUN) flow/ecc_channel/gpl.tcl > $(ECC_LOGS)/gpl.log 2>&1 || { tail -20 $(ECC_LOGS)/gpl.log; exit 1; }
+	@grep -h "^scan" $(ECC_LOGS)/gpl.log
+
+# Repair and detailed placement
+$(ECC_DIR)/place.key: $(ECC_DIR)/gpl.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/place.tcl \
+                      tools/pnr_hook.tcl FORCE
+	$(call content_key,$(PNR_RUN) $(FLOW_THREADS))
+
+$(ECC_DIR)/place.odb: $(ECC_DIR)/place.key
+	@echo "placement of ecc_channel"
+	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/gpl.odb) \
+	  $(PNR_RUN) flow/ecc_channel/place.tcl > $(ECC_LOGS)/place.log 2>&1 || { tail -20 $(ECC_LOGS)/place.log; exit 1; }
+	@grep -h -A3 "^placed" $(ECC_LOGS)/place.log
+
+# Picture of the placed partition
+$(ECC_DIR)/place.png: $(ECC_DIR)/place.odb flow/common/picture.tcl
+	$(ECC_ENV) PICTURE_DEF=$(abspath $(ECC_DIR)/place.def) PICTURE=$(abspath $@) \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(ECC_LOGS)/picture.log 2>&1 || { tail -20 $(ECC_LOGS)/picture.log; exit 1; }
+
+# Equivalence of the stitched netlist with the RTL
+$(ECC_DIR)/equiv/passed: $(ECC_DIR)/gpl.odb $(ECC_DIR)/synth.v tools/equiv.sh
+	@echo "equivalence of ecc_channel after global placement"
+	EQUIV_TOP=ecc_channel EQUIV_DIR=$(abspath $(ECC_DIR))/equiv EQUIV_NETLIST=$(abspath $(ECC_DIR)/gpl.v) \
+	EQUIV_STAGES=$(abspath $(ECC_DIR)/stages) EQUIV_FILES="$(abspath $(ECC_RTL))" EQUIV_PARAMS="$(ECC_PARAMS)" \
+	EQUIV_MACRO_LIBS="$(ECC_MACRO_LIBS)" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_CONSTANTS="scan_en=0" \
+	  $(EQUIV_RUN)
+
+# Views for the top: abstract and one timing model per corner, each in its own session
+# The constraints are copied without their driving cells, which would
+# otherwise count the port buffer into every arc of the timing model.
+ECC_VIEW_SDC = $(ECC_DIR)/views/sdc/$(notdir $(ECC_SDC))
+$(ECC_VIEW_SDC): $(ECC_SDC_ALL)
+	@mkdir -p $(dir $@)
+	for file in $^; do grep -v "set_driving_cell" $$file > $(dir $@)$$(basename $$file); done
+
+$(ECC_DIR)/views/ecc_channel.lef: $(ECC_DIR)/place.odb flow/common/views.tcl $(ECC_VIEW_SDC)
+	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/place.odb) FLOW_SDC=$(abspath $(ECC_VIEW_SDC)) \
+	VIEW_KIND=lef VIEW_TOP_LAYER=M6 VIEW_OUT=$(abspath $@) \
+	  $(PNR_RUN) flow/common/views.tcl > $(ECC_LOGS)/views_lef.log 2>&1 || { tail -20 $(ECC_LOGS)/views_lef.log; exit 1; }
+
+$(ECC_DIR)/views/ecc_channel_%.lib: $(ECC_DIR)/place.odb flow/common/views.tcl $(ECC_VIEW_SDC)
+	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/place.odb) FLOW_SDC=$(abspath $(ECC_VIEW_SDC)) \
+	FLOW_CORNER=$* VIEW_KIND=lib VIEW_OUT=$(abspath $@) \
+	  $(PNR_RUN) flow/common/views.tcl > $(ECC_LOGS)/views_$*.log 2>&1 || { tail -20 $(ECC_LOGS)/views_$*.log; exit 1; }

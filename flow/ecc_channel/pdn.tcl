@@ -1,0 +1,23 @@
+# Partition power grid
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1, straps on M5 and M6, pins on M6
+# The M6 straps stop at the obstruction over the north third, so that band
+# keeps all its tracks for the strip.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer $rail_layer -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers [list $rail_layer M5]
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the macros' M4 supply pins to the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

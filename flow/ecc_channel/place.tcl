@@ -1,0 +1,29 @@
+# Partition repair and detailed placement
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/ecc_channel/settings.tcl
+
+# Repair slew, load and fanout, then buffer long wires
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair setup on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+puts "placed ecc_channel"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+save_stage place

@@ -1,0 +1,48 @@
+# Partition layout settings
+
+# Outline
+# Sized from the first synthesis for 52% routed utilization, see the plan's
+# floorplan section for the derivation.
+set core_width 125.064
+set core_height 125.010
+set core_margin 0.540
+set utilization_target 0.52
+set placed_utilization_range {0.42 0.52}
+
+# Register bands along the south and north edges
+set south_band 20.0
+set north_band 20.0
+
+# Macros and their keep-outs
+set macro_halo 2.0
+set retry_data_master fakeram7_64x256
+set retry_check_master fakeram7_64x28
+set log_master fakeram_256x64
+set pseudo_channel_patterns {0 {^g_pc\W+0\W} 1 {^g_pc\W+1\W}}
+
+# Pins
+set phy_pin_layer M5
+set controller_pin_layer M5
+set side_pin_layer M4
+set edge_pin_margin 1.0
+set side_pin_gap 2.0
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set m6_band_fraction [expr {1.0 / 3.0}]
+
+# Power grid
+set rail_layer M1
+set strap_layers {M5 M6}
+set supply_pin_layer M6
+
+# Scan
+set scan_chain_count 4
+set scan_flop_masters {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+set scan_excluded_instances {*reset_sync*}
+set scan_first_stage_instances {*sync_cell*first*}
+set scan_balance_limit 0.10
+
+# Placement
+set placement_density 0.60
