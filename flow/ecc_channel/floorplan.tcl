@@ -60,11 +60,22 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Round a height onto the macros' M4 pin grid, up or down
+# The macro placer snaps to this grid, so rounding first keeps a macro from
+# being pushed into a register band.
+set macro_grid 0.048
+proc macro_grid_up {y} {
+  return [expr {ceil($y / $::macro_grid - 1e-6) * $::macro_grid}]
+}
+proc macro_grid_down {y} {
+  return [expr {floor($y / $::macro_grid + 1e-6) * $::macro_grid}]
+}
+
 # Place the retry SRAMs on the outer edges above the south band
 # Pseudo-channel 0 is mirrored so that the pins of both face the logic.
 lassign [macro_size [dict get $macros data0]] data_width data_height
 lassign [macro_size [dict get $macros check0]] check_width check_height
-set data_bottom [expr {$core_bottom + $south_band}]
+set data_bottom [macro_grid_up [expr {$core_bottom + $south_band}]]
 set check_bottom [expr {$data_bottom + $data_height}]
 place_macro -macro_name [[dict get $macros data0] getName] -orientation MY \
   -location [list $core_left $data_bottom]
@@ -78,7 +89,7 @@ place_macro -macro_name [[dict get $macros check1] getName] -orientation R0 \
 # Place the log SRAM in the middle of the north half, pins facing west
 lassign [macro_size [dict get $macros log]] log_width log_height
 place_macro -macro_name [[dict get $macros log] getName] -orientation R0 \
-  -location [list [expr {$core_middle - $log_width / 2}] [expr {$core_top - $north_band - $log_height}]]
+  -location [list [expr {$core_middle - $log_width / 2}] [macro_grid_down [expr {$core_top - $north_band - $log_height}]]]
 foreach inst [dict values $macros] {
   $inst setPlacementStatus FIRM
 }

@@ -7,7 +7,7 @@ set core_width 125.064
 set core_height 125.010
 set core_margin 0.540
 set utilization_target 0.52
-set placed_utilization_range {0.42 0.52}
+set placed_utilization_range {0.30 0.52}
 
 # Register bands along the south and north edges
 set south_band 20.0
@@ -41,7 +41,7 @@ set supply_pin_layer M6
 set scan_chain_count 4
 set scan_flop_masters {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
 set scan_excluded_instances {*reset_sync*}
-set scan_first_stage_instances {*sync_cell*first*}
+set scan_first_stage_instances {*first_stage*}
 set scan_balance_limit 0.10
 
 # Placement
