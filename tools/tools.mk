@@ -14,6 +14,7 @@ FLOW_THREADS ?= 6
 export FLOW_THREADS
 
 # ASAP7 platform of the installed flow scripts
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
