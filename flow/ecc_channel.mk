@@ -87,6 +87,7 @@ $(ECC_DIR)/place.odb: $(ECC_DIR)/place.key
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/gpl.odb) \
 	  $(PNR_RUN) flow/ecc_channel/place.tcl > $(ECC_LOGS)/place.log 2>&1 || { tail -20 $(ECC_LOGS)/place.log; exit 1; }
 	@grep -h -A3 "^placed" $(ECC_LOGS)/place.log
+	@grep -h "^threshold mix" $(ECC_LOGS)/place.log
 
 # Picture of the placed partition
 $(ECC_DIR)/place.png: $(ECC_DIR)/place.odb flow/common/picture.tcl

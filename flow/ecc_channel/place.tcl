@@ -26,4 +26,15 @@ report_tns -digits 1
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+# Count cells by threshold voltage
+set mix {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr mix $vt
+  }
+}
+set cell_total [expr {[dict get $mix R] + [dict get $mix L] + [dict get $mix SL]}]
+puts "threshold mix: RVT [dict get $mix R], LVT [dict get $mix L], SLVT [dict get $mix SL]\
+ ([format %.1f [expr {100.0 * [dict get $mix SL] / $cell_total}]]% SLVT) of $cell_total cells"
 save_stage place
