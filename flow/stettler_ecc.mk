@@ -75,6 +75,6 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
 	@grep -h "^stettler_ecc" $(TOP_DIR)/reports/place_summary.rpt
 
 # Picture of the placed top
-$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/common/picture.tcl
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/stettler_ecc/picture.tcl
 	MACRO_LEFS="$(abspath $(CHANNEL_LEF))" PICTURE_DEF=$(abspath $(TOP_DIR)/place.def) PICTURE=$(abspath $@) \
-	  $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+	  $(PICTURE_RUN) flow/stettler_ecc/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set logic_utilization 0.55
+set logic_utilization 0.50
 set logic_width [expr {max(30.0, $cell_area / ($partition_height * $logic_utilization))}]
 puts "top logic: [format %.0f $cell_area] um2 of cells, west band [format %.1f $logic_width] um"
 
@@ -137,5 +137,84 @@ puts "[llength $west_ports] ports on the west edge at a pitch of $pitch um"
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 source $::env(FLOW_DIR)/stettler_ecc/pdn.tcl
+
+# swap the top's own flops for scan flops
+# The TAP, the stagger logic and the reset synchronizers stay out of the chains.
+scan_swap_flops {u_tap.* u_stagger.* *u_reset_sync*}
+
+# Find the group of a flop by tracing its clock back through gates and muxes
+# to the clock of a partition in that group.
+proc clock_group {inst group_nets} {
+  set seen {}
+  set frontier [list [[$inst findITerm CLK] getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set group [lsearch -exact $group_nets [$net getName]]
+    if {$group >= 0} {
+      return $group
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          if {![string match ICG* [[$driver getMaster] getName]] || [[$input getMTerm] getName] eq "CLK"} {
+            lappend frontier [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return -1
+}
+
+# Each scanned flop takes the registered scan enable of its own group, the one
+# that the partitions of that group get, so that shift edges never meet a late enable.
+set group_nets {}
+set group_enables {}
+foreach partition {u_chan0 u_chan2} {
+  lappend group_nets [[[$block findInst $partition] findITerm core_clk] getNet]
+  lappend group_enables [[[$block findInst $partition] findITerm scan_en] getNet]
+}
+set group_net_names [lmap net $group_nets {$net getName}]
+set group_counts {0 0}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [clock_group $inst $group_net_names]
+  if {$group < 0} {
+    error "scan flop [$inst getName] is clocked by neither group 0 nor group 1"
+  }
+  set enable [$inst findITerm SE]
+  $enable disconnect
+  $enable connect [lindex $group_enables $group]
+  lset group_counts $group [expr {[lindex $group_counts $group] + 1}]
+}
+puts "scan flops by group: [lindex $group_counts 0] in group 0, [lindex $group_counts 1] in group 1"
+
+# Fence the top logic into the west band, or the placer pulls it along the group clocks
+# and scan enables into the channels. The fence is inclusive, so buffers that repair
+# adds on the long nets may still stand in the channels.
+set region [odb::dbRegion_create $block top_logic]
+odb::dbBox_create $region 0 [expr {round($core_bottom * $dbu)}] \
+  [expr {round(($first_x - $halo) * $dbu)}] [expr {round($core_top * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region top_logic]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[$inst isPlaced] || [[$inst getMaster] isBlock] || [string match TIE* $master_name]} {
+    continue
+  }
+  $group addInst $inst
+}
+puts "[llength [$group getInsts]] cells fenced into the west band"
 
 save_stage floorplan

@@ -1,0 +1,85 @@
+# Top placement
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# Most free rows lie in the channels and the east margin, so a moderate target
+# keeps the top logic together in the west band.
+set density 0.65
+
+# place by wire length for the stitching
+global_placement -density $density
+
+# stitch the top's own chains by location
+# Chains 32 and 33 serve the flops on the scan enable of group 0 and group 1.
+# Each is walked in 10 um columns from west to east, up one column and down the next.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {10.0 * $dbu}]
+foreach group {0 1} partition {u_chan0 u_chan2} {
+  set enable [[[$block findInst $partition] findITerm scan_en] getNet]
+  set flops {}
+  foreach iterm [$enable getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+      lassign [$inst getLocation] x y
+      set column [expr {int($x / $column_width)}]
+      lappend flops [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+    }
+  }
+  set chain [lmap flop [lsort -integer -index 1 [lsort -real -index 2 $flops]] {lindex $flop 0}]
+
+  # never end a chain on the first stage of a synchronizer
+  if {[string match *first_stage* [[lindex $chain end] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  }
+  set index [expr {32 + $group}]
+  scan_link_chain $chain scan_in\[$index\] scan_out\[$index\]
+  puts "scan chain $index: [llength $chain] flops of group $group"
+}
+
+# place again for timing with the chains in
+global_placement -timing_driven -density $density
+
+# repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# repair setup with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+save_stage place
+
+# report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/place_paths.rpt
+report_checks -path_delay max -through [get_pins u_chan0/cmd_in*] -group_path_count 3 > $reports/place_ring_west.rpt
+report_checks -path_delay max -through [get_pins u_chan0/rsp_out*] -group_path_count 3 >> $reports/place_ring_west.rpt
+report_checks -path_delay max -through [get_pins u_chan*/cmd_out*] -group_path_count 3 > $reports/place_ring_hops.rpt
+report_checks -path_delay max -through [get_pins u_chan*/rsp_out*] -group_path_count 3 >> $reports/place_ring_hops.rpt
+report_checks -path_delay max -group_path_count 3 -path_group pclk > $reports/place_apb.rpt
+report_checks -path_delay max -group_path_count 3 -path_group tck > $reports/place_tap.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+
+# summarize per clock
+set summary [open $reports/place_summary.rpt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+  if {[llength $paths] > 0} {
+    puts $summary [format "stettler_ecc place %-10s WNS %8.1f ps" $name [get_property [lindex $paths 0] slack]]
+  }
+}
+puts $summary [format "stettler_ecc place total      WNS %8.1f ps TNS %10.1f ps" \
+  [worst_slack -max] [total_negative_slack -max]]
+close $summary
