@@ -103,6 +103,12 @@ foreach name $partitions {
     set bterm [lindex [$net getBTerms] 0]
     place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
     set placed([$bterm getName]) 1
+
+    # check that the port landed exactly in line with the pin
+    set port [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$port xMin] + [$port xMax] != [$pin xMin] + [$pin xMax]} {
+      error "port [$bterm getName] is off the line of its pin on $name"
+    }
   }
 }
 puts "[array size placed] ports placed at partition pins"
