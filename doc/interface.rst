@@ -212,23 +212,24 @@ event in a partition k, to the top's counter                k + 2
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. A register in the pclk
-domain answers in the access phase without wait states. A register in the core
-domain is reached through a four-phase request and acknowledge with the core,
-so ``apb_pready`` stays low for a few pclk cycles. A read of ``LOG_DATA_LO``
-or ``LOG_STATUS`` also travels the ring and waits for the log port, so it
-takes up to about 60 core cycles.
+The registers are 32 bits wide at word addresses. The slave registers
+``apb_pready``, so an access to a pclk-domain register ends in its first
+access cycle without wait states. An access to a core-domain register passes a
+four-phase request and acknowledge, each side synchronized by two flops, and
+ends some pclk cycles later. A read of ``LOG_DATA_LO`` or ``LOG_STATUS`` also
+travels the ring to the partition and back, and in the partition it waits for
+the log port, so it takes up to about 60 core cycles more.
 
 ============== =============== ====== ======== ============= ==============================================
 address        name            domain access   reset         contents
 ============== =============== ====== ======== ============= ==============================================
 0x000          ``ID``          pclk   RO       0x5EC0_0100   block identifier
-0x004          ``CTRL``        core   RW       0x0000_0001   bit 0 ``log_corrected_en``; a write
-                                                             broadcasts CONFIG on the ring
+0x004          ``CTRL``        core   RW       0x0000_0001   bit 0 ``log_corrected_en``, broadcast on the
+                                                             ring after each write
 0x008          ``STATUS``      pclk   RO       see text      bit 0 core domain in reset, bit 1 MBIST
                                                              running, bit 2 MBIST done
-0x00C          ``CNT_CLEAR``   core   WO       0             writing 1 to bit 0 clears every counter;
-                                                             reads 0
+0x00C          ``CNT_CLEAR``   core   WO       0             writing 1 to bit 0 clears every counter,
+                                                             reads return 0
 0x010          ``LOG_SEL``     pclk   RW       0             bits 2:0 channel, bits 15:8 log index
 0x014          ``LOG_DATA_LO`` core   RO       0             reads the selected log entry over the ring,
                                                              returns bits 31:0 and latches 63:32
@@ -240,135 +241,214 @@ address        name            domain access   reset         contents
 
 In ``COUNT``, p = 2 x channel + pseudo-channel (0 to 15) and k selects the
 event: 0 corrected, 1 poisoned, 2 link retry, 3 overrun, 4 log overflow.
-Addresses with k from 5 to 7 are unused. ``STATUS`` bit 0 reads 1 while the
-core is in reset and bits 2:1 reset to 0.
+Addresses with k from 5 to 7 are unused. ``STATUS`` bit 0 is 1 while
+``core_rst_n`` is low and for two pclk edges after it rises. Bits 2:1 follow
+the MBIST controller through a synchronizer and read 0 after a core reset.
 
-These accesses end at once with ``apb_pslverr`` high:
+These accesses end at once with ``apb_pslverr`` high and ``apb_prdata`` 0:
 
-* any unused address,
+* an access to an unused address,
 * a write to a read-only register,
-* an access to a core-domain register while ``STATUS`` bit 0 is 1,
-* a ``LOG_DATA_LO`` or ``LOG_STATUS`` read whose ring response has not
-  arrived 256 core cycles after the command left (the access then ends when
-  the time-out is seen in the pclk domain).
+* an access to a core-domain register while ``STATUS`` bit 0 is 1.
 
-``apb_pstrb`` masks byte writes to RW registers. ``apb_pprot`` is ignored.
-The counters count the events that reach the top, saturate at 2^32 - 1 and
-are cleared only by reset and ``CNT_CLEAR``.
+A core-domain access already under way also ends with PSLVERR when ``STATUS``
+bit 0 rises, and a ``LOG_DATA_LO`` or ``LOG_STATUS`` read ends with PSLVERR
+when no ring response has arrived 256 core cycles after its command left the
+top. The latter happens when the partition was in reset. ``LOG_DATA_HI`` keeps
+its value after a failed read.
+
+``apb_pstrb`` masks byte writes to ``CTRL`` and ``LOG_SEL``, and a write to
+``CNT_CLEAR`` needs strobe bit 0. A ``CTRL`` write ends when the top's copy
+has taken it, before its CONFIG broadcast reaches the partitions, and a read
+of ``CTRL`` returns the top's copy. ``apb_pprot`` is ignored. The counters
+count the events that reach the top over the ring and saturate at 2^32 - 1.
+A clear wins over an event that reaches a counter in the same cycle, and
+that event is lost.
 
 
 TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block has
-no boundary register of its own.
+no boundary register of its own. ``trst_n`` is synchronized to ``tck`` and
+releases after two edges.
 
 ====== ================= ====== ========================================================
 IR     instruction       DR     contents
 ====== ================= ====== ========================================================
-0001   ``IDCODE``        32     0x0ECC_0001; reset instruction
+0001   ``IDCODE``        32     0x0ECC_0001, the reset instruction
 0100   ``MBIST_START``   1      at Update-DR with the bit set, MBIST starts
 0101   ``MBIST_STATUS``  42     captured: bit 0 done, bit 1 running, bits 41:2 fail bits
-1111   ``BYPASS``        1      bypass
-others                   1      bypass
+1111   ``BYPASS``        1      bypass, captures 0
+others                   1      as ``BYPASS``
 ====== ================= ====== ========================================================
 
 In ``MBIST_STATUS`` the five fail bits of partition k are at bits 2 + 5k to
 6 + 5k, in the order of the STATUS response in :doc:`plan` (p0 64x256, p0
-64x28, p1 64x256, p1 64x28, log). The IR captures 0001 in Capture-IR.
+64x28, p1 64x256, p1 64x28, log). They read 0 until done is set. The IR
+captures 0001. ``tap_tdo`` changes on the falling edge of ``tck`` and is 0
+outside Shift-DR and Shift-IR.
+
+MBIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0) over addresses 0 to 255, one operation per core cycle, 2,560 in all.
+Each SRAM takes the addresses below its depth. The controller then waits 16
+cycles for the last compares and reads the STATUS of each partition in turn.
+A partition that does not answer within 256 cycles is reported with all five
+fail bits set. MBIST_EXIT is broadcast when the last status has been read,
+and done rises at the same time.
 
 
 Where requests meet
 -------------------
 
-============================================ ===================================================================
-case                                         outcome
-============================================ ===================================================================
-two records in one cycle                     p0's goes first: to the log if the queue is empty, else into
-                                             the queue
-records with the queue full                  a pop in the same cycle frees one entry; a record that still
-                                             finds no entry is lost and counted, p1's before p0's
-log write against a readout                  the readout waits while records are queued or arriving, at
-                                             most 32 cycles, then takes the log port for one cycle; records
-                                             of that cycle enter the queue
-readout of an index being written            order free: the entry is read as stored in the readout's cycle
-replay against new writes                    new writes wait (``wr_ready`` low) until the replay's last
-                                             transfer; accepted writes drain before the first replay read,
-                                             so the two never interleave on the PHY port
-report during the drain or a replay, older   the replay read pointer moves back to the reported slot, and
-slot than the replay pointer                 the replay runs from there to the same last slot
-report during the drain or a replay, slot    only its replay count rises; the running replay sends it
-not yet reached
-report on an invalid slot                    record with ``link_fatal``, link-retry event, no replay;
-                                             a running replay goes on unchanged
-report outside the 52-slot window            as an invalid slot
-third report for a slot                      as an invalid slot; the running replay still ends at the last
-                                             drained write
-report and a read record in one cycle        one record holds both
-replayed entry with bad parity               the poison codeword is sent with the same slot and
-                                             ``wrreplay``; record with ``replay_parity``
-read meeting ``rd_ready`` low                the read is lost; overrun event and record with ``overrun``
-MBIST_START while MBIST runs                 ignored
-MBIST against writes                         MBIST waits until accepted writes have drained and any replay
-                                             has ended; new writes wait (``wr_ready`` low)
-MBIST against reads                          in the test state reads are dropped, ``rd_valid`` stays low,
-                                             each counts as an overrun, no record is made
-MBIST against reports                        in the test state a report counts as a link-retry event, is
-                                             not replayed and makes no record
-log readout during MBIST                     returns the entry as the test left it
-MBIST exit                                   retry valid flops, replay counts, log pointer and wrap flag
-                                             cleared; a later report on an old slot is fatal
-``CTRL`` write against reads in flight       order free: a read reaching the record stage in the same cycle
-                                             as the CONFIG command uses the old or the new value
-``CNT_CLEAR`` against an event               order free for events in the cycle of the clear
-============================================ ===================================================================
+Data path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - two records in one cycle
+     - p0's record is handled first. It goes to the log when the queue is
+       empty and into the queue otherwise.
+   * - records meeting a full queue
+     - The entry that leaves for the log in the same cycle is free again. A
+       record that still finds no entry is lost and counted as a log
+       overflow, p1's before p0's.
+   * - log write against a log readout
+     - The readout waits while records are queued or arriving, for at most
+       32 cycles, and then takes the log port for one cycle. Records of that
+       cycle go into the queue.
+   * - readout of an index being written
+     - The order is free. The readout returns the entry as stored in the
+       cycle it takes the port.
+   * - read meeting ``rd_ready`` low
+     - The read is lost. It is counted as an overrun and recorded with the
+       ``overrun`` bit.
+   * - link report and a read at the record stage in one cycle
+     - One record holds both.
+   * - ``CTRL`` write against reads in flight
+     - The order is free. A read reaching the record stage in the cycle the
+       CONFIG command arrives uses the old or the new value.
+   * - ``CNT_CLEAR`` against an event
+     - The clear wins, and an event counted in the clear's cycle is lost.
+
+Link retry
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - replay against new writes
+     - New writes wait with ``wr_ready`` low until the replay has ended. The
+       writes accepted before the refusal drain before the first replay
+       read, so new, drained and replayed writes never interleave on the PHY
+       port.
+   * - report during the drain or a replay, for a slot older than the replay
+       read pointer
+     - The read pointer moves back to the reported slot, and the replay runs
+       from there to the same last slot.
+   * - report during the drain or a replay, for a slot not yet reached
+     - Only the slot's replay count rises. The running replay sends it.
+   * - report on an invalid slot, outside the 52-slot window, or third report
+       for a slot
+     - The report is rejected. It makes a record with ``link_fatal`` and a
+       link-retry event, and the slot is not replayed. A running replay goes
+       on unchanged to its last slot.
+   * - replayed entry with bad parity
+     - The poison codeword goes out with the same slot and ``wrreplay`` high,
+       and a record with ``replay_parity`` is made.
+
+MBIST
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - MBIST against writes
+     - From MBIST_ENTER the partition refuses writes. It enters the test
+       state once the accepted writes have drained and any replay has ended.
+   * - MBIST against reads
+     - In the test state reads are dropped with ``rd_valid`` low, and each is
+       counted as an overrun without a record.
+   * - MBIST against reports
+     - In the test state a report is counted as a link-retry event and makes
+       no record.
+   * - MBIST against APB log reads and ``CTRL`` writes
+     - MBIST commands have priority on the ring, so a ``LOG_DATA_LO`` or
+       ``LOG_STATUS`` read and the CONFIG broadcast of a ``CTRL`` write wait
+       until the March sequence and the status reads have finished. A read
+       then returns the log entry as the test left it.
+   * - MBIST_START while MBIST runs
+     - The request is acknowledged and ignored.
+   * - MBIST exit
+     - The retry valid flops, replay counts, log pointer and wrap flag are
+       cleared, so a later report on a slot written before the test is fatal.
 
 
 Resets
 ------
 
-Each reset asserts at once and releases after two edges of its own clock. No
-port accepts a transfer while the logic behind it is in reset.
+Each reset asserts at once and releases through two flops of its own clock.
+No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``core_rst_n`` is low, or the synchronized reset of a partition is
-still active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
+While ``core_rst_n`` is low, or a partition's synchronized reset is still
+active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
 ``wrdata_en`` and ``wrreplay`` low and ignores ``wr_valid``,
 ``rddata_valid`` and ``wrerr``. Its ring node drives its outputs to 0. The
-retry valid flops, the write pointer, the queue, the log pointer and wrap
-flag, the cycle counter and the error counters are cleared. ``CTRL`` returns
-to its reset value. The SRAM contents are kept but unreachable, because every
-valid flop is clear.
+retry valid flops and write pointer, the capture queue, the log pointer and
+wrap flag, the cycle counter, ``log_corrected_en``, the error counters and
+the MBIST controller are reset. The SRAM contents are kept but unreachable,
+because every valid flop is clear.
 
-The APB side sees the core in reset through ``STATUS`` bit 0 and ends core
-accesses with PSLVERR. An access already waiting for the core when the reset
-starts also ends with PSLVERR. The TAP is unaffected, and a running MBIST is
-abandoned. ``MBIST_STATUS`` then reads neither running nor done.
+The APB side sees ``STATUS`` bit 0 high and ends core accesses with PSLVERR,
+including one that was waiting for the core. A request that the core side
+finds already high when its reset ends is acknowledged with an error and not
+executed, so it is never carried out late. A MBIST start request pending from
+the TAP is acknowledged the same way and dropped, and a running MBIST is
+abandoned. ``MBIST_STATUS`` then reads neither running nor done. The TAP
+itself is unaffected.
 
 In the first cycle after the partition's reset ends, ``wr_ready`` is still low
 and rises at the next edge. A read at the PHY port in that cycle is taken and
 returned five cycles later. A report in that cycle names a slot whose valid
-flop is clear, so it is fatal. The APB side sees ``STATUS`` bit 0 fall a few
-pclk cycles later, and the first core access after that is served normally.
+flop is clear, so it is fatal. ``STATUS`` bit 0 falls two pclk edges after
+``core_rst_n`` rises, by which time the core is out of reset, and the first
+core access after that is served.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no access ends. ``LOG_SEL``, ``LOG_DATA_HI`` and the
-request side of the handshake to the core are cleared. A request already seen
-by the core is finished there but not repeated, because the core acts only on
-a request that it has seen rise after seeing it low. The core, the counters,
-the log and the TAP go on unchanged. In the first cycle after the reset ends,
-an access in its setup phase is served normally.
+request side of the handshake are cleared. A request that the core has
+already started is finished there and not repeated, because the core acts
+only on a request that it has seen rise after seeing it low. After the reset
+the slave waits for that acknowledge to fall before it sends its next
+request. The core, the counters, the log and the TAP go on unchanged.
+
+The slave starts an access only at its setup phase. An access in its setup
+phase in the first cycle after the reset ends is served normally. An access
+whose setup phase fell inside the reset is never answered, so the APB master
+must be reset by the same ``presetn``.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~
 
-While ``trst_n`` is low the TAP is in Test-Logic-Reset with ``IDCODE``
-selected and ``tap_tdo`` inactive. A pending MBIST start request is withdrawn
-without reaching the core. A MBIST already running goes on, and its result
-can be read after the reset. In the first ``tck`` cycle after the reset ends
-the TAP leaves Test-Logic-Reset as ``tap_tms`` directs.
+While ``trst_n`` is low, and for two ``tck`` edges after it rises, the TAP is
+in Test-Logic-Reset with ``IDCODE`` selected and ``tap_tdo`` at 0. A MBIST
+start request is withdrawn. If the core had already seen it, MBIST runs, and
+otherwise it never starts. A running MBIST goes on, and its result can be read
+after the reset. In the first ``tck`` cycle after the reset ends, the TAP
+leaves Test-Logic-Reset as ``tap_tms`` directs.
