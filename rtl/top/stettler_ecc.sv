@@ -561,16 +561,31 @@ module stettler_ecc (
     .readout_data         (readout_data)
   );
 
-  // error counters, on group 1
-  error_counters u_error_counters (
+  // error counters, channels 0 to 3 on group 0 and 4 to 7 on group 1
+  logic [31:0] counter_data_low;
+  logic [31:0] counter_data_high;
+
+  error_counters u_error_counters_low (
+    .clk       (group_clock[0]),
+    .rst_n     (core_reset_n),
+    .event_in  (ring_rsp_event[0][43:0]),
+    .clear     (counter_clear),
+    .read_pc   (counter_pc[2:0]),
+    .read_kind (counter_kind),
+    .read_data (counter_data_low)
+  );
+
+  error_counters u_error_counters_high (
     .clk       (group_clock[1]),
     .rst_n     (core_reset_n),
-    .event_in  (ring_rsp_event[0]),
+    .event_in  (ring_rsp_event[0][87:44]),
     .clear     (counter_clear),
-    .read_pc   (counter_pc),
+    .read_pc   (counter_pc[2:0]),
     .read_kind (counter_kind),
-    .read_data (counter_data)
+    .read_data (counter_data_high)
   );
+
+  assign counter_data = counter_pc[3] ? counter_data_high : counter_data_low;
 
   // ring responses
   logic        rsp_valid;
