@@ -1,0 +1,89 @@
+# Top constraints for every mode
+
+# Clock margins
+set_clock_uncertainty -setup 30 [get_clocks $core_clocks]
+set_clock_uncertainty -setup 100 [get_clocks pclk]
+set_clock_uncertainty -setup 400 [get_clocks tck]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load of every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set tap_outside [at_mean_arrival tck]
+
+# PHY ports
+# The top adds no register here, so these pass straight to the partitions.
+set phy_inputs [get_ports -filter "direction == input" phy_*]
+set phy_outputs [get_ports -filter "direction == output" phy_*]
+set_input_delay {*}$core_outside -max 350 $phy_inputs
+set_input_delay {*}$core_outside -min 0 $phy_inputs
+set_output_delay {*}$core_outside -max 350 $phy_outputs
+set_output_delay {*}$core_outside -min 0 $phy_outputs
+
+# Controller ports
+set controller_inputs [get_ports -filter "direction == input" ctl_*]
+set controller_outputs [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$core_outside -max 500 $controller_inputs
+set_input_delay {*}$core_outside -min 0 $controller_inputs
+set_output_delay {*}$core_outside -max 500 $controller_outputs
+set_output_delay {*}$core_outside -min 0 $controller_outputs
+
+# TAP ports
+# tap_tdo leaves a falling-edge register and is taken at the next rising edge.
+set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_outside -min 0 [get_ports {tap_tms tap_tdi}]
+set_output_delay {*}$tap_outside -max 8000 [get_ports tap_tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
+
+# Mode pins
+# test_mode and scan_en are held by case analysis in every mode.
+set_input_delay {*}$core_outside -max 2000 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
+
+# Resets
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside 0 [get_ports presetn]
+set_input_delay {*}$tap_outside 0 [get_ports trst_n]
+
+# Bound the raw core reset to two core periods, enough to cross the strip to
+# u_chan7. It reaches only reset synchronizers in func and mbist, and in test
+# modes, where it bypasses them, the tester changes it only between captures.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 2000
+
+# Bound the APB and TAP resets to one APB period, for the same reasons.
+set_max_delay -ignore_clock_latency -from [get_ports {presetn trst_n}] 4000
+
+# Drop the hold checks of the raw resets because they have no fixed timing
+# against any clock.
+set_false_path -hold -from [get_ports {core_rst_n presetn trst_n}]
+
+# APB and core crossings
+# Requests, acknowledges and status pass two-stage synchronizers, and the data
+# beside them is held until the synchronized handshake has been seen. One core
+# period keeps the bits of each word within a cycle of each other.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $core_clocks] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks pclk] 1000
+
+# Drop the hold checks of the APB crossings because the clocks are asynchronous.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks $core_clocks]
+set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks pclk]
+
+# TAP and core crossings
+# The MBIST start request and the status bits are synchronized, and the fail
+# bits are read only while the synchronized done flag is set. The bound is the
+# same as for APB.
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clocks] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks tck] 1000
+
+# Drop the hold checks of the TAP crossings because the clocks are asynchronous.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clocks]
+set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks tck]

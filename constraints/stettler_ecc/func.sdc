@@ -1,0 +1,51 @@
+# Top functional mode
+
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name pclk -period 4000 [get_ports pclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set core_clocks {core_clk}
+
+# Hold the test pins at their functional values
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Cut the test leg of the APB clock mux
+# Case analysis on test_mode selects pclk, but the timer's clock search still
+# sees group 0's clock through the mux, so the leg is cut as well.
+set_disable_timing -from B1 -to Y [get_cells u_pclk_mux]
+
+# Cut the delayed legs of the group clock muxes
+# The stagger holds each delay select low outside shift, so the delay steps
+# carry no clock here.
+set_disable_timing -from B1 -to Y [get_cells {u_stagger.u_mux_g1 u_stagger.u_mux_g2 u_stagger.u_mux_g3}]
+
+# Hold the chain inputs, which are read only in shift
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Read the shared part beside this file, or from the checkout when the flow
+# reads a copy of this file
+set shared [file join [file dirname [info script]] common.sdc]
+if {![file exists $shared]} {
+  set shared constraints/stettler_ecc/common.sdc
+}
+source $shared
+
+# APB ports
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_outside -max 1800 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 1800 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan ports
+set scan_outputs [get_ports {scan_out[*] scan_phase}]
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2000 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# Allow the scan outputs one shift period. The tester strobes them only in
+# shift, which starts at least one shift period after the mode pins change.
+set_max_delay 5000 -to $scan_outputs
