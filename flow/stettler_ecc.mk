@@ -16,7 +16,7 @@ CHANNEL_LIB ?= $(CHANNEL_VIEWS)/ecc_channel_SS.lib
 TOP_FLOW = flow/common/setup.tcl flow/common/scan.tcl
 TOP_ENV = DESIGN=stettler_ecc RESULTS=$(abspath $(TOP_DIR)) FLOW_DIR=$(ROOT)/flow \
           FLOW_THREADS=$(TOP_THREADS) MACRO_LEFS="$(abspath $(CHANNEL_LEF))" \
-          MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath $(TOP_DIR)/flow.sdc)
+          MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath $(TOP_SDC))
 
 # Hash the content of a stage's inputs and its command
 # The key file is rewritten only when the hash changes, so a stage reruns after
@@ -52,13 +52,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 	  $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
 	@grep -h "cells" $(TOP_DIR)/results.rpt | head -5
 
-# Constraints for the layout, as written
-$(TOP_DIR)/flow.sdc: $(TOP_SDC)
-	@mkdir -p $(TOP_DIR)
-	cp $< $@
-
 # Floorplan, partitions, ports, power grid and scan flops
-$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(TOP_DIR)/flow.sdc $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
                           $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/stettler_ecc/pdn.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 
@@ -66,7 +61,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
 	$(call top_stage,floorplan,flow/stettler_ecc/floorplan.tcl,STAGE_NETLIST=$(abspath $(TOP_DIR)/synth.v))
 
 # Placement, scan stitching and repair
-$(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/flow.sdc $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
+$(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
                       $(TOP_FLOW) flow/stettler_ecc/place.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 
