@@ -24,13 +24,7 @@ set_disable_timing -from B1 -to Y [get_cells {u_stagger.u_mux_g1 u_stagger.u_mux
 # Hold the chain inputs, which are read only in shift
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# Read the shared part beside this file, or from the checkout when the flow
-# reads a copy of this file
-set shared [file join [file dirname [info script]] common.sdc]
-if {![file exists $shared]} {
-  set shared constraints/stettler_ecc/common.sdc
-}
-source $shared
+source [file join [file dirname [info script]] common.sdc]
 
 # APB ports
 # In capture the APB registers run on group 0's clock, and the tester drives

@@ -32,13 +32,7 @@ set_disable_timing -from A1 -to Y [get_cells u_pclk_mux]
 # carry no clock here.
 set_disable_timing -from A1 -to Y [get_cells {u_stagger.u_mux_g1 u_stagger.u_mux_g2 u_stagger.u_mux_g3}]
 
-# Read the shared part beside this file, or from the checkout when the flow
-# reads a copy of this file
-set shared [file join [file dirname [info script]] common.sdc]
-if {![file exists $shared]} {
-  set shared constraints/stettler_ecc/common.sdc
-}
-source $shared
+source [file join [file dirname [info script]] common.sdc]
 
 # APB ports
 # In shift the APB registers run on group 0's clock.
