@@ -510,7 +510,8 @@ Top ``stettler_ecc``
 unit                clock      function
 =================== ========== ===========================================================
 ``apb_regs``        pclk       APB4 slave, registers, request and acknowledge to core
-``error_counters``  core_clk   five saturating counters per pseudo-channel from the events
+``error_counters``  core_clk   five saturating counters per pseudo-channel from the events,
+                               in two banks (channels 0 to 3 and 4 to 7)
 ``log_readout``     core_clk   LOG_READ and STATUS over the ring for APB, with time-out
 ``mbist_ctrl``      core_clk   March sequence over the ring for all 40 SRAMs
 ``jtag_tap``        tck        TAP controller, IDCODE, BYPASS and the MBIST instructions
@@ -631,8 +632,10 @@ Clock gates are ``clock_gate`` wrappers on ICG cells with their test enable
 tied to ``test_mode``, except the four stagger gates. Chains must be within
 10% of each other in length. At the planned 5,400 flops per partition a
 partition chain holds 1,350 flops, so the top's two chains fit when the top
-has at most about 2,970 scanned flops. The chain report of the first scan
-insertion decides whether the top needs a third chain.
+has at most about 2,970 scanned flops. The 80 event counters alone hold 2,560,
+so they are split into two banks, channels 0 to 3 in group 0 and 4 to 7 in
+group 1, and each bank's flops join the chain of its group. The chain report
+of the scan insertion gives the lengths.
 
 
 Floorplan
