@@ -207,38 +207,39 @@ module shift_stagger (
 
   assert property (quiet_switch);
 
-  // group gates
+  // Tie each gate's test enable low, because a gate forced open in test mode
+  // would shift every group on the same edge.
   logic gate_clock_g0;
   logic gate_clock_g1;
   logic gate_clock_g2;
   logic gate_clock_g3;
 
-  ICGx1_ASAP7_75t_R u_gate_g0 (
-    .CLK  (core_clk),
-    .ENA  (gate_enable[0]),
-    .SE   (1'b0),
-    .GCLK (gate_clock_g0)
+  clock_gate u_gate_g0 (
+    .clk       (core_clk),
+    .enable    (gate_enable[0]),
+    .test_en   (1'b0),
+    .gated_clk (gate_clock_g0)
   );
 
-  ICGx1_ASAP7_75t_R u_gate_g1 (
-    .CLK  (core_clk),
-    .ENA  (gate_enable[1]),
-    .SE   (1'b0),
-    .GCLK (gate_clock_g1)
+  clock_gate u_gate_g1 (
+    .clk       (core_clk),
+    .enable    (gate_enable[1]),
+    .test_en   (1'b0),
+    .gated_clk (gate_clock_g1)
   );
 
-  ICGx1_ASAP7_75t_R u_gate_g2 (
-    .CLK  (core_clk),
-    .ENA  (gate_enable[2]),
-    .SE   (1'b0),
-    .GCLK (gate_clock_g2)
+  clock_gate u_gate_g2 (
+    .clk       (core_clk),
+    .enable    (gate_enable[2]),
+    .test_en   (1'b0),
+    .gated_clk (gate_clock_g2)
   );
 
-  ICGx1_ASAP7_75t_R u_gate_g3 (
-    .CLK  (core_clk),
-    .ENA  (gate_enable[3]),
-    .SE   (1'b0),
-    .GCLK (gate_clock_g3)
+  clock_gate u_gate_g3 (
+    .clk       (core_clk),
+    .enable    (gate_enable[3]),
+    .test_en   (1'b0),
+    .gated_clk (gate_clock_g3)
   );
 
   // shift-only delay steps
