@@ -26,6 +26,10 @@ module shift_stagger (
     TARGET_IDLE
   } target_t;
 
+  // Closed cycles after a switch of the enables or delay selects, so that they
+  // have one whole 5 ns shift period to cross the strip before the next pulse.
+  localparam logic [1:0] SETTLE_LAST = 2'd3;
+
   // own reset, never bypassed
   logic stagger_rst_n;
 
@@ -51,7 +55,7 @@ module shift_stagger (
   // decide the mode after the closing gap
   state_t     state;
   target_t    target;
-  logic       count;
+  logic [1:0] count;
   logic       capture_armed;
   logic [2:0] phase;
   logic [3:0] gate_enable;
@@ -73,7 +77,7 @@ module shift_stagger (
   // step the stagger state
   state_t     next_state;
   target_t    next_target;
-  logic       next_count;
+  logic [1:0] next_count;
   logic       next_capture_armed;
   logic [2:0] next_phase;
   logic [3:0] next_gate_enable;
@@ -94,19 +98,22 @@ module shift_stagger (
       FUNC: begin
         if (test_mode) begin
           next_state = CLOSING;
-          next_count = 1'b0;
+          next_count = 2'd0;
           next_capture_armed = 1'b0;
           next_gate_enable = 4'b0000;
         end
       end
 
+      // Switch only after two closed cycles, so that the last pulse has left
+      // the longest delay string before its mux select moves.
       CLOSING: begin
         next_gate_enable = 4'b0000;
-        if (!count) begin
-          next_count = 1'b1;
+        if (count == 2'd0) begin
+          next_count = 2'd1;
         end else begin
           next_state = SETTLE;
           next_target = closing_target;
+          next_count = 2'd0;
           next_capture_armed = 1'b0;
           next_delay_select = {3{closing_target == TARGET_SHIFT}};
           next_scan_enable = {4{closing_target == TARGET_SHIFT}};
@@ -114,26 +121,30 @@ module shift_stagger (
       end
 
       SETTLE: begin
-        next_count = 1'b0;
         next_phase = 3'd0;
-        case (target)
-          TARGET_FUNC: begin
-            next_state = FUNC;
-            next_gate_enable = 4'b1111;
-          end
-          TARGET_SHIFT: begin
-            next_state = SHIFT;
-            next_gate_enable = 4'b0001;
-          end
-          TARGET_CAPTURE: begin
-            next_state = CAPTURE;
-            next_gate_enable = 4'b1111;
-          end
-          default: begin
-            next_state = IDLE;
-            next_gate_enable = 4'b0000;
-          end
-        endcase
+        if (count != SETTLE_LAST) begin
+          next_count = count + 2'd1;
+        end else begin
+          next_count = 2'd0;
+          case (target)
+            TARGET_FUNC: begin
+              next_state = FUNC;
+              next_gate_enable = 4'b1111;
+            end
+            TARGET_SHIFT: begin
+              next_state = SHIFT;
+              next_gate_enable = 4'b0001;
+            end
+            TARGET_CAPTURE: begin
+              next_state = CAPTURE;
+              next_gate_enable = 4'b1111;
+            end
+            default: begin
+              next_state = IDLE;
+              next_gate_enable = 4'b0000;
+            end
+          endcase
+        end
       end
 
       SHIFT: begin
@@ -145,17 +156,18 @@ module shift_stagger (
           next_gate_enable = 4'b0001;
         end else begin
           next_state = CLOSING;
-          next_count = 1'b0;
+          next_count = 2'd1;
           next_capture_armed = test_mode;
           next_gate_enable = 4'b0000;
         end
       end
 
       CAPTURE: begin
-        if (!count) begin
-          next_count = 1'b1;
+        if (count == 2'd0) begin
+          next_count = 2'd1;
         end else begin
           next_state = IDLE;
+          next_count = 2'd0;
           next_gate_enable = 4'b0000;
         end
       end
@@ -163,13 +175,13 @@ module shift_stagger (
       IDLE: begin
         if (!test_mode || shift_request) begin
           next_state = CLOSING;
-          next_count = 1'b0;
+          next_count = 2'd1;
         end
       end
 
       default: begin
         next_state = CLOSING;
-        next_count = 1'b0;
+        next_count = 2'd0;
         next_gate_enable = 4'b0000;
       end
     endcase
@@ -179,7 +191,7 @@ module shift_stagger (
     if (!stagger_rst_n) begin
       state <= FUNC;
       target <= TARGET_FUNC;
-      count <= 1'b0;
+      count <= 2'd0;
       capture_armed <= 1'b0;
       phase <= 3'd0;
       gate_enable <= 4'b1111;
@@ -197,15 +209,26 @@ module shift_stagger (
     end
   end
 
-  // Scan enables and delay selects may change only at an edge with no gate enabled before
-  // or after it, because the partitions time them against the next group edge.
+  // Every gate is closed at the edge before a switch, at the switch and at the
+  // four edges after it. This is the proof for the 5-cycle multicycle path from
+  // the enable and select registers to the flops of every group.
+  logic switching;
+
+  assign switching = (next_scan_enable != scan_enable_group) || (next_delay_select != delay_select);
+
   property quiet_switch;
     @(posedge core_clk) disable iff (!stagger_rst_n)
-      ((next_scan_enable != scan_enable_group) || (next_delay_select != delay_select))
-        |-> ((gate_enable == 4'b0000) && (next_gate_enable == 4'b0000));
+      switching |-> (gate_enable == 4'b0000) && ($past(gate_enable) == 4'b0000);
+  endproperty
+
+  property quiet_settle;
+    @(posedge core_clk) disable iff (!stagger_rst_n)
+      ($past(switching, 1) || $past(switching, 2) || $past(switching, 3) || $past(switching, 4))
+        |-> (gate_enable == 4'b0000);
   endproperty
 
   assert property (quiet_switch);
+  assert property (quiet_settle);
 
   // Tie each gate's test enable low, because a gate forced open in test mode
   // would shift every group on the same edge.
