@@ -30,13 +30,13 @@ module shift_stagger (
   // have one whole 5 ns shift period to cross the strip before the next pulse.
   localparam logic [1:0] SETTLE_LAST = 2'd3;
 
-  // own reset, never bypassed
+  // reset, direct from core_rst_n in test mode
   logic stagger_rst_n;
 
   reset_sync u_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_out_n (stagger_rst_n)
   );
 
@@ -83,6 +83,7 @@ module shift_stagger (
   logic [3:0] next_gate_enable;
   logic [3:1] next_delay_select;
   logic [3:0] next_scan_enable;
+  logic       next_scan_phase;
 
   always_comb begin
     next_state = state;
@@ -187,6 +188,9 @@ module shift_stagger (
     endcase
   end
 
+  // mark the cycle that ends in a group 0 shift edge
+  assign next_scan_phase = (next_state == SHIFT) && next_gate_enable[0];
+
   always_ff @(posedge core_clk) begin
     if (!stagger_rst_n) begin
       state <= FUNC;
@@ -197,6 +201,7 @@ module shift_stagger (
       gate_enable <= 4'b1111;
       delay_select <= 3'b000;
       scan_enable_group <= 4'b0000;
+      scan_phase <= 1'b0;
     end else begin
       state <= next_state;
       target <= next_target;
@@ -206,6 +211,7 @@ module shift_stagger (
       gate_enable <= next_gate_enable;
       delay_select <= next_delay_select;
       scan_enable_group <= next_scan_enable;
+      scan_phase <= next_scan_phase;
     end
   end
 
@@ -329,14 +335,5 @@ module shift_stagger (
   );
 
   assign group_clock[0] = gate_clock_g0;
-
-  // mark shift edges for the tester
-  always_ff @(posedge gate_clock_g0) begin
-    if (!stagger_rst_n) begin
-      scan_phase <= 1'b0;
-    end else begin
-      scan_phase <= scan_enable_group[0] & ~scan_phase;
-    end
-  end
 
 endmodule
