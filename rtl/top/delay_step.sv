@@ -8,7 +8,9 @@ module delay_step (
   logic first_net;
   logic second_net;
 
-  // Chain three HB4xp67 cells for one step of about 200 ps at the slow corner.
+  // Two HB4xp67 and one HB3xp67 give about 225 ps rising at the slow corner.
+  // The step must stay between about 213 ps for the group 2 to 3 margin and
+  // 236 ps for the group 3 to group 0 wrap, and three HB4xp67 give 247 ps.
   HB4xp67_ASAP7_75t_R u_buffer_0 (
     .A (clk_in),
     .Y (first_net)
@@ -19,7 +21,7 @@ module delay_step (
     .Y (second_net)
   );
 
-  HB4xp67_ASAP7_75t_R u_buffer_2 (
+  HB3xp67_ASAP7_75t_R u_buffer_2 (
     .A (second_net),
     .Y (clk_out)
   );
