@@ -514,7 +514,8 @@ module stettler_ecc (
     .response_data        (apb_response_data)
   );
 
-  // core side of the registers
+  // Run the core side of the registers, the log readout and MBIST on group 1
+  // and the ring and the APB clock on group 0, to even out the top's two chains.
   logic        log_corrected_en;
   logic        config_valid;
   logic        config_grant;
@@ -531,7 +532,7 @@ module stettler_ecc (
   logic [63:0] readout_data;
 
   apb_core_port u_apb_core_port (
-    .clk                  (group_clock[0]),
+    .clk                  (group_clock[1]),
     .rst_n                (core_reset_n),
     .request              (apb_request),
     .request_target       (apb_request_target),
@@ -601,7 +602,7 @@ module stettler_ecc (
   logic       readout_cmd_grant;
 
   log_readout u_log_readout (
-    .clk         (group_clock[0]),
+    .clk         (group_clock[1]),
     .rst_n       (core_reset_n),
     .start       (readout_start),
     .status      (readout_status),
@@ -639,7 +640,7 @@ module stettler_ecc (
   end
 
   mbist_ctrl u_mbist_ctrl (
-    .clk                 (group_clock[0]),
+    .clk                 (group_clock[1]),
     .rst_n               (core_reset_n),
     .start_request       (mbist_start_request),
     .start_acknowledge   (mbist_start_acknowledge),
