@@ -82,4 +82,21 @@ foreach clock [all_clocks] {
 }
 puts $summary [format "stettler_ecc place total      WNS %8.1f ps TNS %10.1f ps" \
   [worst_slack -max] [total_negative_slack -max]]
+
+# count the top's own cells, taps and partitions aside
+set cells 0
+set flops 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]] || [string match ASYNC_DFF* [$master getName]]} {
+    incr flops
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts $summary [format "stettler_ecc place cells %d, flops %d, cell area %.0f um2" $cells $flops $area]
 close $summary
