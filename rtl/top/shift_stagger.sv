@@ -217,10 +217,13 @@ module shift_stagger (
 
   // Every gate is closed at the edge before a switch, at the switch and at the
   // four edges after it. This is the proof for the 5-cycle multicycle path from
-  // the enable and select registers to the flops of every group.
+  // the enable and select registers to the flops of every group. A reset in test
+  // mode restarts the stagger with the gates open, so core_rst_n must stay high
+  // from the rise of scan_en to the end of capture.
   logic switching;
 
-  assign switching = (next_scan_enable != scan_enable_group) || (next_delay_select != delay_select);
+  assign switching = stagger_rst_n
+                     && ((next_scan_enable != scan_enable_group) || (next_delay_select != delay_select));
 
   property quiet_switch;
     @(posedge core_clk) disable iff (!stagger_rst_n)
@@ -229,7 +232,10 @@ module shift_stagger (
 
   property quiet_settle;
     @(posedge core_clk) disable iff (!stagger_rst_n)
-      ($past(switching, 1) || $past(switching, 2) || $past(switching, 3) || $past(switching, 4))
+      ($past(switching, 1)
+        || ($past(switching, 2) && $past(stagger_rst_n, 1))
+        || ($past(switching, 3) && $past(stagger_rst_n, 2) && $past(stagger_rst_n, 1))
+        || ($past(switching, 4) && $past(stagger_rst_n, 3) && $past(stagger_rst_n, 2) && $past(stagger_rst_n, 1)))
         |-> (gate_enable == 4'b0000);
   endproperty
 
