@@ -43,6 +43,9 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
 }
 read_rtl -top $top -arrays words {*}$parameters {*}$rtl_args
 set_thread_count $::env(FLOW_THREADS)
+if {[info exists ::env(SYNTH_RESETS)] && [string trim $::env(SYNTH_RESETS)] ne ""} {
+  set_reset_inputs [split [string trim $::env(SYNTH_RESETS)]]
+}
 
 # Read constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
