@@ -49,7 +49,7 @@ $(ECC_DIR)/synth.v: $(ECC_DIR)/synth.key
 	@mkdir -p $(ECC_LOGS)
 	@echo "synthesis of ecc_channel $(ECC_PARAMS)"
 	SYNTH_TOP=ecc_channel SYNTH_OUT=$(abspath $(ECC_DIR)) SYNTH_FILES="$(abspath $(ECC_RTL))" \
-	SYNTH_SDC=$(abspath $(ECC_SDC)) SYNTH_PARAMS="$(ECC_PARAMS)" SYNTH_MACRO_LIBS="$(ECC_MACRO_LIBS)" \
+	SYNTH_SDC=$(abspath $(ECC_SDC)) SYNTH_PARAMS="$(ECC_PARAMS)" SYNTH_MACRO_LIBS="$(ECC_MACRO_LIBS)" SYNTH_RESETS=core_rst_n \
 	  $(SYNTH_RUN) > $(ECC_LOGS)/synth.log 2>&1 || { tail -20 $(ECC_LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECC_LOGS)/synth.log
 	@scripts/cell_count $(ECC_DIR)/cells.rpt | tee $(ECC_DIR)/cell_count.txt
