@@ -109,8 +109,8 @@ run yet.
      - serious
      - Shift-only delay of g steps after gate g behind a clock mux that func
        and capture bypass, and a stagger report of latest against earliest
-       arrival. The derivation in the specification sets the step at
-       215 ps or more.
+       arrival. The derivation in the specification bounds the step to 213
+       to 236 ps, and it is sized at about 225 ps.
      - stagger report from flat timing (pending)
    * - DR-11
      - The plan's own cell and macro areas need about 15,600 um2 at 52%,
@@ -165,8 +165,9 @@ run yet.
      - The scan ports run on a divided clock whose phase the tester can't
        see, so it can't place scan data against the right edge.
      - moderate
-     - Top output ``scan_phase``, registered on group 0's clock, toggling at
-       every group 0 shift edge.
+     - Top output ``scan_phase``, a ``core_clk`` register that is high in the
+       core cycle ending in each group 0 shift edge, so the tester knows
+       every group's edge.
      - scan shift simulation driven from ``scan_phase`` (pending)
    * - L-5
      - A second report taken after the drain names a slot whose age includes

@@ -108,8 +108,8 @@ mbist        0              0           TAP sequence below, no traffic needed
 ============ ============== =========== ==============================================
 
 In test mode the reset synchronizers are bypassed, so ``core_rst_n`` reaches
-the flops directly. Hold it high during shift and capture unless a pattern
-needs it. The stagger logic keeps its own synchronized reset.
+the flops directly, the stagger logic's included. A reset restarts the
+stagger with its gates open, so the sequence below keeps ``core_rst_n`` high.
 
 Groups and chains
 ~~~~~~~~~~~~~~~~~
@@ -125,38 +125,39 @@ Shift sequence
 ~~~~~~~~~~~~~~
 
 ``scan_en`` passes a two-flop synchronizer on ``core_clk``, and the stagger
-logic registers one enable per group on the free-running ``core_clk``. An
-enable changes only while every group gate is closed, and each gate stays
-closed for at least one core cycle around the change. Shift runs in frames of
-five core cycles. In a frame, group g's gate passes core edge E0 + g, where E0
-is group 0's edge, and the fifth edge reaches no group. Group g's edge then
-passes g delay steps of about 215 ps.
+logic registers one enable per group on the free-running ``core_clk``. Shift
+runs in frames of five core cycles. In a frame, group g's gate passes core
+edge E0 + g, where E0 is group 0's edge, and edge E0 + 4 reaches no group.
+Group g's edge then passes g delay steps of about 225 ps. The enables switch
+only with every gate closed, at the edge before the switch and at the four
+edges after it.
 
-``scan_phase`` toggles at every group 0 shift edge. Use it to find E0, since
-you can't see the divider otherwise.
+``scan_phase`` is high in the core cycle that ends at E0 and low otherwise.
+Use it to find E0, since you can't see the divider otherwise.
 
-1. Set ``test_mode`` to 1 and ``scan_en`` to 1. The gates close and the
+1. Hold ``core_rst_n`` high from here to the end of the capture window.
+2. Set ``test_mode`` to 1 and ``scan_en`` to 1. The gates close, and the
    enables and delay selects switch while they are closed.
-2. Wait for the first toggle of ``scan_phase``. That edge is E0 of the first
-   frame, and it has already shifted group 0.
-3. In each frame, present the next bit on the scan inputs of group g before
+3. Wait for ``scan_phase``. The edge at the end of its high cycle is E0 of
+   the first frame.
+4. In each frame, present the next bit on the scan inputs of group g before
    its edge E0 + g and take the bit on its scan outputs after it.
-4. A frame is followed by another while ``scan_en`` is high at core edge
+5. A frame is followed by another while ``scan_en`` is high at core edge
    E0 + 2 of that frame. Keep ``scan_en`` high until the frame that shifts the
    last bit.
 
 Capture window
 ~~~~~~~~~~~~~~
 
-5. Lower ``scan_en`` so that it is low at edge E0 + 2 of the last shift frame.
-   That frame completes. The gates then stay closed while the enables fall
-   and the clock muxes switch to the undelayed path.
-6. All four gates open together for core edges E0 + 8 and E0 + 9 of the last
-   frame, which launch and capture at 1.0 GHz with no stagger between the
-   groups. ``scan_phase`` returns to 0 at the launch edge.
-7. The gates stay closed until ``scan_en`` rises again. Group 0's first shift
-   edge comes six core edges after the first edge at which ``scan_en`` is
-   high, marked by a toggle of ``scan_phase``, and unloading starts there.
+6. Lower ``scan_en`` so that it is low at edge E0 + 2 of the last shift frame.
+   That frame completes. The enables fall and the clock muxes switch to the
+   undelayed path at edge E0 + 5, with every gate closed.
+7. All four gates open together for core edges E0 + 10 and E0 + 11 of the
+   last frame, which launch and capture at 1.0 GHz with no stagger between the
+   groups.
+8. The gates stay closed until ``scan_en`` rises again. Group 0's first shift
+   edge comes eight core edges after the first edge at which ``scan_en`` is
+   high, and ``scan_phase`` marks it. Unloading starts there.
 
 When ``test_mode`` falls, the running frame or capture window completes,
 the gates close while the enables and muxes return to func, and then all
@@ -166,7 +167,8 @@ MBIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~
 
 MBIST tests all 40 SRAMs, five in each partition, over the service ring. It
-needs no traffic to stop first. The partitions refuse writes, finish any
+runs March C- over 256 addresses, 2,560 operations at one per core cycle, and
+then reads the status of each partition. It needs no traffic to stop first. The partitions refuse writes, finish any
 replay and drop reads while it runs.
 
 1. Load instruction ``MBIST_START`` (0100) and shift a 1 into its one-bit

@@ -39,8 +39,8 @@ port            dir   width level     clock      meaning
 ``scan_in``     in    34/4  top/part. group      chain inputs; top chain 4k + c is chain c of
                                                  partition k, 32 and 33 are the top's
 ``scan_out``    out   34/4  top/part. group      chain outputs; tied low in the partition RTL
-``scan_phase``  out   1     top       shift_g0   toggles at every group 0 shift edge, 0 outside
-                                                 shift
+``scan_phase``  out   1     top       core_clk   high in the core cycle that ends in a group 0
+                                                 shift edge
 ``chan_id``     in    3     partition static     partition index, tied to K at the top
 =============== ===== ===== ========= ========== ===============================================
 

@@ -579,37 +579,39 @@ Group clocks
 ~~~~~~~~~~~~
 
 ``shift_stagger`` runs a modulo-5 phase counter on ``core_clk``. In shift
-mode the ICG gate of group g passes core cycle g of every five, which gives
-each group a 200 MHz clock with the gates exactly one core period apart.
-These four gates are the design's own ICG cells, not ``clock_gate`` wrappers.
-Each group's clock then passes g ``delay_step`` wrappers behind a clock mux.
-Func and capture select the bypass, so they see no added skew. The mux select
-changes only while all four gates are closed.
+mode the gate of group g passes core cycle g of every five, which gives each
+group a 200 MHz clock with the gates one core period apart. The four gates are
+``clock_gate`` wrappers with their test enable tied low, because a gate forced
+open in test mode would shift every group on the same edge. Each group's
+clock then passes g ``delay_step`` wrappers behind a clock mux. Func and
+capture select the bypass, so they see no added skew.
 
 Scan enables
 ~~~~~~~~~~~~
 
 ``scan_en`` can't reach four staggered groups within its 2 ns budget, so
 ``shift_stagger`` synchronizes it through two flops and registers it once for
-each group. The per-group enables are
-registered on the free-running ``core_clk``, never on a gated group clock.
-A register on the gated clock would update only at its group's next pulse,
-which is the first pulse of the capture window, so that pulse would shift
-instead of launching. Shift runs in frames of five core cycles, one edge for each group and a
-fifth that reaches none. The stagger logic looks at the synchronized
-``scan_en`` once per frame, after the frame's last group edge. When it has
-changed, all gates stay closed for three core cycles, and the enables and
-delay selects change at the middle edge of these, so that no gate passes the
-edge before or after a change. The test protocol in :doc:`integration`
-counts the resulting delay.
+each group. The per-group enables are registered on the free-running
+``core_clk``, never on a gated group clock. A register on the gated clock
+would update only at its group's next pulse, which is the first pulse of the
+capture window, so that pulse would shift instead of launching.
+
+Shift runs in frames of five core cycles, one edge for each group and a fifth
+that reaches none. The stagger logic looks at the synchronized ``scan_en``
+once per frame, after the frame's last group edge. The enables and the delay
+selects switch at one core edge, and every gate is closed at the edge before
+the switch, at the switch and at the four edges after it. An enable therefore
+has one whole 5 ns shift period to cross the strip, and the constraints time
+it as a five-cycle path of ``core_clk``, which assertions in the RTL prove.
+The test protocol in :doc:`integration` counts the resulting delay.
 
 Phase marker
 ~~~~~~~~~~~~
 
 The tester supplies ``core_clk`` but can't see the phase counter. The top
-output ``scan_phase`` is a register on ``shift_g0``, outside the chains, that
-toggles at every group 0 shift edge and is 0 in func mode. Group g's edge
-follows group 0's by g core cycles and g delay steps.
+output ``scan_phase`` is a ``core_clk`` register, outside the chains, that is
+high only in the core cycle that ends in a group 0 shift edge and low in func
+mode. Group g's edge follows group 0's by g core cycles and g delay steps.
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -619,6 +621,11 @@ per-group enables then fall and the clock muxes switch to the bypass with the
 gates closed, and all four gates open together for two core cycles, which
 launch and capture at 1.0 GHz. The gates then stay closed until ``scan_en``
 rises again or ``test_mode`` falls.
+
+In test mode the stagger logic, like every other register, takes
+``core_rst_n`` without its synchronizer. A reset restarts it with the gates
+open, so ``core_rst_n`` must stay high from the rise of ``scan_en`` to the end
+of the capture window.
 
 Chains
 ~~~~~~
@@ -753,26 +760,33 @@ group g and the earliest edge of group g + 1 at SS is
 
   T + 0.95 (L + (g + 1) d) - 1.05 (L + g d) - s = T - 0.1 L - s + (0.95 - 0.1 g) d
 
-with T = 1.0 ns. The specification asks for 1.0 ns. With L = 0.6 ns and s
-equal to the 100 ps skew target:
+with T = 1.0 ns. A group further east has a longer tree, which only adds to
+this gap. The wrap from group 3 to group 0 of the next frame is the other way
+round. Group 0 sits nearest the root, and its tree can be up to 100 ps (the
+skew target) shorter than group 3's, so that gap is
 
-=========================== ========== ========== ==========
-pair                        d = 0      d = 200 ps d = 215 ps
-=========================== ========== ========== ==========
-group 0 to 1                0.84 ns    1.03 ns    1.04 ns
-group 1 to 2                0.84 ns    1.01 ns    1.02 ns
-group 2 to 3                0.84 ns    0.99 ns    1.00 ns
-group 3 to group 0, next    1.84 ns    1.21 ns    1.16 ns
-=========================== ========== ========== ==========
+  2 T + 0.95 (L - 0.1) - 1.05 (L + 3 d) - s = 2 T - 0.1 L - 0.095 - s - 3.15 d
 
-The last pair is the tightest because the earlier group's longer delay string
-is derated late. The step must therefore be at least 215 ps at SS, late
-derate applied, unless flat timing shows less spread inside a group. Groups
-further east have longer trees, which only adds to the gap. Delaying each
-group's tree in func mode instead would put over 200 ps of skew into func,
-against the 100 ps target, which is why the delay is shift-only. The stagger
-report compares the latest clock arrival in group g with the earliest in
-group g + 1, at SS with OCV.
+The specification asks for 1.0 ns everywhere. With L = 0.6 ns and s equal to
+the 100 ps skew target:
+
+=========================== ========== ========== ========== ==========
+pair                        d = 0      d = 213 ps d = 225 ps d = 236 ps
+=========================== ========== ========== ========== ==========
+group 0 to 1                0.84 ns    1.04 ns    1.05 ns    1.06 ns
+group 1 to 2                0.84 ns    1.02 ns    1.03 ns    1.04 ns
+group 2 to 3                0.84 ns    1.00 ns    1.01 ns    1.02 ns
+group 3 to group 0, next    1.75 ns    1.07 ns    1.04 ns    1.00 ns
+=========================== ========== ========== ========== ==========
+
+The pair from group 2 to 3 sets the lower bound, because the earlier group's
+longer delay string is derated late, and the wrap sets the upper bound. The
+step must lie between 213 and 236 ps at SS, and ``delay_step`` is sized at
+about 225 ps (two HB4xp67 and one HB3xp67). Delaying each group's tree in
+func mode instead would put over 200 ps of skew into func, against the 100 ps
+target, which is why the delay is shift-only. The stagger report compares the
+latest clock arrival in group g with the earliest in group g + 1, and in group
+3 with the earliest in group 0 one frame later, at SS with OCV.
 
 Read-path budget
 ~~~~~~~~~~~~~~~~
