@@ -205,7 +205,7 @@ from, to                                                    cycles
 ``rddata_valid`` high, to ``rd_valid`` high                 5
 ``wrerr`` high with an accepted report, to ``wr_ready`` low 2
 ``wrerr`` high, to ``wr_retry`` high                        2
-``rd_valid`` in partition k, to the new count              k + 3
+``rd_valid`` in partition k, to the new count               k + 3
 =========================================================== ==========
 
 A log-overflow event takes one cycle more than the other events, because it
