@@ -178,12 +178,13 @@ with the slot in ``wrerr_ptr``. One report per cycle is possible. The rules
 for accepting it, the drain and the replay are in :doc:`plan` (section "Link
 retry"). On the PHY port a recovery shows as the drained writes, followed by
 the replayed slots in order with ``wrreplay`` high, from the named slot to the
-last drained one, one per cycle after a gap of one cycle for the first SRAM
+last drained one, one per cycle, after an idle cycle for the first SRAM
 read.
 
-``ctl_pN_wr_retry`` rises in the cycle after an accepted report is
-registered, together with the fall of ``wr_ready``, and falls when
-``wr_ready`` rises again. A rejected report changes neither. The controller's
+For an accepted report at the PHY port in cycle t, ``ctl_pN_wr_retry`` rises
+and ``wr_ready`` falls in cycle t + 2. ``wr_retry`` falls and ``wr_ready``
+rises in the cycle after the last replayed write has been on the PHY port. A
+rejected report changes neither. The controller's
 and the stack's obligations while it is high are in :doc:`plan` (section
 "Obligations of the stack and the controller").
 
@@ -198,15 +199,17 @@ in that cycle. ``rd_valid`` does not wait for ``rd_ready``.
 Latencies
 ~~~~~~~~~
 
-=========================================================== ==========
-from, to                                                    cycles
-=========================================================== ==========
-``wr_valid`` and ``wr_ready`` high, to ``wrdata_en`` high   3
-``rddata_valid`` high, to ``rd_valid`` high                 5
-``wrerr`` high with an accepted report, to ``wr_ready`` low 2
-``wrerr`` high, to ``wr_retry`` high                        2
-``rd_valid`` in partition k, to the new count               k + 3
-=========================================================== ==========
+============================================================ ==========
+from, to                                                     cycles
+============================================================ ==========
+``wr_valid`` and ``wr_ready`` high, to ``wrdata_en`` high    3
+``rddata_valid`` high, to ``rd_valid`` high                  5
+``wrerr`` high with an accepted report, to ``wr_ready`` low  2
+``wrerr`` high with an accepted report, to ``wr_retry`` high 2
+last replay on the PHY port, to ``wr_ready`` high            1
+``core_rst_n`` rising, to ``wr_ready`` high                  3
+``rd_valid`` in partition k, to the new count                k + 3
+============================================================ ==========
 
 A log-overflow event takes one cycle more than the other events, because it
 is found when the record enters the capture queue.
@@ -383,8 +386,8 @@ MBIST
      - In the test state reads are dropped with ``rd_valid`` low, and each is
        counted as an overrun without a record.
    * - MBIST against reports
-     - In the test state a report is counted as a link-retry event and makes
-       no record.
+     - In the test state a report is rejected. It is counted as a link-retry
+       event and makes no record.
    * - MBIST against APB log reads and ``CTRL`` writes
      - MBIST commands have priority on the ring, so a ``LOG_DATA_LO`` or
        ``LOG_STATUS`` read and the CONFIG broadcast of a ``CTRL`` write wait
@@ -393,8 +396,8 @@ MBIST
    * - MBIST_START while MBIST runs
      - The request is acknowledged and ignored.
    * - MBIST exit
-     - The retry valid flops, replay counts, log pointer and wrap flag are
-       cleared, so a later report on a slot written before the test is fatal.
+     - The retry valid flops, log pointer and wrap flag are cleared, so a
+       later report on a slot written before the test is fatal.
 
 
 Resets

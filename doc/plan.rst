@@ -232,17 +232,21 @@ has age 0.
 
 Each slot has a valid flop, set when the slot is written and cleared by reset
 and at MBIST exit, and a two-bit replay count, cleared when the slot is
-written.
+written. The count has no reset of its own, because a slot with a clear valid
+flop is rejected before its count matters and is written before it becomes
+valid.
 
 Reports
 ~~~~~~~
 
 A report is ``wrerr`` with ``wrerr_ptr`` = x, registered in the PHY input
-register. It is accepted when all three conditions hold:
+register and judged in the next cycle against the current ``wptr``. It is
+accepted when all four conditions hold:
 
 * ``valid[x]`` is set,
 * the age of x is at most 52,
-* the replay count of x is below 2.
+* the replay count of x is below 2,
+* the partition is not in the MBIST test state.
 
 Every report is counted as a link-retry event. An accepted report increments
 the replay count of x and makes a record with the ``link_error`` bit. A
@@ -270,8 +274,9 @@ total                                                      52
 
 After the drain no slot is allocated until the replay ends. A second report
 taken after the drain therefore sees every drained write in the age of its
-slot, and a window of 48 would reject it. The window is 52 slots, 12 short of
-the slot being reused, so a slot in the window has never been overwritten. A
+slot, and a window of 48 would reject it. The window covers ages 0 to 52 and
+leaves the 11 slots of ages 53 to 63 above it, so a slot in the window has
+never been overwritten. A
 report that names a write more than 64 slots old aliases to a younger slot and
 can't be detected, which is why the 48-write bound is an obligation of the
 stack.
@@ -279,22 +284,29 @@ stack.
 Drain and replay
 ~~~~~~~~~~~~~~~~
 
-An accepted report while no recovery is running starts one:
+An accepted report while no recovery is running starts one. With the report
+at the PHY port in cycle t:
 
-1. ``wr_ready`` goes low at the next edge, and ``wr_retry`` rises.
+1. ``wr_ready`` is low and ``wr_retry`` high from cycle t + 2.
 2. The writes already accepted drain through the check register into the
    retry SRAMs and out to the PHY, in order.
 3. The replay reads both SRAMs at the named slot and continues slot by slot,
-   in order, up to the last drained slot. A slot read at one edge loads the PHY
-   output register at the next, with ``wrreplay`` = 1 and ``wrptr`` = the
-   slot. No SRAM drives a port.
-4. ``wr_ready`` rises in the cycle after the last replay transfer has been
-   loaded into the PHY output register. ``wr_retry`` falls in the same cycle.
+   in order, up to the last drained slot. The first read comes in the cycle
+   after the drain has emptied the controller input and check registers. A
+   slot read at one edge loads the PHY output register at the next, with
+   ``wrreplay`` = 1 and ``wrptr`` = the slot. No SRAM drives a port, and the
+   PHY port is idle for at least one cycle between the last drained write and
+   the first replay.
+4. ``wr_ready`` rises and ``wr_retry`` falls in the cycle after the last
+   replayed write has been on the PHY port.
 
 A report accepted during the drain or the replay for a slot older than the
 current replay read pointer moves the read pointer back to that slot, and the
-replay continues from there to the same last slot. A report for a slot that
-the replay has not yet reached only raises its replay count.
+replay continues from there to the same last slot. Once the read pointer has
+passed the last slot, every slot counts as older, so a report accepted while
+the last replay is still on its way to the PHY rewinds the replay as well. A
+report for a slot that the replay has not yet reached only raises its replay
+count.
 
 Replay parity
 ~~~~~~~~~~~~~
@@ -498,8 +510,8 @@ running replay finish, and then enters the test state, in which it drops reads
 SRAM wrapper applies MBIST_OP when ``addr`` is below its depth. A read and
 compare reads at the command's edge and compares the SRAM output with the
 background pattern (every bit equal to ``data[1]``) at the next edge, setting
-a sticky fail bit on a mismatch. MBIST_EXIT clears the retry valid flops and
-replay counts, the log pointer and the wrap flag, leaves the test state and
+a sticky fail bit on a mismatch. MBIST_EXIT clears the retry valid flops, the
+log pointer and the wrap flag, leaves the test state and
 accepts writes again. The fail bits stay until the next MBIST_ENTER.
 
 
