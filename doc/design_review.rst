@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below is a failing case that the plan had, the fix
 that :doc:`plan` now carries, and the test or run that covers it. DR-1 to
 DR-13 were found before design work started. L-1 to L-5 came from the later
-work on the retry protocol and the scan scheme, which got the same review. "pending" means the covering test or run has not
-run yet.
+work on the retry protocol and the scan scheme, which got the same review.
+"pending" marks a test or run that has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,9 @@ run yet.
      - Refuse new writes, drain the accepted ones to the SRAMs and the PHY,
        then start the replay reads, and end the replay after the drained
        writes.
-     - retry pipeline model; bench run with a report in the middle of
-       back-to-back writes (pending)
+     - Both retry models, run without error, fail on the planted variant
+       without the drain (see :doc:`retry_model`). Bench run with a report in
+       the middle of back-to-back writes: pending.
    * - DR-2
      - Under sustained writes a report for the oldest slot arrives while the
        slot is rewritten, a report after reset names a slot never written,
@@ -38,9 +39,10 @@ run yet.
        and MBIST, reports outside the window or on invalid slots logged as
        fatal, four parity bits checked on replay with the poison codeword
        sent on a mismatch, at most two replays per write.
-     - retry message model; bench runs with a report at the window's limit
-       and beyond it, a report in the first cycle after reset and a
-       corrupted retry entry (pending)
+     - Both retry models, run without error, fail on the planted variants
+       without the valid flops and the window. Bench runs with a report at
+       the window's limit and beyond it, a report in the first cycle after
+       reset and a corrupted retry entry: pending.
    * - DR-3
      - With a stuck DQ line and reads every cycle the log is written every
        cycle, a readout never gets the log port and ``apb_pready`` stays low.
@@ -144,15 +146,17 @@ run yet.
      - Output ``ctl_pN_wr_retry``, high while a recovery is pending or
        running, and the stack's and controller's ordering rules in the
        specification.
-     - bench run with reads during a replay (pending)
+     - Read property of the retry message model, run without error. Bench
+       run with reads during a replay: pending.
    * - L-2
      - A third report for one write, arriving during the replay of another
        failed write, ended the recovery and abandoned that other write.
      - serious
      - Log the third report as fatal and finish the running replay through
        the last drained write.
-     - retry message model; bench run with a third report during a replay
-       (pending)
+     - Both retry models, run without error, fail on the planted variant
+       that ends the replay. Bench run with a refused report during a
+       replay: pending.
    * - L-3
      - A per-group scan enable registered on its own gated group clock
        updates only at the group's next pulse, which is the first capture
@@ -176,5 +180,6 @@ run yet.
      - serious
      - Acceptance window of 52 slots, 48 plus the four writes that get a slot
        before the refusal takes effect.
-     - retry pipeline model; bench run with a second report at age 52
-       (pending)
+     - Retry pipeline model, run without error, fails with a window of the
+       stack's figure and of that figure plus three. Bench run with a second
+       report at age 52 and one at age 53: pending.

@@ -256,8 +256,8 @@ replayed. A rejected report never stops or shortens a running replay.
 Acceptance window
 ~~~~~~~~~~~~~~~~~
 
-The stack reports a failed write before it has received 48 further writes of
-the same pseudo-channel. Writes that already hold a slot but have not reached
+The stack reports a failed write at the latest in the cycle in which it
+receives the 48th further write of the same pseudo-channel. Writes that already hold a slot but have not reached
 the PHY port are not in the stack's count. When the report is at the PHY port
 in cycle t, these are:
 
@@ -332,8 +332,8 @@ The block sees no read command and no address, so it can't order a read
 behind a write that is being replayed. The stack and the controller must keep
 these rules for the read data to be current:
 
-1. The stack reports a failed write before it has received 48 further writes
-   of the same pseudo-channel.
+1. The stack reports a failed write at the latest in the cycle in which it
+   receives the 48th further write of the same pseudo-channel.
 2. After a failed write the stack stores no later write of that pseudo-channel
    until the named slot arrives with ``wrreplay`` = 1, and then stores the
    writes in order (go-back-N).
