@@ -1,13 +1,14 @@
 # Partition layout settings
 
 # Outline
-# Sized from the first synthesis for 52% routed utilization, see the plan's
-# floorplan section for the derivation.
-set core_width 125.064
-set core_height 125.010
+# Sized from the first synthesis for 52% routed utilization: 4,131 um2 of
+# cells, 467 um2 more for the scan flops, 12% growth to routing, 186 um2 of
+# taps and 3,990 um2 of macros need 17,940 um2 of core.
+set core_width 134.028
+set core_height 133.920
 set core_margin 0.540
 set utilization_target 0.52
-set placed_utilization_range {0.30 0.52}
+set placed_utilization_range {0.45 0.52}
 
 # Register bands along the south and north edges
 set south_band 20.0
