@@ -13,5 +13,5 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells and macros without the supply layers
-save_image -width 1200 -display_option {Layers/M1 false} -display_option {Layers/M5 false} \
+save_image -width 800 -display_option {Layers/M1 false} -display_option {Layers/M5 false} \
   -display_option {Layers/M6 false} $::env(PICTURE)
