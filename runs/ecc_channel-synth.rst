@@ -26,10 +26,8 @@ about 220 cells between depths 8 and 16, but only 156 from 8 to 9, so the
 count does not grow in strict proportion. Depth 9 comes within 65 cells of
 26,000, and depth 10 is about 26,150 by the same steps, so 9 is the nearest.
 Synthesis reported the 1.0 ns clock met by its own layout estimate at every
-depth (``FLOW-040`` in ``build/ecc_channel/logs/synth.log``)::
-
-   Note: [FLOW-040] 27547 cells, 6411 of them registers, area 8120.6; the clock
-   of 1000 ps is met with 0 ps to spare, by an estimate of the layout
+depth, with 0 to 2 ps to spare, since it trades spare time for area. The
+closing notes of the three logs are kept in ``tools/logs``.
 
 The layout still runs at the RTL's default of 16 until the RTL takes a new
 value, because a flow-only override would part the layout from the RTL that the
