@@ -30,7 +30,7 @@ define content_key
 endef
 
 .PHONY: FORCE synth-ecc_channel floorplan-ecc_channel gpl-ecc_channel place-ecc_channel \
-        equiv-ecc_channel views-ecc_channel
+        equiv-ecc_channel equiv-fault-ecc_channel views-ecc_channel
 FORCE:
 
 synth-ecc_channel: $(ECC_DIR)/synth.v
@@ -101,6 +101,17 @@ $(ECC_DIR)/equiv/passed: $(ECC_DIR)/gpl.odb $(ECC_DIR)/synth.v tools/equiv.sh
 	EQUIV_STAGES=$(abspath $(ECC_DIR)/stages) EQUIV_FILES="$(abspath $(ECC_RTL))" EQUIV_PARAMS="$(ECC_PARAMS)" \
 	EQUIV_MACRO_LIBS="$(ECC_MACRO_LIBS)" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_CONSTANTS="scan_en=0" \
 	  $(EQUIV_RUN)
+
+# Plant a changed gate in a copy of the netlist and require the proof to fail
+equiv-fault-ecc_channel: $(ECC_DIR)/gpl.odb $(ECC_DIR)/synth.v tools/equiv.sh
+	@echo "equivalence of a netlist with one XOR2 made an XNOR2"
+	@mkdir -p $(ECC_DIR)/equiv_fault
+	sed '0,/XOR2x1_ASAP7_75t_R/s//XNOR2x1_ASAP7_75t_R/' $(ECC_DIR)/gpl.v > $(ECC_DIR)/equiv_fault/bad.v
+	@if cmp -s $(ECC_DIR)/gpl.v $(ECC_DIR)/equiv_fault/bad.v; then echo "no gate to change"; exit 1; fi
+	@if EQUIV_TOP=ecc_channel EQUIV_DIR=$(abspath $(ECC_DIR))/equiv_fault/run EQUIV_NETLIST=$(abspath $(ECC_DIR)/equiv_fault/bad.v) \
+	    EQUIV_STAGES=$(abspath $(ECC_DIR)/stages) EQUIV_FILES="$(abspath $(ECC_RTL))" EQUIV_PARAMS="$(ECC_PARAMS)" \
+	    EQUIV_MACRO_LIBS="$(ECC_MACRO_LIBS)" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_CONSTANTS="scan_en=0" $(EQUIV_RUN); then \
+	  echo "the proof passed a changed netlist"; exit 1; else echo "the proof caught the changed gate"; fi
 
 # Views for the top: abstract and one timing model per corner, each in its own session
 # The constraints are copied without their driving cells, which would

@@ -54,6 +54,18 @@ full adders used as three-input XORs at about 90 ps each. The read path's
 SRAM outputs have 128 ps of slack, paths into their address pins 109 ps, and
 the PHY, controller and ring ports 121 ps or more.
 
+Checks on bad inputs
+--------------------
+
+Both checks that the flow adds were seen to fail on a planted fault.
+``make check-floorplan-fault-ecc_channel`` copies the global-placement DEF
+with the log SRAM mirrored and ``phy_p0_wrdata[0]`` moved to the north edge,
+and the check failed on exactly those two items (log SRAM orientation, pin
+sides). ``make equiv-fault-ecc_channel`` copies the global-placement netlist
+with one XOR2 made an XNOR2, and the proof ended not equivalent, naming
+``ctl_p0_rd_data`` bits as suspects. The checker's verdicts are kept in
+``tools/logs``.
+
 Routing outlook
 ---------------
 
