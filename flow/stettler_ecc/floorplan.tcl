@@ -104,6 +104,10 @@ foreach name $partitions {
     place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
     set placed([$bterm getName]) 1
 
+    # Keep repair off the short wire between port and pin. The nearest rows to it
+    # lie in the channels, so a buffer there would pull the wire far aside.
+    $net setDoNotTouch 1
+
     # check that the port landed exactly in line with the pin
     set port [[lindex [$bterm getBPins] 0] getBBox]
     if {[$port xMin] + [$port xMax] != [$pin xMin] + [$pin xMax]} {
