@@ -49,9 +49,10 @@ Placing the block
 -----------------
 
 The block is a rectangle about 8.3 times as wide as tall. Its width is a west
-band for the top logic (at least 30 um), eight partitions of 126.1 um and
-seven channels of just under 10 um. Its height is a partition's 126.1 um plus
-4.3 um at the south and north edges. The exact outline is in the LEF.
+band for the top logic (at least 30 um), eight partitions of 126.08 um and
+seven channels of at most 10 um, placed on the 0.432 um grid of the top's
+tracks. Its height is a partition's plus 4.3 um at the south and north edges.
+The exact outline is in the LEF.
 
 ============= ================================================================
 edge          ports
@@ -129,8 +130,9 @@ logic registers one enable per group on the free-running ``core_clk``. Shift
 runs in frames of five core cycles. In a frame, group g's gate passes core
 edge E0 + g, where E0 is group 0's edge, and edge E0 + 4 reaches no group.
 Group g's edge then passes g delay steps of about 225 ps. The enables switch
-only with every gate closed, at the edge before the switch and at the four
-edges after it.
+only while every gate is closed, from the edge before the switch to the
+fourth edge after it, so the first group edge after a switch is the fifth
+core edge after it.
 
 ``scan_phase`` is high in the core cycle that ends at E0 and low otherwise.
 Use it to find E0, since you can't see the divider otherwise.

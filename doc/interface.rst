@@ -127,9 +127,11 @@ Service ring
 The ring ports exist at the partition only. The west ports of ``u_chan0``
 connect to the top, the east ports of ``u_chan7``'s response inputs are tied
 to 0, and every other pair connects neighbours across a channel. All are
-clocked by ``core_clk`` with a budget of 510 ps, which splits one core cycle
-between the two partitions of a hop, a 10 um wire and 30 ps of skew between
-neighbours. The field meanings are in :doc:`plan` (section "Service ring").
+clocked by ``core_clk`` with a budget of 535 ps. It splits one core cycle
+between the two partitions of a hop, a 10 um wire and the skew of a hop that
+crosses from one stagger group to the next, as derived in :doc:`plan`
+(section "Read-path budget"). The field meanings are in :doc:`plan` (section
+"Service ring").
 
 ======================= ===== ===== =================================
 port                    dir   width meaning
@@ -181,12 +183,12 @@ the replayed slots in order with ``wrreplay`` high, from the named slot to the
 last drained one, one per cycle, after an idle cycle for the first SRAM
 read.
 
-For an accepted report at the PHY port in cycle t, ``ctl_pN_wr_retry`` rises
-and ``wr_ready`` falls in cycle t + 2. ``wr_retry`` falls and ``wr_ready``
-rises in the cycle after the last replayed write has been on the PHY port. A
-rejected report changes neither. The controller's
-and the stack's obligations while it is high are in :doc:`plan` (section
-"Obligations of the stack and the controller").
+For an accepted report at the PHY port in cycle t while no recovery is
+running, ``ctl_pN_wr_retry`` rises and ``wr_ready`` falls in cycle t + 2.
+``wr_retry`` falls and ``wr_ready`` rises in the cycle after the last
+replayed write has been on the PHY port. A rejected report changes neither.
+The controller's and the stack's obligations around ``wr_retry`` are in
+:doc:`plan` (section "Obligations of the stack and the controller").
 
 Reads
 ~~~~~
@@ -358,14 +360,22 @@ Link retry
    * - report during the drain or a replay, for a slot older than the replay
        read pointer
      - The read pointer moves back to the reported slot, and the replay runs
-       from there to the same last slot.
+       from there to the same last slot. Every slot in that range is resent,
+       whatever its replay count.
    * - report during the drain or a replay, for a slot not yet reached
      - Only the slot's replay count rises. The running replay sends it.
-   * - report on an invalid slot, outside the 52-slot window, or third report
-       for a slot
+   * - report registered in the cycle ``wr_ready`` rises, at the end of a
+       replay
+     - The report starts a new recovery. ``wr_ready`` is high and
+       ``wr_retry`` low for that one cycle only. A write accepted at its
+       edge drains before the new replay, which runs from the named slot
+       through that write (see :doc:`plan`, section "Drain and replay").
+   * - report on an invalid slot, on a slot with more than 52 newer writes
+       (age above 52), or third report for a slot
      - The report is rejected. It makes a record with ``link_fatal`` and a
-       link-retry event, and the slot is not replayed. A running replay goes
-       on unchanged to its last slot.
+       link-retry event, and it starts no replay. A running replay goes on
+       over its range unchanged, the rejected slot included when it lies
+       inside that range.
    * - replayed entry with bad parity
      - The poison codeword goes out with the same slot and ``wrreplay`` high,
        and a record with ``replay_parity`` is made.

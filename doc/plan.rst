@@ -244,22 +244,23 @@ register and judged in the next cycle against the current ``wptr``. It is
 accepted when all four conditions hold:
 
 * ``valid[x]`` is set,
-* the age of x is at most 52,
+* x has at most 52 newer writes (age <= 52),
 * the replay count of x is below 2,
 * the partition is not in the MBIST test state.
 
 Every report is counted as a link-retry event. An accepted report increments
 the replay count of x and makes a record with the ``link_error`` bit. A
-rejected report makes a record with the ``link_fatal`` bit, and x is not
-replayed. A rejected report never stops or shortens a running replay.
+rejected report makes a record with the ``link_fatal`` bit. It starts no
+replay and leaves the range of a running replay unchanged (see `Repeated
+reports`_).
 
 Acceptance window
 ~~~~~~~~~~~~~~~~~
 
-The stack reports a failed write at the latest in the cycle in which it
-receives the 48th further write of the same pseudo-channel. Writes that already hold a slot but have not reached
-the PHY port are not in the stack's count. When the report is at the PHY port
-in cycle t, these are:
+The stack's bound (rule 1 of `Obligations of the stack and the controller`_)
+counts every transfer that it receives, replays included. Writes that already
+hold a slot but have not reached the PHY port are not in the stack's count.
+When the report is at the PHY port in cycle t, these are:
 
 ========================================================== ======
 writes newer than the failed one                           slots
@@ -274,11 +275,11 @@ total                                                      52
 
 After the drain no slot is allocated until the replay ends. A second report
 taken after the drain therefore sees every drained write in the age of its
-slot, and a window of 48 would reject it. The window covers ages 0 to 52 and
-leaves the 11 slots of ages 53 to 63 above it, so a slot in the window has
-never been overwritten. A
+slot, and a window of 48 would reject it. The block accepts a report naming a
+slot with at most 52 newer writes (age <= 52). The 11 slots of ages 53 to 63
+stay above the window, so a slot in the window has never been overwritten. A
 report that names a write more than 64 slots old aliases to a younger slot and
-can't be detected, which is why the 48-write bound is an obligation of the
+can't be detected, which is why the stack's bound is an obligation of the
 stack.
 
 Drain and replay
@@ -308,6 +309,15 @@ the last replay is still on its way to the PHY rewinds the replay as well. A
 report for a slot that the replay has not yet reached only raises its replay
 count.
 
+A report at the PHY port in the cycle of the last replayed transfer is
+registered in the cycle in which ``wr_ready`` rises. The recovery has ended by
+then, so the report is judged like any first report and starts a new one.
+``wr_ready`` is high and ``wr_retry`` low for that one cycle only, because
+the new report lowers ``wr_ready`` and raises ``wr_retry`` again two cycles
+after it was at the PHY port. A write offered in that cycle is accepted at the
+edge that lowers ``wr_ready``. It drains first, and the new replay runs from
+the named slot through that write.
+
 Replay parity
 ~~~~~~~~~~~~~
 
@@ -320,10 +330,19 @@ word thus costs that write its data but can't hold ``wr_ready`` low forever.
 Repeated reports
 ~~~~~~~~~~~~~~~~
 
-A write is replayed at most twice. A third report for the same slot is
-rejected and logged as fatal. The running replay still finishes through the
-last drained write, because the other writes it carries may be the subject of
-their own accepted reports.
+The block accepts at most two reports per write, counted by the slot's
+replay count. A third report for the same slot is rejected and logged with
+``link_fatal``. A rejected report leaves the replay range unchanged. The
+running replay still finishes through the last drained write, because the
+other writes it carries may be the subject of their own accepted reports, and
+it still sends the rejected slot when that slot lies inside the range. A slot
+inside a range that another accepted report moves back is resent as well,
+whatever its count.
+
+A write can therefore be resent more than twice. Take slot x older than slot
+z. The block accepts two reports for z, each resending z, and then one for x,
+which moves the replay back to x. The replay then resends z a third time,
+although z has had only its two accepted reports.
 
 Obligations of the stack and the controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,23 +352,47 @@ behind a write that is being replayed. The stack and the controller must keep
 these rules for the read data to be current:
 
 1. The stack reports a failed write at the latest in the cycle in which it
-   receives the 48th further write of the same pseudo-channel.
+   receives the 48th further write of the same pseudo-channel. Every transfer
+   counts as a received write, replays and the transfers that it discards
+   included.
 2. After a failed write the stack stores no later write of that pseudo-channel
    until the named slot arrives with ``wrreplay`` = 1, and then stores the
    writes in order (go-back-N).
-3. The stack reports a failed write no later than it returns data for any read
-   command that it received after that write.
-4. While ``ctl_pN_wr_retry`` is high, the controller issues no read command on
-   that pseudo-channel to an address written by any of the last 52 writes
-   accepted before ``wr_retry`` rose or by any write accepted since. Holding
-   every read of the pseudo-channel is a correct simplification.
-5. The controller discards the data of a read to such an address that it
-   issued before ``wr_retry`` rose, when that data reaches it while
-   ``wr_retry`` is high, and issues the read again after ``wr_retry`` falls.
+3. After a failed write the stack returns no data for a read command that it
+   received after that write until it has stored the write's replay, or has
+   dropped the write under rule 6. It therefore reports the failed write
+   before it returns data for such a read.
+4. From the cycle after the controller registers ``ctl_pN_wr_retry`` high
+   until it registers it low, it issues no read command on that
+   pseudo-channel to an address whose write may still be undelivered. Such a
+   write is any write with at most 52 newer writes (age <= 52) among those
+   accepted before ``wr_retry`` rose. Holding every read of the
+   pseudo-channel is a correct simplification.
+5. The controller discards the data of every read on that pseudo-channel that
+   is still outstanding when it registers ``wr_retry`` high, a read issued in
+   that same cycle included, whenever that data arrives. It issues each such
+   read again after ``wr_retry`` falls.
+6. When the transfer of a write that the stack has reported twice fails
+   again, the write is lost. The stack reports it a third time, and the block
+   rejects that report and logs it with ``link_fatal``. The stack drops the
+   write at once and stores the writes from the next slot on, in order,
+   looking for that slot from the transfer that follows the failed one. It
+   must not wait for a replay of the lost write or for its report to be
+   rejected, because no such replay comes and the running replay goes on
+   from where it is.
 
-Rule 5 works because a report at the PHY port in cycle t raises ``wr_retry``
-at the controller port by cycle t + 2, while read data at the PHY port in
-cycle t reaches the controller port in cycle t + 5.
+Rules 3 and 5 guard the read ordering from both ends. A recovery can end
+before the data of a read answered during it reaches the controller, and the
+controller can't act on ``wr_retry`` in the cycle in which it rises, which is
+why rule 5 holds for every outstanding read, whenever its data arrives. A
+report at the PHY port in cycle t raises ``wr_retry`` at the controller port
+in cycle t + 2, while read data at the PHY port in cycle t reaches the
+controller port in cycle t + 5. A read that the stack answers after its
+report is therefore still outstanding when the controller registers
+``wr_retry`` high. Because reads return in order, the controller can track
+the reads to discard with a count. The controller learns of a write lost
+under rule 6 from the record and the link-retry event, not from
+``wr_retry``.
 
 
 Error records
@@ -612,18 +655,28 @@ Shift runs in frames of five core cycles, one edge for each group and a fifth
 that reaches none. The stagger logic looks at the synchronized ``scan_en``
 once per frame, after the frame's last group edge. The enables and the delay
 selects switch at one core edge, and every gate is closed at the edge before
-the switch, at the switch and at the four edges after it. An enable therefore
-has one whole 5 ns shift period to cross the strip, and the constraints time
-it as a five-cycle path of ``core_clk``, which assertions in the RTL prove.
-The test protocol in :doc:`integration` counts the resulting delay.
+the switch, at the switch and at the four edges after it. The phase counter
+counts only while shift runs. It holds at 0 while the gates are closed, so the
+first frame after a switch gives group 0 the fifth edge after it.
+
+An enable drives the scan-enable pins of every flop in its group, out to the
+far end of the strip, through a buffer tree that needs more than one core
+period. The closed gates give it one whole 5 ns shift period, so the
+constraints time the paths from the enable and delay-select registers to the
+flops of every group as a five-cycle path of ``core_clk``. Assertions in the
+stagger logic check that every gate is closed in those cycles, which is what
+makes the exception safe. The closed edge before the switch lets the last
+pulse leave the longest delay string before its mux select moves. The test
+protocol in :doc:`integration` counts the resulting delay.
 
 Phase marker
 ~~~~~~~~~~~~
 
 The tester supplies ``core_clk`` but can't see the phase counter. The top
 output ``scan_phase`` is a ``core_clk`` register, outside the chains, that is
-high only in the core cycle that ends in a group 0 shift edge and low in func
-mode. Group g's edge follows group 0's by g core cycles and g delay steps.
+high only in the core cycle that ends in a group 0 shift edge and low at every
+other time, func mode included. Group g's edge follows group 0's by g core
+cycles and g delay steps.
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -647,9 +700,9 @@ declared in the RTL with the outputs tied low). The top has two chains of its
 own. At the top, chain 4k + c is chain c of partition k (0 to 31), and chains
 32 and 33 are the top's, in groups 0 and 1. Flops are swapped to scan flops
 after the floorplan and stitched by location after a first global placement.
-Clock gates are ``clock_gate`` wrappers on ICG cells with their test enable
-tied to ``test_mode``, except the four stagger gates. Chains must be within
-10% of each other in length. At the planned 5,400 flops per partition a
+Every clock gate is a ``clock_gate`` wrapper on an ICG cell. Its test enable
+is tied to ``test_mode``, except in the four stagger gates, where it is tied
+low (see `Group clocks`_). Chains must be within 10% of each other in length. At the planned 5,400 flops per partition a
 partition chain holds 1,350 flops, so the top's two chains fit when the top
 has at most about 2,970 scanned flops. The 80 event counters alone hold 2,560,
 so they are split into two banks, channels 0 to 3 in group 0 and 4 to 7 in
@@ -752,12 +805,15 @@ pins.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-A partition's outline is its core plus 0.54 um on each side, 126.1 um square.
-The row needs a west band for the top logic, sized for its cells at 55% and
-at least 30 um, then eight partitions and seven channels. The partitions sit
-on a 0.432 um grid so that their pins stay on the top's tracks, which makes
-each channel 9.9 um. With 4.3 um at the east end and at the south and north
-edges, the die comes to about 1,113 x 135 um, 8.3 to 1. A channel carries
+A partition's outline is its core plus 0.54 um on each side, 126.08 um
+square. The row needs a west band for the top logic, sized for its cells at
+55% and at least 30 um, then eight partitions and seven channels. The
+partitions step along the row by a whole number of 0.432 um grid steps, so
+that their pins stay on the top's tracks. The floorplan takes the largest
+step that leaves a channel of at most 10 um. For this outline that is 315
+steps (136.08 um) and a channel of 10.00 um, and one step less would give
+9.57 um. With 4.3 um at the east end and at the south and north edges, the
+die comes to about 1,113 x 135 um, 8.3 to 1. A channel carries
 only the ring hop, clock, reset and scan wires between facing pins at equal
 heights, so its width is set by spacing, not by tracks. The channels' width is
 checked by the project's floorplan script against the specification's 10 um.
@@ -779,8 +835,9 @@ skew target) shorter than group 3's, so that gap is
 
   2 T + 0.95 (L - 0.1) - 1.05 (L + 3 d) - s = 2 T - 0.1 L - 0.095 - s - 3.15 d
 
-The specification asks for 1.0 ns everywhere. With L = 0.6 ns and s equal to
-the 100 ps skew target:
+The specification asks for 1.0 ns everywhere. The table takes L = 0.6 ns, s
+equal to the 100 ps skew target and group 0's tree shorter than group 3's by
+that same target:
 
 =========================== ========== ========== ========== ==========
 pair                        d = 0      d = 213 ps d = 225 ps d = 236 ps
@@ -791,14 +848,21 @@ group 2 to 3                0.84 ns    1.00 ns    1.01 ns    1.02 ns
 group 3 to group 0, next    1.75 ns    1.07 ns    1.04 ns    1.00 ns
 =========================== ========== ========== ========== ==========
 
-The pair from group 2 to 3 sets the lower bound, because the earlier group's
-longer delay string is derated late, and the wrap sets the upper bound. The
-step must lie between 213 and 236 ps at SS, and ``delay_step`` is sized at
-about 225 ps (two HB4xp67 and one HB3xp67). Delaying each group's tree in
-func mode instead would put over 200 ps of skew into func, against the 100 ps
-target, which is why the delay is shift-only. The stagger report compares the
-latest clock arrival in group g with the earliest in group g + 1, and in group
-3 with the earliest in group 0 one frame later, at SS with OCV.
+The step must be at least about 213 ps, set by the pair from group 2 to 3,
+because the earlier group's longer delay string is derated late. It must be
+at most about 236 ps, set by the wrap, because group 3's three steps are
+derated late and shorten the gap to the next group 0 edge. A longer L or a
+wider s narrows the range from both ends. At the planned step the pair from
+group 2 to 3 is the tightest and the wrap comes next, and the wrap becomes
+the tightest only near the upper bound.
+
+``delay_step`` is two HB4xp67 and one HB3xp67, about 225 ps by the slow
+Liberty before placement. The stagger report measures the real gaps. It
+compares the latest clock arrival in group g with the earliest in group
+g + 1, and in group 3 with the earliest in group 0 one frame later, at SS
+with OCV. Delaying each group's tree in func mode instead would put over
+200 ps of skew into func, against the 100 ps target, which is why the delay
+is shift-only.
 
 Read-path budget
 ~~~~~~~~~~~~~~~~
@@ -807,10 +871,17 @@ Every stage has the 1.0 ns period less 30 ps of uncertainty, at SS with 5%
 OCV. The top adds no register on the PHY and controller paths, only its port
 buffer and a few um of wire, about 40 ps at SS. Another 30 ps covers the
 offset between the top's mean clock arrival and a partition's registers. The
-partition's port budgets are therefore the top's plus 70 ps. A ring hop runs
-between registers in neighbouring partitions. With 10 um of wire and 30 ps of
-skew between neighbours, each side gets half of what is left, so a ring port
-has 510 ps outside it.
+partition's port budgets are therefore the top's plus 70 ps.
+
+A ring hop runs between registers in neighbouring partitions, over 10 um of
+wire with 30 ps of skew between neighbours. A hop from partition 2g + 1 to
+2g + 2 also crosses from one stagger group to the next. Each group's tree
+below its gate is uncommon, so 5% OCV on it adds up to about 60 ps more. The
+same holds on the hop between ``u_chan0`` and the top's counter bank in group
+1, while the top's other ring registers are in group 0. The partition is
+hardened once, so every ring port allows for a crossing hop. Each side gets
+half of the cycle that is left after the uncertainty, the wire and the skew,
+so a ring port has 535 ps outside it.
 
 ========================== ============ ==========================================
 path                       outside the  inside the partition
@@ -819,7 +890,7 @@ path                       outside the  inside the partition
 PHY pin to input register  420 ps       1,000 - 420 - 30 = 550 ps
 output register to PHY pin 420 ps       550 ps
 controller pins            570 ps       400 ps each way
-ring pins                  510 ps       460 ps each way
+ring pins                  535 ps       435 ps each way
 syndrome to corrected                   970 ps for the locator and correction
                                         across the full width
 replay SRAM to PHY output               970 ps for the SRAM's clock-to-output
