@@ -6,7 +6,8 @@ through it. Each finding below is a failing case that the plan had, the fix
 that :doc:`plan` now carries, and the test or run that covers it. DR-1 to
 DR-13 were found before design work started. L-1 to L-5 came from the later
 work on the retry protocol and the scan scheme, which got the same review.
-"pending" marks a test or run that has not run yet.
+"pending" marks a test or run that has not run yet, and "open" a change that
+the constraints still need.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ work on the retry protocol and the scan scheme, which got the same review.
      - Report bound of 48 writes stated, valid flop per slot cleared by reset
        and MBIST, reports outside the window or on invalid slots logged as
        fatal, four parity bits checked on replay with the poison codeword
-       sent on a mismatch, at most two replays per write.
+       sent on a mismatch, at most two accepted reports per write.
      - Both retry models, run without error, fail on the planted variants
        without the valid flops and the window. Bench runs with a report at
        the window's limit and beyond it, a report in the first cycle after
@@ -111,15 +112,15 @@ work on the retry protocol and the scan scheme, which got the same review.
      - serious
      - Shift-only delay of g steps after gate g behind a clock mux that func
        and capture bypass, and a stagger report of latest against earliest
-       arrival. The derivation in the specification bounds the step to 213
-       to 236 ps, and it is sized at about 225 ps.
+       arrival. The derivation in the specification bounds the step from
+       both ends (see R2-5).
      - stagger report from flat timing (pending)
    * - DR-11
      - The plan's own cell and macro areas need about 15,600 um2 at 52%,
        more than its partition outline.
      - moderate
-     - Core of about 125 x 125 um, die of about 1,140 x 133 um, outline set
-       from the first synthesis.
+     - Core of about 125 x 125 um, die as derived in the specification,
+       outline set from the first synthesis.
      - cell area of the first synthesis and the utilization check (pending)
    * - DR-12
      - A 64x256 flush with the south edge covers 33 um of a pseudo-channel's
@@ -178,8 +179,132 @@ work on the retry protocol and the scan scheme, which got the same review.
        the drained writes, so a 48-slot window rejected a valid report and
        lost the write.
      - serious
-     - Acceptance window of 52 slots, 48 plus the four writes that get a slot
+     - Accept a report naming a slot with at most 52 newer writes
+       (age <= 52), the stack's 48 plus the four writes that get a slot
        before the refusal takes effect.
      - Retry pipeline model, run without error, fails with a window of the
        stack's figure and of that figure plus three. Bench run with a second
        report at age 52 and one at age 53: pending.
+
+
+Review of the changed plan
+--------------------------
+
+A later review of the changed plan, by reviewers who had no part in it, found
+the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A recovery can end before stale read data reaches the controller. With
+       a report at the PHY port in cycle t and one slot to replay,
+       ``wr_retry`` is high from cycle t + 2 to t + 4, and data that the
+       stack returns in cycle t + 3 arrives in cycle t + 8 with ``wr_retry``
+       low and was kept. A read issued in the cycle ``wr_retry`` rises was
+       covered by neither rule.
+     - serious
+     - The controller discards every read still outstanding when it
+       registers ``wr_retry`` high, that cycle's read included, whenever its
+       data arrives, and holds reads to possibly undelivered writes after
+       that. The stack returns no data for a read received after a failed
+       write until it has stored that write's replay.
+     - Bench run with reads outstanding at a report, a read in the cycle
+       ``wr_retry`` rises and a stack that answers during a short recovery:
+       pending.
+   * - R2-2
+     - A go-back-N stack that makes a third report for a slot waits for a
+       replay that never comes, so the pseudo-channel stalls. The plan said
+       both that a rejected slot is not replayed and that the running replay
+       goes on, and "at most twice" was false: with x older than z, two
+       reports for z and then one for x resend z a third time.
+     - serious
+     - After its third report for a slot the stack drops that write and
+       stores from the next slot in order. A rejected report leaves the
+       replay range unchanged, a slot inside a range moved back by another
+       accepted report is resent, and the limit reads "at most two accepted
+       reports per write", with that case given.
+     - Both retry models, run without error, cover a rejected report
+       leaving the running replay unchanged (L-2). They stop at the lost
+       link and don't model the stack after a third report. Bench runs of
+       a third report during a replay and of the case with x and z: pending.
+   * - R2-3
+     - The per-group scan enables need about 2 ns to settle along the strip,
+       but the gates were closed for only one edge after a switch, so the
+       first pulse after it could meet an enable still in flight.
+     - serious
+     - Every gate is closed at the edge before a switch, at the switch and at
+       the four edges after it, the phase counter holds at 0 meanwhile, and
+       the enables and delay selects are a five-cycle path of ``core_clk``
+       whose reason is stated. Assertions in the stagger logic check the
+       closed gates.
+     - The five-cycle path is not yet in the top's shift constraints: open.
+       Scan shift simulation with a capture between loads, which also checks
+       the assertions: pending.
+   * - R2-4
+     - The phase of ``scan_phase`` against the group edges was ambiguous, and
+       after a reset in test mode the tester couldn't predict it.
+     - moderate
+     - ``scan_phase`` is a ``core_clk`` register, high only in the cycle that
+       ends in a group 0 shift edge and low at every other time. In test mode
+       the stagger logic takes ``core_rst_n`` without its synchronizer.
+     - scan shift simulation driven from ``scan_phase`` (pending)
+   * - R2-5
+     - The step had only a lower bound, and the plan called the last pair of
+       its table the tightest, which was the wrap from group 3 to group 0 and
+       had the widest gap. That wrap shrinks as the step grows and sets an
+       upper bound.
+     - moderate
+     - Both bounds with their assumptions, the tightest pair corrected, the
+       step sized by the slow Liberty, and the wrap gap in the stagger
+       report.
+     - stagger report from flat timing (pending)
+   * - R2-6
+     - Rule 4 held the last 52 writes, but the block accepts a report at age
+       52, which names the 53rd-last write. The stack's bound did not say
+       whether replayed transfers count, and a report after a failed replay
+       could fall outside the window if they don't.
+     - moderate
+     - The window reads "a report naming a slot with at most 52 newer writes
+       (age <= 52)" throughout, and the stack's 48-write bound counts
+       replayed transfers as received writes.
+     - Retry pipeline model, run without error, judges age against the
+       window and counts every transfer the stack receives (L-5). Bench run
+       with a second report at age 52 and one at age 53: pending.
+   * - R2-7
+     - Each group's tree below its gate is uncommon, so a ring hop from
+       partition 2g + 1 to 2g + 2, and from ``u_chan0`` to the top's counter
+       bank in group 1, sees up to about 60 ps of OCV skew that the ring
+       budget did not hold.
+     - moderate
+     - Ring port budgets of 535 ps outside and 435 ps inside the partition.
+       The top's other ring registers stay in group 0.
+     - The partition constraints still give 510 ps, derived with 30 ps of
+       skew only: open. Flat timing of every ring hop at SS with OCV:
+       pending.
+   * - R2-8
+     - A report registered in the cycle ``wr_ready`` rises, at the end of a
+       replay, was not specified, and it meets a write accepted at the same
+       edge.
+     - minor
+     - Specified as the RTL does it: the report starts a new recovery,
+       ``wr_ready`` is high and ``wr_retry`` low for that one cycle, and the
+       write accepted then drains before the new replay.
+     - Retry pipeline model, whose rule here is the RTL's and whose stack may
+       report in any cycle, run without error. Bench run with a report on the
+       last replay transfer and a write offered as ``wr_ready`` rises:
+       pending.
+   * - R2-9
+     - A channel of 9.9 um puts the partitions off the 0.432 um grid, and the
+       stagger gates were bare ICG cells, built and checked unlike every
+       other clock gate.
+     - minor
+     - Channels of 10.00 um, or 9.57 um one grid step down, and the stagger
+       gates as ``clock_gate`` wrappers with their test enable tied low.
+     - floorplan check script (pending)
