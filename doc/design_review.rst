@@ -244,7 +244,7 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        the enables and delay selects are a five-cycle path of ``core_clk``
        whose reason is stated. Assertions in the stagger logic check the
        closed gates.
-     - The five-cycle path is not yet in the top's shift constraints: open.
+     - The five-cycle path is not yet in the committed top constraints: open.
        Scan shift simulation with a capture between loads, which also checks
        the assertions: pending.
    * - R2-4
