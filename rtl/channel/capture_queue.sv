@@ -1,7 +1,7 @@
 // Capture queue of error records
 
 module capture_queue #(
-  parameter int CAPTURE_DEPTH = 16
+  parameter int CAPTURE_DEPTH = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,

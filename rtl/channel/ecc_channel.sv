@@ -1,7 +1,7 @@
 // ECC channel partition
 
 module ecc_channel #(
-  parameter int CAPTURE_DEPTH = 16
+  parameter int CAPTURE_DEPTH = 9
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
