@@ -34,3 +34,6 @@ Top cell area           2,521 um2       2,400 um2
 The west band is 30 um wide, derived from the synthesized cell area (2,003
 um2) at 50% utilization of the partitions' height and held to at least the
 planned 30 um. Placed, the band holds 2,268 um2, or 56%.
+
+The picture ``stettler_ecc-place.png`` is the fenced placement, as
+``make place-stettler_ecc`` draws it into ``build/stettler_ecc/place.png``.
