@@ -25,8 +25,8 @@ Cause
 Each PHY and controller port sits 4.32 um under or over its partition pin,
 outside the core, which spans only the partitions' height. The timing-driven
 global placement and ``repair_design`` buffered 171 of these nets for slew
-(``RSZ-9972 Found 71 net(s) into or over blocks that need sharper edges``),
-and the buffers, placed at the pins, had no row nearer than the channels.
+at the partition pins, and the buffers, placed at the pins, had no row nearer
+than the channels.
 Legalization moved them up to 225 um (HPWL +37%), so each 4 um wire became a
 detour of some hundred um, and setup repair then chained 3,375 more buffers
 behind them. The same path before placement had 401 ps of slack with no
