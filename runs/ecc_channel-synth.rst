@@ -57,8 +57,17 @@ placement met the clock with margin, and it is checked against the placed
 utilization in the placement record. At depth 9 the same sums give a core of
 about 17,340 um2 (131.7 um on a side).
 
+Depth 9 placed
+--------------
+
+To see what the smaller queue gives, the depth-9 netlist was placed once in a
+scratch copy of the flow with a core of 131.76 x 131.76 um (17,361 um2). It
+placed at 49.8% utilization with a setup WNS of +45.5 ps at SS and four chains
+of 1,490 flops, and the floorplan check passed. If the RTL takes depth 9, the
+outline in ``flow/ecc_channel/settings.tcl`` should shrink to that size.
+
 Not checked here
 ----------------
 
-The depth-9 build was not placed. The cell counts come from synthesis and do
-not include the buffers, clock tree and hold cells that layout adds.
+The cell counts come from synthesis and do not include the buffers, clock
+tree and hold cells that layout adds.
