@@ -7,13 +7,14 @@ TOP_SDC_FILES = $(sort $(wildcard constraints/stettler_ecc/*.sdc))
 TOP_RTL = $(sort $(wildcard rtl/common/*_pkg.sv) $(wildcard rtl/top/*_pkg.sv)) \
           $(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)))
 TOP_THREADS ?= 4
+TOP_RESETS = core_rst_n presetn trst_n
 
 # The partition enters as its abstract and its slow timing view
 CHANNEL_VIEWS ?= $(BUILD)/ecc_channel/views
 CHANNEL_LEF ?= $(CHANNEL_VIEWS)/ecc_channel.lef
 CHANNEL_LIB ?= $(CHANNEL_VIEWS)/ecc_channel_SS.lib
 
-TOP_FLOW = flow/common/setup.tcl flow/common/scan.tcl
+TOP_FLOW = flow/common/setup.tcl flow/common/scan.tcl tools/pnr_hook.tcl
 TOP_ENV = DESIGN=stettler_ecc RESULTS=$(abspath $(TOP_DIR)) FLOW_DIR=$(ROOT)/flow \
           FLOW_THREADS=$(TOP_THREADS) MACRO_LEFS="$(abspath $(CHANNEL_LEF))" \
           MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath $(TOP_SDC))
@@ -42,13 +43,14 @@ place-stettler_ecc: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 
 # Synthesis with the partition as a black box
 $(TOP_DIR)/synth.key: $(TOP_RTL) $(TOP_SDC_FILES) $(CHANNEL_LIB) tools/synth.tcl tools/tools.mk FORCE
-	$(call top_key,$(SYNTH_RUN) $(TOP_THREADS))
+	$(call top_key,$(SYNTH_RUN) $(TOP_THREADS) $(TOP_RESETS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 	@mkdir -p $(TOP_LOGS)
 	@echo "synthesis of stettler_ecc"
 	SYNTH_TOP=stettler_ecc SYNTH_OUT=$(abspath $(TOP_DIR)) SYNTH_FILES="$(abspath $(TOP_RTL))" \
 	SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_THREADS=$(TOP_THREADS) \
+	SYNTH_RESETS="$(TOP_RESETS)" \
 	  $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
 	@grep -h "cells" $(TOP_DIR)/results.rpt | head -5
 
