@@ -45,8 +45,11 @@ foreach group {0 1} partition {u_chan0 u_chan2} {
 global_placement -timing_driven -density $density
 
 # repair slew, load and fanout
+# The chain inputs and the mode pins stand under case analysis in this mode, so
+# no slew is seen on them, but in shift they carry the chains across the strip.
+# A length limit buffers them too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -max_wire_length 120
 detailed_placement
 
 # repair setup with ideal clocks
