@@ -18,3 +18,8 @@ THREADS ?= 8
 
 .PHONY: all
 all: place
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci_steps
