@@ -150,7 +150,7 @@ source $::env(FLOW_DIR)/stettler_ecc/pdn.tcl
 
 # swap the top's own flops for scan flops
 # The TAP, the stagger logic and the reset synchronizers stay out of the chains.
-scan_swap_flops {u_tap.* u_stagger.* *u_reset_sync*}
+scan_swap_flops {u_tap.* u_stagger.* *reset_sync.* u_core_flag_sync.*}
 
 # Find the group of a flop by tracing its clock back through gates and muxes
 # to the clock of a partition in that group.
