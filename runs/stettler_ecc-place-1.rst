@@ -53,3 +53,12 @@ Top cell area           2,784 um2       2,400 um2
 
 Not checked here: hold, which waits for the clock tree, and the partition's
 own paths, which its Liberty view hides.
+
+Check on a bad input
+--------------------
+
+The floorplan stops when a port does not land exactly in line with its
+partition pin. With the partitions moved 0.024 um east, off the M5 track
+grid, a scratch copy of the floorplan stopped at the first pin::
+
+   port phy_c0_p0_wrdata_en is off the line of its pin on u_chan0
