@@ -37,6 +37,16 @@ done
 $SYNTH ref --top "$EQUIV_TOP" "${lib_args[@]}" "${param_args[@]}" "${remove_args[@]}" \
   --findings "$inputs/findings.txt" -o "$inputs/ref.v" $EQUIV_FILES > "$dir/ref.log" 2>&1
 
+# Let an x of the reference take any value where the RTL leaves one
+# A read past the end of an array (a queue whose depth is no power of two)
+# is x in simulation, so the netlist may give anything there.
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$inputs/findings.txt"; then
+  golden_x=dont_care
+  echo "equivalence: the reference has values the RTL leaves open:"
+  grep -E "^(x|undriven|full_case|parallel_case) |^warning .*(x there|undriven)" "$inputs/findings.txt" | sed 's/^/  /'
+fi
+
 # Copy the netlist with the scan outputs made inner wires
 python3 - "$EQUIV_NETLIST" "$inputs/net.v" ${EQUIV_SCAN_OUTPUTS:-} <<'PYTHON'
 import re
@@ -77,7 +87,7 @@ done
   echo "verilog_design2_top: '$EQUIV_TOP'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['${EQUIV_CLOCK:-core_clk}']"
   [ -n "$constants" ] && echo "constants: {$constants}"
