@@ -204,6 +204,39 @@ foreach bterm [$block getBTerms] {
 result "pin sides" [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge, layer or half [lrange $misplaced 0 4]"
 
+# Edge pins keep clear of the supply straps on their layer
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $phy_pin_layer} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set under_straps {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(phy|ctl)_p[01]_} [$bterm getName]]} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    continue
+  }
+  foreach span $strap_spans {
+    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+      lappend under_straps [$bterm getName]
+      break
+    }
+  }
+}
+result "pins clear of straps" [expr {[llength $under_straps] == 0}] \
+  "[llength $under_straps] PHY or controller pins under an $phy_pin_layer strap [lrange $under_straps 0 4]"
+
 # Partner pins share one height across the partition
 set unpaired {}
 foreach {west east} {cmd_in_ cmd_out_ rsp_out_ rsp_in_ scan_in scan_out} {

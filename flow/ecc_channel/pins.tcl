@@ -21,8 +21,61 @@ proc place_edge_pin {name layer x y} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
+# Spread positions over a span, skipping the given intervals
+# A pin under a supply strap of its own layer would have to leave the edge on
+# another layer, so the PHY and controller pins keep clear of the M5 straps.
+proc free_positions {from to count blocked} {
+  set segments {}
+  set start $from
+  foreach interval [lsort -real -index 0 $blocked] {
+    lassign $interval low high
+    if {$high <= $start || $low >= $to} {
+      continue
+    }
+    if {$low > $start} {
+      lappend segments [list $start $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $to} {
+    lappend segments [list $start $to]
+  }
+  set free 0.0
+  foreach segment $segments {
+    set free [expr {$free + [lindex $segment 1] - [lindex $segment 0]}]
+  }
+  set step [expr {$free / $count}]
+  set positions {}
+  set offset [expr {$step / 2}]
+  foreach segment $segments {
+    lassign $segment low high
+    while {$low + $offset < $high && [llength $positions] < $count} {
+      lappend positions [expr {$low + $offset}]
+      set offset [expr {$offset + $step}]
+    }
+    set offset [expr {$offset - ($high - $low)}]
+  }
+  return $positions
+}
+
+# Find the strap intervals on the edge pins' layer
+set strap_clearance 0.06
+set blocked {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $phy_pin_layer} {
+        lappend blocked [list [expr {double([$box xMin]) / $dbu - $strap_clearance}] \
+                              [expr {double([$box xMax]) / $dbu + $strap_clearance}]]
+      }
+    }
+  }
+}
+
 set die_top [expr {$die_height}]
-set half_width [expr {($core_right - $core_left) / 2 - 2 * $edge_pin_margin}]
 
 foreach channel {0 1} {
   set phy phy_p${channel}
@@ -34,7 +87,6 @@ foreach channel {0 1} {
   for {set bit 0} {$bit < 6} {incr bit} {
     lappend phy_pins "${phy}_wrptr\[$bit\]" "${phy}_wrerr_ptr\[$bit\]"
   }
-  set control_count [llength $phy_pins]
   set symbol_start {}
   for {set position 0} {$position < 35} {incr position} {
     dict set symbol_start $position [llength $phy_pins]
@@ -44,21 +96,20 @@ foreach channel {0 1} {
       lappend phy_pins {*}[symbol_pins ${phy}_wrdata ${phy}_rddata $position]
     }
   }
-  set pitch [expr {$half_width / [llength $phy_pins]}]
 
   # Slot k counts from the outer edge of the pseudo-channel's half
   if {$channel == 0} {
-    set origin [expr {$core_left + $edge_pin_margin + $pitch / 2}]
-    set step $pitch
+    set slots [free_positions [expr {$core_left + $edge_pin_margin}] [expr {$core_middle - $edge_pin_margin}] \
+                 [llength $phy_pins] $blocked]
   } else {
-    set origin [expr {$core_right - $edge_pin_margin - $pitch / 2}]
-    set step [expr {-$pitch}]
+    set slots [lreverse [free_positions [expr {$core_middle + $edge_pin_margin}] [expr {$core_right - $edge_pin_margin}] \
+                           [llength $phy_pins] $blocked]]
   }
 
   # Place PHY pins along the south edge
   set slot 0
   foreach name $phy_pins {
-    place_edge_pin $name $phy_pin_layer [expr {$origin + $slot * $step}] 0
+    place_edge_pin $name $phy_pin_layer [lindex $slots $slot] 0
     incr slot
   }
 
@@ -67,13 +118,13 @@ foreach channel {0 1} {
                          ${ctl}_rd_valid ${ctl}_rd_ready ${ctl}_rd_status\[0\] ${ctl}_rd_status\[1\]]
   set slot 0
   foreach name $control_pins {
-    place_edge_pin $name $controller_pin_layer [expr {$origin + $slot * $step}] $die_top
+    place_edge_pin $name $controller_pin_layer [lindex $slots $slot] $die_top
     incr slot
   }
   for {set position 3} {$position < 35} {incr position} {
     set slot [dict get $symbol_start $position]
     foreach name [symbol_pins ${ctl}_wr_data ${ctl}_rd_data $position] {
-      place_edge_pin $name $controller_pin_layer [expr {$origin + $slot * $step}] $die_top
+      place_edge_pin $name $controller_pin_layer [lindex $slots $slot] $die_top
       incr slot
     }
   }

@@ -1,11 +1,11 @@
 # Partition layout settings
 
 # Outline
-# Sized from the first synthesis for 52% routed utilization: 4,131 um2 of
-# cells, 467 um2 more for the scan flops, 12% growth to routing, 186 um2 of
-# taps and 3,990 um2 of macros need 17,940 um2 of core.
-set core_width 134.028
-set core_height 133.920
+# Sized from the synthesis at capture depth 9 for 52% routed utilization:
+# 3,891 um2 of cells, 434 um2 more for the scan flops, 12% growth to routing,
+# 182 um2 of taps and 3,990 um2 of macros need 17,340 um2 of core.
+set core_width 131.760
+set core_height 131.760
 set core_margin 0.540
 set utilization_target 0.52
 set placed_utilization_range {0.45 0.52}
