@@ -84,5 +84,5 @@ tree, routing and the shift, capture and MBIST modes were not run here. The
 timing views in ``build/ecc_channel/views`` come from this placed database,
 so their clock latency is zero until a tree is built.
 
-The picture ``ecc_channel-place.png`` was drawn by ``flow/common/picture.tcl``
-from ``build/ecc_channel/place.def``.
+The RTL took capture depth 9 after this run, and the partition was placed
+again on a smaller core (``ecc_channel-place-depth9.rst``).
