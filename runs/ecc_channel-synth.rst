@@ -29,9 +29,9 @@ Synthesis reported the 1.0 ns clock met by its own layout estimate at every
 depth, with 0 to 2 ps to spare, since it trades spare time for area. The
 closing notes of the three logs are kept in ``tools/logs``.
 
-The layout still runs at the RTL's default of 16 until the RTL takes a new
-value, because a flow-only override would part the layout from the RTL that the
-testbench and sign-off read.
+The layout ran at the RTL's default of 16 until the RTL took the new value,
+because a flow-only override would part the layout from the RTL that the
+testbench and sign-off read. The RTL now sets depth 9.
 
 Outline
 -------
@@ -63,8 +63,8 @@ Depth 9 placed
 To see what the smaller queue gives, the depth-9 netlist was placed once in a
 scratch copy of the flow with a core of 131.76 x 131.76 um (17,361 um2). It
 placed at 49.8% utilization with a setup WNS of +45.5 ps at SS and four chains
-of 1,490 flops, and the floorplan check passed. If the RTL takes depth 9, the
-outline in ``flow/ecc_channel/settings.tcl`` should shrink to that size.
+of 1,490 flops, and the floorplan check passed. Once the RTL took depth 9,
+the outline in ``flow/ecc_channel/settings.tcl`` was set to that size.
 
 Not checked here
 ----------------
