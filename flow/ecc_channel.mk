@@ -68,18 +68,18 @@ $(ECC_DIR)/floorplan.odb: $(ECC_DIR)/floorplan.key
 
 # Global placement and scan stitching
 $(ECC_DIR)/gpl.key: $(ECC_DIR)/floorplan.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/gpl.tcl \
-                    flow/common/scan.tcl tools/pnr_hook.tcl FORCE
+                    flow/common/scan.tcl flow/common/stage_checks.tcl tools/pnr_hook.tcl FORCE
 	$(call content_key,$(PNR_RUN) $(FLOW_THREADS))
 
 $(ECC_DIR)/gpl.odb: $(ECC_DIR)/gpl.key
 	@echo "global placement of ecc_channel"
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/floorplan.odb) \
 	  $(PNR_RUN) flow/ecc_channel/gpl.tcl > $(ECC_LOGS)/gpl.log 2>&1 || { tail -20 $(ECC_LOGS)/gpl.log; exit 1; }
-	@grep -h "^scan" $(ECC_LOGS)/gpl.log
+	@grep -h "^scan\|^stage check" $(ECC_LOGS)/gpl.log
 
 # Repair and detailed placement
 $(ECC_DIR)/place.key: $(ECC_DIR)/gpl.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/place.tcl \
-                      tools/pnr_hook.tcl FORCE
+                      flow/common/stage_checks.tcl tools/pnr_hook.tcl FORCE
 	$(call content_key,$(PNR_RUN) $(FLOW_THREADS))
 
 $(ECC_DIR)/place.odb: $(ECC_DIR)/place.key

@@ -63,6 +63,20 @@ reference lists one, and prints the RTL line behind it
 queue of 2^n entries, or a read that stays inside the array, would remove the
 open value.
 
+Stage checks
+------------
+
+The global-placement stage, which CI runs, now stops on a constraint that
+matched nothing, an endpoint without timing, an illegal macro or a supply pin
+off its grid, and the placement stage checks macros and supplies again on the
+legal placement. Each check was seen to fail once in a scratch session on the
+global-placement database: a false path from a port that does not exist gave
+two warnings while the constraints were read, an output delay taken off
+``ctl_p0_rd_valid`` left one unconstrained endpoint, the log SRAM unfixed and
+moved onto pseudo-channel 0's 64x28 gave an overlap, and one inverter's VDD
+pin taken off its net gave a loose supply pin. On the real database all four
+pass.
+
 Not checked
 -----------
 

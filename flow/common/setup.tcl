@@ -34,7 +34,7 @@ if {[info exists ::env(STAGE_DB)]} {
 }
 
 # Read constraints and wire values
-read_sdc $::env(FLOW_SDC)
+tee -variable ::sdc_messages [list read_sdc $::env(FLOW_SDC)]
 source $platform/setRC.tcl
 
 # Bar cells the flow must not add

@@ -18,6 +18,11 @@ repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
+# Check macros and supplies on the legal placement
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+check_macros_legal
+check_supplies 1
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 puts "placed ecc_channel"

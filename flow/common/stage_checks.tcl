@@ -1,0 +1,86 @@
+# Stage checks
+
+# Stop on a constraint that matched nothing when the constraints were read
+proc check_constraints_read {} {
+  set warnings [regexp -all -line -inline {^.*WARNING.*$} $::sdc_messages]
+  if {[llength $warnings] > 0} {
+    error "constraints: [llength $warnings] warnings while reading them, first: [lindex $warnings 0]"
+  }
+  puts "stage check: constraints read without warnings"
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constraints_complete {} {
+  tee -variable report -quiet {check_setup -verbose}
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "constraints: the timing setup has gaps"
+  }
+  puts "stage check: every endpoint constrained"
+}
+
+# Stop on a macro that is unplaced, off the core, off the grid or on another
+proc check_macros_legal {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "stage check: [llength $macros] macros legal"
+}
+
+# Stop on a supply pin without a net, or a supply net with loose shapes
+# Before legal placement the cells are off the rails, so the grid is then
+# judged as at the floorplan.
+proc check_supplies {legal} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "supplies: [llength $loose] supply pins without a net, first [lindex $loose 0]"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {$legal} {
+        check_power_grid -net [$net getName]
+      } else {
+        check_power_grid -net [$net getName] -floorplanning
+      }
+    }
+  }
+  puts "stage check: every supply pin on a connected grid"
+}
