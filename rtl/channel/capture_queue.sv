@@ -29,6 +29,20 @@ module capture_queue #(
   logic [INDEX_WIDTH-1:0] tail;
   logic [COUNT_WIDTH-1:0] count;
 
+  // Select the head entry with a plain mux. A head past the last entry never
+  // happens, and the mux gives entry 0 there rather than an unknown, so that the
+  // equivalence proof needs no don't-care from the array bound.
+  logic [63:0] head_entry;
+
+  always_comb begin
+    head_entry = entry[0];
+    for (int index = 1; index < CAPTURE_DEPTH; index++) begin
+      if (head == INDEX_WIDTH'(index)) begin
+        head_entry = entry[index];
+      end
+    end
+  end
+
   // bypass or pop toward the log
   logic bypass;
   logic pop;
@@ -37,7 +51,7 @@ module capture_queue #(
   assign bypass = queue_empty && log_free && (record0_valid || record1_valid);
   assign pop = !queue_empty && log_free;
   assign log_write = bypass || pop;
-  assign log_data = bypass ? (record0_valid ? record0 : record1) : entry[head];
+  assign log_data = bypass ? (record0_valid ? record0 : record1) : head_entry;
 
   // Records left to enqueue, p0 first. A pop in this cycle frees its entry in time.
   logic        first_valid;
