@@ -17,7 +17,7 @@ THREADS ?= 8
 -include flow/checks.mk
 
 .PHONY: all
-all: place
+all: place-ecc_channel place-stettler_ecc
 
 # Checks of every landing
 .PHONY: ci
