@@ -15,6 +15,7 @@ THREADS ?= 8
 -include flow/ecc_channel.mk
 -include flow/stettler_ecc.mk
 -include flow/checks.mk
+-include flow/project_checks.mk
 
 .PHONY: all
 all: place-ecc_channel place-stettler_ecc
