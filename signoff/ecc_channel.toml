@@ -45,6 +45,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.8]
 output_ns = [0.0, 2.8]
 
+# Outside shift the chain ends carry no data and take the ring's budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

@@ -58,8 +58,8 @@ set_output_delay {*}$outside -max 510 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Scan and test pins
-# The mode file sets scan_budget. test_mode and scan_en are held by case
-# analysis in every mode, so their delays only complete the port set.
+# The mode file sets scan_budget. test_mode is held by case analysis in every
+# mode, so its delay only completes the port set.
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs

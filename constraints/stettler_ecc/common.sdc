@@ -87,3 +87,21 @@ set_max_delay -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clo
 # Drop the hold checks of the TAP crossings because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clocks]
 set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks tck]
+
+# Group scan enables
+# Scan flops appear only once the layout swaps them in. Before that the
+# enables reach no timed pin, so the window is set only where scan flops exist.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  set group_enables [get_cells u_stagger.scan_enable_group*]
+  set enable_loads [get_pins {u_chan*/scan_en */SE}]
+
+  # Give the group scan enables five core periods. The stagger switches an
+  # enable only with every group gate closed at the edge before the switch,
+  # at the switch and at the four edges after it, which the assertions
+  # quiet_switch and quiet_settle in shift_stagger check in every bench run.
+  set_multicycle_path -setup -start 5 -from $group_enables -to $enable_loads
+
+  # Keep the hold check of the group scan enables at the launch edge.
+  set_multicycle_path -hold -start 4 -from $group_enables -to $enable_loads
+}

@@ -9,13 +9,13 @@ create_clock -name tck -period 20000 [get_ports tck]
 # edge every 5000 ps, one core period after the group before it. The delay
 # steps and muxes behind the gates carry them on to the partitions.
 create_generated_clock -name shift_g0 -source [get_ports core_clk] -master_clock core_clk \
-  -edges {1 2 11} [get_pins u_stagger.u_gate_g0/GCLK]
+  -edges {1 2 11} [get_pins u_stagger.u_gate_g0*/GCLK]
 create_generated_clock -name shift_g1 -source [get_ports core_clk] -master_clock core_clk \
-  -edges {3 4 13} [get_pins u_stagger.u_gate_g1/GCLK]
+  -edges {3 4 13} [get_pins u_stagger.u_gate_g1*/GCLK]
 create_generated_clock -name shift_g2 -source [get_ports core_clk] -master_clock core_clk \
-  -edges {5 6 15} [get_pins u_stagger.u_gate_g2/GCLK]
+  -edges {5 6 15} [get_pins u_stagger.u_gate_g2*/GCLK]
 create_generated_clock -name shift_g3 -source [get_ports core_clk] -master_clock core_clk \
-  -edges {7 8 17} [get_pins u_stagger.u_gate_g3/GCLK]
+  -edges {7 8 17} [get_pins u_stagger.u_gate_g3*/GCLK]
 set core_clocks {core_clk shift_g0 shift_g1 shift_g2 shift_g3}
 
 # Select test mode with the chains shifting
@@ -57,5 +57,7 @@ for {set chain 0} {$chain < 34} {incr chain} {
   set_output_delay {*}$group_outside($group) -max 2000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$group_outside($group) -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_output_delay {*}$group_outside(0) -max 2000 [get_ports scan_phase]
-set_output_delay {*}$group_outside(0) -min 0 [get_ports scan_phase]
+
+# Phase marker, a core clock register
+set_output_delay {*}$core_outside -max 2000 [get_ports scan_phase]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_phase]
