@@ -11,6 +11,7 @@
     "rtl/channel/error_record.sv",
     "rtl/channel/read_path.sv",
     "rtl/channel/retry_buffer.sv",
+    "rtl/channel/retry_ctrl.sv",
     "rtl/channel/ring_node.sv",
     "rtl/channel/rs_encoder.sv",
     "rtl/channel/sram_log.sv",
@@ -50,6 +51,12 @@
       "rtl/models/fakeram7_64x256.sv",
       "rtl/models/fakeram7_64x28.sv",
       "rtl/models/fakeram_256x64.sv",
+      "tb/cells/AO22x2_ASAP7_75t_R.v",
+      "tb/cells/HB1xp67_ASAP7_75t_R.v",
+      "tb/cells/HB2xp67_ASAP7_75t_R.v",
+      "tb/cells/HB3xp67_ASAP7_75t_R.v",
+      "tb/cells/HB4xp67_ASAP7_75t_R.v",
+      "tb/cells/ICGx1_ASAP7_75t_R.v",
       "model/stettler_model_pkg.sv",
       "tb/stettler_tb.sv"
     ],
@@ -58,7 +65,13 @@
     "seconds": null,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=retry",
+      "+test=capture",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mixed"
     ]
   },
   "spec": "doc/plan.rst",
