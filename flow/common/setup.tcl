@@ -13,16 +13,25 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read timing views of the corner
-foreach vt {RVT LVT} {
-  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-  }
+# Read timing views of each corner
+# FLOW_CORNERS names several corners for the repair stages; views and
+# single-corner sessions take FLOW_CORNER alone.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+foreach corner_name $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {RVT LVT} {
+    foreach name [list AO_${vt}_${corner_name}_nldm_211120.lib.gz INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz \
+                       OA_${vt}_${corner_name}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_name}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${corner_name}_nldm_220123.lib] {
+      read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$corner_args $lib
+  }
 }
 
 # Load the netlist or the previous stage
@@ -34,7 +43,13 @@ if {[info exists ::env(STAGE_DB)]} {
 }
 
 # Read constraints and wire values
-tee -variable ::sdc_messages [list read_sdc $::env(FLOW_SDC)]
+# Behind a built tree the port budgets follow the registers' mean clock arrival.
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+if {[info exists ::env(FLOW_SDC)]} {
+  tee -variable ::sdc_messages [list read_sdc $::env(FLOW_SDC)]
+}
 source $platform/setRC.tcl
 
 # Bar cells the flow must not add
@@ -44,6 +59,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # Run the tool's own settings, if the flow has any
 if {[info exists ::env(PNR_HOOK)] && [file exists $::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
+}
+
+# Run a step of the tool's own, if its settings define one
+proc flow_hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
 }
 
 proc save_stage {name} {

@@ -16,8 +16,8 @@ if {$::env(VIEW_KIND) eq "lef"} {
   }
 
   # Block the routing layers over the core, all but those bands
-  # The placed block has no signal wires yet, so its abstract must claim the
-  # layers that its own routes will take.
+  # The level above must route over the block only in its open bands, so the
+  # abstract claims whole layers rather than the block's own wires.
   set top_layer [[$tech findLayer [lindex [split $::env(VIEW_TOP_LAYER) -] end]] getRoutingLevel]
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_layer} {
@@ -37,7 +37,14 @@ if {$::env(VIEW_KIND) eq "lef"} {
     }
   }
   write_abstract_lef $::env(VIEW_OUT)
-} else {
-  estimate_parasitics -placement
+} elseif {$::env(VIEW_KIND) eq "lib"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_OUT)
+} elseif {$::env(VIEW_KIND) eq "spef"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(VIEW_OUT)
+} elseif {$::env(VIEW_KIND) eq "sdc"} {
+  write_sdc -map_hpins $::env(VIEW_OUT)
+} else {
+  error "unknown view kind $::env(VIEW_KIND)"
 }

@@ -72,11 +72,13 @@ proc macro_grid_down {y} {
 }
 
 # Place the retry SRAMs on the outer edges above the south band
-# Pseudo-channel 0 is mirrored so that the pins of both face the logic.
+# Pseudo-channel 0 is mirrored so that the pins of both face the logic. A gap
+# parts the 64x28 from the 64x256 below it, because abutted, the 64x28's
+# lowest pin could be reached only through the other macro's obstruction.
 lassign [macro_size [dict get $macros data0]] data_width data_height
 lassign [macro_size [dict get $macros check0]] check_width check_height
 set data_bottom [macro_grid_up [expr {$core_bottom + $south_band}]]
-set check_bottom [expr {$data_bottom + $data_height}]
+set check_bottom [macro_grid_up [expr {$data_bottom + $data_height + $sram_stack_gap}]]
 place_macro -macro_name [[dict get $macros data0] getName] -orientation MY \
   -location [list $core_left $data_bottom]
 place_macro -macro_name [[dict get $macros check0] getName] -orientation MY \

@@ -16,6 +16,9 @@ set north_band 20.0
 
 # Macros and their keep-outs
 set macro_halo 2.0
+set sram_stack_gap 2.0
+set sram_corner_size 10.0
+set sram_corner_density 50
 set retry_data_master fakeram7_64x256
 set retry_check_master fakeram7_64x28
 set log_master fakeram_256x64
@@ -47,3 +50,31 @@ set scan_balance_limit 0.10
 
 # Placement
 set placement_density 0.60
+
+# Clock tree
+# The SRAMs are clocked about 50 ps ahead of the registers, which covers their
+# 50 ps hold requirement at the address and data pins without hold strings.
+set clock_estimate_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set sram_clock_lead 50.0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_tap_delay_guess 40.0
+set sram_tap_tries 40
+
+# Repair after the tree
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# Routing and repair on routes
+# The vertical layers keep a smaller reserve. Their only overflow was one to
+# three tracks at the p0 data SRAM's pin-side corner on the south band, where
+# the replay data leaves the macro for the PHY registers. Detailed routing
+# closed that corner with no marker, and 40% of each layer is in use.
+set global_route_adjustments {M2-M6 0.20 M3 0.10 M5 0.10}
+set route_setup_margin 5
+set route_hold_margin 5
+set detailed_route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
