@@ -56,7 +56,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 
 # Floorplan, partitions, ports, power grid and scan flops
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
-                          $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/stettler_ecc/pdn.tcl FORCE
+                          $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/stettler_ecc/pdn.tcl \
+                          flow/stettler_ecc/stagger.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
@@ -64,7 +65,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
 
 # Placement, scan stitching and repair
 $(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.odb $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
-                      $(TOP_FLOW) flow/stettler_ecc/place.tcl FORCE
+                      $(TOP_FLOW) flow/stettler_ecc/place.tcl flow/stettler_ecc/stagger.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key

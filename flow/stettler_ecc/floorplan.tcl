@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/stettler_ecc/stagger.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -226,5 +227,8 @@ foreach inst [$block getInsts] {
   $group addInst $inst
 }
 puts "[llength [$group getInsts]] cells fenced into the west band"
+
+# keep the delay steps and group muxes out of repair
+stagger_keep_cells
 
 save_stage floorplan

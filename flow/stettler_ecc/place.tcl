@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/stettler_ecc/stagger.tcl
 
 set reports $::env(RESULTS)/reports
 file mkdir $reports
@@ -58,6 +59,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+stagger_check_cells
 
 save_stage place
 
