@@ -94,6 +94,7 @@ $(ECC_DIR)/place.odb: $(ECC_DIR)/place.key
 	@echo "placement of ecc_channel"
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/gpl.odb) \
 	  $(PNR_RUN) flow/ecc_channel/place.tcl > $(ECC_LOGS)/place.log 2>&1 || { tail -20 $(ECC_LOGS)/place.log; exit 1; }
+	@grep -h "^port buffers" $(ECC_LOGS)/place.log
 	@grep -h -A3 "^placed" $(ECC_LOGS)/place.log
 	@grep -h "^threshold mix" $(ECC_LOGS)/place.log
 
@@ -124,14 +125,15 @@ $(ECC_DIR)/route.odb: $(ECC_DIR)/route.key
 	@grep -h "^global route\|^route check\|^worst slack\|^tns" $(ECC_LOGS)/route.log
 
 # Final database and DEF, written before extraction, and the report
-$(ECC_DIR)/final.key: $(ECC_DIR)/route.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/final.tcl tools/pnr_hook.tcl FORCE
+$(ECC_DIR)/final.key: $(ECC_DIR)/route.odb $(ECC_SDC_ALL) $(ECC_FLOW) flow/ecc_channel/final.tcl \
+                      flow/common/stage_checks.tcl tools/pnr_hook.tcl FORCE
 	$(call content_key,$(PNR_RUN) $(FLOW_THREADS) $(ECC_REPAIR_CORNERS))
 
 $(ECC_DIR)/final.odb: $(ECC_DIR)/final.key
 	@echo "final report of ecc_channel"
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/route.odb) FLOW_CORNERS="$(ECC_REPAIR_CORNERS)" FLOW_TREE_BUILT=1 \
 	  $(PNR_RUN) flow/ecc_channel/final.tcl > $(ECC_LOGS)/final.log 2>&1 || { tail -20 $(ECC_LOGS)/final.log; exit 1; }
-	@grep -h "^final\|^worst slack\|^tns\|^threshold mix\|^utilization\|^wire length" $(ECC_LOGS)/final.log
+	@grep -h "^final\|^hold cells\|^worst slack\|^tns\|^threshold mix\|^utilization\|^wire length" $(ECC_LOGS)/final.log
 
 # Merged GDS: kit cells from their GDS, the SRAMs as empty cells
 # The kit ships no GDS for the fakeram macros, so they stay black boxes in the

@@ -84,3 +84,28 @@ proc check_supplies {legal} {
   }
   puts "stage check: every supply pin on a connected grid"
 }
+
+# Report the share of cell area in hold buffers
+# Repair names every buffer it adds for hold with the prefix hold, so the
+# share counts those against all cells but macros, taps and fillers.
+proc report_hold_share {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  puts [format "hold cells: %d cells, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
+          $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+}

@@ -181,35 +181,14 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin
-set before_hold {}
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
 report_register_arrivals "after repair"
 
 # Report the hold cells' share of cell area
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before_hold [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-puts [format "hold cells: %d cells, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
-        $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+report_hold_share
 
 # Report skew and slack at each corner
 puts "clock tree built for ecc_channel"

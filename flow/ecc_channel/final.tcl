@@ -28,6 +28,9 @@ set cell_total [expr {[dict get $mix R] + [dict get $mix L] + [dict get $mix SL]
 puts "threshold mix: RVT [dict get $mix R], LVT [dict get $mix L], SLVT [dict get $mix SL]\
  ([format %.1f [expr {100.0 * [dict get $mix SL] / $cell_total}]]% SLVT) of $cell_total cells"
 
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+report_hold_share
+
 # Sum the signal wire length
 set total 0
 foreach net [$block getNets] {

@@ -3,6 +3,39 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/ecc_channel/settings.tcl
 
+# Buffer each port that meets logic
+# A port may drive or be driven by a register, a buffer or an inverter, never
+# a gate straight away, so each input that feeds a gate and each output that a
+# gate drives gets a buffer of its own.
+proc is_register_or_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match SDFH* $name] || [string match DFF* $name]}]
+}
+set block [ord::get_db_block]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] eq "core_clk"} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set meets_logic 0
+      break
+    }
+    if {![is_register_or_buffer $inst]} {
+      set meets_logic 1
+    }
+  }
+  if {$meets_logic} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    lappend buffered [$bterm getName]
+  }
+}
+puts "port buffers: [llength $buffered] ports buffered"
+
 # Repair slew, load and fanout, then buffer long wires
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

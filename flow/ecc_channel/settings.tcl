@@ -50,6 +50,7 @@ set scan_balance_limit 0.10
 
 # Placement
 set placement_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Clock tree
 # The SRAMs are clocked about 50 ps ahead of the registers, which covers their
