@@ -133,7 +133,7 @@ $(ECC_DIR)/final.odb: $(ECC_DIR)/final.key
 	@echo "final report of ecc_channel"
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/route.odb) FLOW_CORNERS="$(ECC_REPAIR_CORNERS)" FLOW_TREE_BUILT=1 \
 	  $(PNR_RUN) flow/ecc_channel/final.tcl > $(ECC_LOGS)/final.log 2>&1 || { tail -20 $(ECC_LOGS)/final.log; exit 1; }
-	@grep -h "^final\|^hold cells\|^worst slack\|^tns\|^threshold mix\|^utilization\|^wire length" $(ECC_LOGS)/final.log
+	@grep -h "^final\|^clock arrivals\|^hold cells\|^worst slack\|^tns\|^threshold mix\|^utilization\|^wire length" $(ECC_LOGS)/final.log
 
 # Merged GDS: kit cells from their GDS, the SRAMs as empty cells
 # The kit ships no GDS for the fakeram macros, so they stay black boxes in the

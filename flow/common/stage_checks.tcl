@@ -109,3 +109,24 @@ proc report_hold_share {} {
   puts [format "hold cells: %d cells, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
           $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 }
+
+# Report the spread of register clock arrivals at each corner
+# Macro clock pins are left out, since they take an early tap on purpose.
+proc report_register_arrivals {label} {
+  set block [ord::get_db_block]
+  set found [::clock_arrival::sinks core_clk]
+  foreach corner_name $::corners {
+    set times {}
+    dict for {pin time} [dict get $found $corner_name] {
+      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend times $time
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock arrivals %s at %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $label $corner_name \
+            [llength $times] [lindex $times 0] [lindex $times end] $mean]
+  }
+}

@@ -84,16 +84,6 @@ if {[llength $tree_nets] < 2} {
 }
 puts "clock tree: [llength $tree_nets] inner nets"
 
-# Report the spread of register clock arrivals at each corner
-proc report_register_arrivals {label} {
-  set found [::clock_arrival::sinks core_clk]
-  foreach corner_name $::corners {
-    set times [lsort -real [dict values [dict get $found $corner_name]]]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "clock arrivals %s at %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $label $corner_name \
-            [llength $times] [lindex $times 0] [lindex $times end] $mean]
-  }
-}
 report_register_arrivals "of the tree"
 
 # Hang each SRAM on the tree through a buffer of its own

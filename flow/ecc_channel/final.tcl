@@ -43,6 +43,7 @@ puts [format "wire length: %.0f um" [expr {double($total) / $dbu}]]
 # Report timing on extracted wires at each corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "final ecc_channel"
+report_register_arrivals "routed"
 foreach corner_name $corners {
   report_clock_skew -scenes $corner_name -digits 1
 }
