@@ -89,12 +89,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clocks]
 set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks tck]
 
 # Group scan enables
-# Scan flops appear only once the layout swaps them in. Before that the
-# enables reach no timed pin, so the window is set only where scan flops exist.
+# Scan flops appear only once the layout swaps them in, so the window is set
+# only where they exist. The partitions time their own enable spread in shift.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
 if {[llength $scan_flops] > 0} {
   set group_enables [get_cells u_stagger.scan_enable_group*]
-  set enable_loads [get_pins {u_chan*/scan_en */SE}]
+  set enable_loads [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
   # Give the group scan enables five core periods. The stagger switches an
   # enable only with every group gate closed at the edge before the switch,

@@ -9,6 +9,14 @@ set core_clocks {core_clk}
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan flops of the top, once the layout has swapped them in
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops] > 0} {
+  # Hold their scan enables low, because the stagger keeps every group enable
+  # low outside shift and the scan muxes then pass functional data only.
+  set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
 # Cut the test leg of the APB clock mux
 # Case analysis on test_mode selects pclk, but the timer's clock search still
 # sees group 0's clock through the mux, so the leg is cut as well.
