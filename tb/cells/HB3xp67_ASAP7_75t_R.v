@@ -1,0 +1,8 @@
+// Hold buffer
+
+module HB3xp67_ASAP7_75t_R (Y, A);
+  output Y;
+  input A;
+
+  assign Y = A;
+endmodule

@@ -1,0 +1,1597 @@
+// Stettler-ECC top-level testbench
+
+`define STETTLER_PSEUDO_CHANNEL(K, N) \
+    .phy_c``K``_p``N``_wrdata_en    (wrdata_en[2*K+N]), \
+    .phy_c``K``_p``N``_wrdata       (wrdata[2*K+N]), \
+    .phy_c``K``_p``N``_wrecc        (wrecc[2*K+N]), \
+    .phy_c``K``_p``N``_wrptr        (wrptr[2*K+N]), \
+    .phy_c``K``_p``N``_wrreplay     (wrreplay[2*K+N]), \
+    .phy_c``K``_p``N``_wrerr        (wrerr[2*K+N]), \
+    .phy_c``K``_p``N``_wrerr_ptr    (wrerr_ptr[2*K+N]), \
+    .phy_c``K``_p``N``_rddata_valid (rddata_valid[2*K+N]), \
+    .phy_c``K``_p``N``_rddata       (rddata[2*K+N]), \
+    .phy_c``K``_p``N``_rdecc        (rdecc[2*K+N]), \
+    .phy_c``K``_p``N``_rdsev        (rdsev[2*K+N]), \
+    .ctl_c``K``_p``N``_wr_valid     (wr_valid[2*K+N]), \
+    .ctl_c``K``_p``N``_wr_ready     (wr_ready[2*K+N]), \
+    .ctl_c``K``_p``N``_wr_data      (wr_data[2*K+N]), \
+    .ctl_c``K``_p``N``_wr_poison    (wr_poison[2*K+N]), \
+    .ctl_c``K``_p``N``_wr_retry     (wr_retry[2*K+N]), \
+    .ctl_c``K``_p``N``_rd_valid     (rd_valid[2*K+N]), \
+    .ctl_c``K``_p``N``_rd_ready     (rd_ready[2*K+N]), \
+    .ctl_c``K``_p``N``_rd_data      (rd_data[2*K+N]), \
+    .ctl_c``K``_p``N``_rd_status    (rd_status[2*K+N]),
+
+module stettler_tb;
+  import stettler_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CHANNELS = 8;
+  localparam int PCS = 16;
+
+  // Keep equal to the CAPTURE_DEPTH default of ecc_channel. The bench never overrides the parameter.
+  localparam int CAPTURE_DEPTH = 9;
+
+  localparam int READ_LATENCY = 5;
+  localparam int WRITE_LATENCY = 3;
+  localparam int ERROR_LIMIT = 25;
+  localparam int APB_WAIT_LIMIT = 200;
+  localparam int WORKLOAD_CYCLES = 2000;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_CNT_CLEAR = 12'h00C;
+  localparam logic [11:0] ADDRESS_LOG_SEL = 12'h010;
+  localparam logic [11:0] ADDRESS_LOG_DATA_LO = 12'h014;
+  localparam logic [11:0] ADDRESS_LOG_DATA_HI = 12'h018;
+  localparam logic [11:0] ADDRESS_LOG_STATUS = 12'h01C;
+  localparam logic [11:0] ADDRESS_COUNT = 12'h100;
+
+  localparam logic [31:0] BLOCK_ID = 32'h5EC0_0100;
+  localparam logic [31:0] TAP_IDCODE = 32'h0ECC_0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Clocks, resets and test inputs
+
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [33:0] scan_in = '0;
+  wire [33:0] scan_out;
+  wire scan_phase;
+
+  real core_period = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The APB and TAP clocks start off the core edges, because the three are asynchronous.
+  initial begin
+    #0.3;
+    forever #2.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #10.0 tck = ~tck;
+  end
+
+  // PHY and controller ports, indexed by p = 2 x channel + pseudo-channel
+
+  wire [PCS-1:0] wrdata_en;
+  wire [255:0] wrdata [PCS];
+  wire [23:0] wrecc [PCS];
+  wire [5:0] wrptr [PCS];
+  wire [PCS-1:0] wrreplay;
+  logic [PCS-1:0] wrerr = '0;
+  logic [5:0] wrerr_ptr [PCS];
+  logic [PCS-1:0] rddata_valid = '0;
+  logic [255:0] rddata [PCS];
+  logic [23:0] rdecc [PCS];
+  logic [1:0] rdsev [PCS];
+  logic [PCS-1:0] wr_valid = '0;
+  wire [PCS-1:0] wr_ready;
+  logic [255:0] wr_data [PCS];
+  logic [PCS-1:0] wr_poison = '0;
+  wire [PCS-1:0] wr_retry;
+  wire [PCS-1:0] rd_valid;
+  logic [PCS-1:0] rd_ready = '1;
+  wire [255:0] rd_data [PCS];
+  wire [1:0] rd_status [PCS];
+
+  // APB and TAP ports
+
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  wire tap_tdo;
+
+  stettler_ecc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .scan_phase  (scan_phase),
+    `STETTLER_PSEUDO_CHANNEL(0, 0)
+    `STETTLER_PSEUDO_CHANNEL(0, 1)
+    `STETTLER_PSEUDO_CHANNEL(1, 0)
+    `STETTLER_PSEUDO_CHANNEL(1, 1)
+    `STETTLER_PSEUDO_CHANNEL(2, 0)
+    `STETTLER_PSEUDO_CHANNEL(2, 1)
+    `STETTLER_PSEUDO_CHANNEL(3, 0)
+    `STETTLER_PSEUDO_CHANNEL(3, 1)
+    `STETTLER_PSEUDO_CHANNEL(4, 0)
+    `STETTLER_PSEUDO_CHANNEL(4, 1)
+    `STETTLER_PSEUDO_CHANNEL(5, 0)
+    `STETTLER_PSEUDO_CHANNEL(5, 1)
+    `STETTLER_PSEUDO_CHANNEL(6, 0)
+    `STETTLER_PSEUDO_CHANNEL(6, 1)
+    `STETTLER_PSEUDO_CHANNEL(7, 0)
+    `STETTLER_PSEUDO_CHANNEL(7, 1)
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .tap_tms     (tap_tms),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo)
+  );
+
+  // Run control and failure reporting
+
+  string test_name = "workload";
+  longint cycle = 0;
+  int error_count = 0;
+  event cycle_done;
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR in core cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Stop soon after the error limit to keep failing runs short.
+  initial begin
+    forever begin
+      @(cycle_done);
+      if (error_count > ERROR_LIMIT) begin
+        $display("stopping after %0d errors", error_count);
+        finish_run();
+      end
+    end
+  end
+
+  // Random numbers: own generator, so that stimulus does not depend on the simulator's
+
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic data_t random_data();
+    data_t data;
+    for (int word = 0; word < 8; word++)
+      data[32 * word +: 32] = random32();
+    return data;
+  endfunction
+
+  function automatic symbol_t random_error();
+    symbol_t value;
+    value = random32()[7:0];
+    return value == 8'h00 ? 8'h01 : value;
+  endfunction
+
+  // Stimulus queues and orders
+
+  typedef struct {
+    bit valid;
+    codeword_t word;
+    logic [1:0] sev;
+    bit ready_low;
+  } read_item_t;
+
+  typedef struct {
+    data_t data;
+    bit poison;
+  } write_item_t;
+
+  typedef struct {
+    longint due_cycle;
+    int slot;
+    int age;
+    bit by_age;
+  } report_order_t;
+
+  typedef struct {
+    longint write_number;
+    int transmission;
+    int report_delay;
+    bit abandon;
+  } corruption_t;
+
+  read_item_t read_queue [PCS][$];
+  write_item_t write_queue [PCS][$];
+  report_order_t report_orders [PCS][$];
+  corruption_t corruptions [PCS][$];
+  read_item_t read_presented [PCS];
+
+  int read_rate [PCS];
+  int write_rate [PCS];
+  int error_mix [PCS];
+  int poison_rate [PCS];
+  int ready_drop_rate [PCS];
+  bit workload_on = 1'b0;
+  bit schedule_read [PCS][8];
+  int burst_left [PCS];
+  bit burst_read [PCS];
+
+  // Expected transfers
+
+  typedef struct {
+    longint cycle;
+    bit present;
+    bit optional;
+    codeword_t word;
+    logic [1:0] sev;
+    bit ready_low;
+    decode_t decoded;
+    verdict_t verdict;
+  } read_slot_t;
+
+  typedef struct {
+    longint cycle;
+    bit present;
+    longint write_number;
+    bit replay;
+  } phy_slot_t;
+
+  read_slot_t read_ring [PCS][8];
+  phy_slot_t phy_ring [PCS][4];
+
+  // Retry model of each pseudo-channel
+
+  typedef enum logic [1:0] {
+    RECOVERY_IDLE,
+    RECOVERY_DRAIN,
+    RECOVERY_REPLAY,
+    RECOVERY_ENDING
+  } recovery_phase_e;
+
+  longint write_count [PCS];
+  longint epoch_first [PCS];
+  bit accepted_at [PCS][4];
+  longint slot_write [PCS][SLOTS];
+  codeword_t slot_word [PCS][SLOTS];
+  bit slot_valid [PCS][SLOTS];
+  int replay_count [PCS][SLOTS];
+  int transmissions [PCS][SLOTS];
+  longint slot_accept_cycle [PCS][SLOTS];
+  recovery_phase_e phase [PCS];
+  longint read_pointer [PCS];
+  longint replay_end_cycle [PCS];
+  bit registered_report [PCS];
+  int registered_slot [PCS];
+  link_receiver receiver [PCS];
+  int receiver_errors [PCS];
+  codeword_t stack_store [PCS][$];
+  int reports_sent [PCS];
+  int reports_accepted [PCS];
+  int reports_fatal [PCS];
+  int replay_transfers [PCS];
+
+  // Observations of the current cycle
+
+  bit ready_seen [PCS];
+  bit read_returned [PCS];
+  read_slot_t read_now [PCS];
+
+  // Output hold references
+
+  bit hold_valid [PCS];
+  logic [255:0] hold_wrdata [PCS];
+  logic [23:0] hold_wrecc [PCS];
+  logic [5:0] hold_wrptr [PCS];
+  logic [255:0] hold_rd_data [PCS];
+  logic [1:0] hold_rd_status [PCS];
+
+  // Events, records and logs
+
+  longint count_low [PCS][EVENTS];
+  longint count_high [PCS][EVENTS];
+  record_t log_expect [CHANNELS][LOG_ENTRIES];
+  record_t log_care [CHANNELS][LOG_ENTRIES];
+  longint log_cycle [CHANNELS][LOG_ENTRIES];
+  bit log_known [CHANNELS][LOG_ENTRIES];
+  int log_pointer [CHANNELS];
+  bit log_wrapped [CHANNELS];
+  int log_checked [CHANNELS];
+  int records_logged [CHANNELS];
+  capture_queue_model capture [CHANNELS];
+  bit log_corrected_en = 1'b1;
+  bit stamp_known [CHANNELS];
+  logic [15:0] stamp_offset [CHANNELS];
+  logic [4:0] fail_bits_expected [CHANNELS];
+
+  // Reset and MBIST windows
+
+  bit core_reset_request = 1'b1;
+  longint reset_assert_cycle = 0;
+  longint reset_release_cycle = -100;
+  bit mbist_window = 1'b0;
+  bit mbist_recovery_seen [PCS];
+  longint mbist_ready_low_last [PCS];
+
+  // Figures
+
+  longint measure_start = -1;
+  longint measure_end = -1;
+  longint transfers [PCS];
+  int read_latency_max = 0;
+  int write_latency_max = 0;
+
+  // Helpers
+
+  function automatic int channel_of(int p);
+    return p / 2;
+  endfunction
+
+  function automatic int slot_of(int p, longint write_number);
+    return int'((write_number - epoch_first[p]) & 63);
+  endfunction
+
+  function automatic bit in_reset(longint n);
+    return n >= reset_assert_cycle && (reset_release_cycle < reset_assert_cycle || n <= reset_release_cycle + 1);
+  endfunction
+
+  function automatic int judge_pointer(int p, longint n);
+    return int'((write_count[p] - epoch_first[p] - longint'(accepted_at[p][(n - 1) & 3])) & 63);
+  endfunction
+
+  function automatic void count_event(int p, int kind);
+    count_low[p][kind]++;
+    count_high[p][kind]++;
+  endfunction
+
+  function automatic string describe(int p);
+    return $sformatf("c%0d_p%0d", p / 2, p % 2);
+  endfunction
+
+  // Model reset
+
+  function automatic void clear_core_model();
+    for (int p = 0; p < PCS; p++) begin
+      for (int index = 0; index < 8; index++)
+        read_ring[p][index].present = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        phy_ring[p][index].present = 1'b0;
+        accepted_at[p][index] = 1'b0;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_valid[p][slot] = 1'b0;
+        replay_count[p][slot] = 0;
+        transmissions[p][slot] = 0;
+      end
+      epoch_first[p] = write_count[p];
+      phase[p] = RECOVERY_IDLE;
+      registered_report[p] = 1'b0;
+      receiver[p].restart(write_count[p]);
+      report_orders[p].delete();
+      corruptions[p].delete();
+      hold_valid[p] = 1'b0;
+      for (int kind = 0; kind < EVENTS; kind++) begin
+        count_low[p][kind] = 0;
+        count_high[p][kind] = 0;
+      end
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      clear_log_model(channel);
+      stamp_known[channel] = 1'b0;
+    end
+    log_corrected_en = 1'b1;
+  endfunction
+
+  function automatic void clear_log_model(int channel);
+    capture[channel].occupancy = 0;
+    log_pointer[channel] = 0;
+    log_wrapped[channel] = 1'b0;
+    log_checked[channel] = 0;
+    records_logged[channel] = 0;
+    for (int index = 0; index < LOG_ENTRIES; index++)
+      log_known[channel][index] = 1'b0;
+  endfunction
+
+  // Check the core-domain outputs of one cycle
+
+  function automatic void check_read_port(int p, longint n);
+    read_slot_t slot;
+    bit expected;
+    slot = read_ring[p][(n - READ_LATENCY) & 7];
+    expected = slot.present && slot.cycle == n - READ_LATENCY;
+
+    // A read in the MBIST window may be dropped by the test state, and is then an overrun.
+    if (expected && slot.optional && rd_valid[p] === 1'b0) begin
+      count_event(p, EVENT_OVERRUN);
+      expected = 1'b0;
+    end
+
+    if (expected) begin
+      if (rd_valid[p] !== 1'b1) begin
+        fail($sformatf("%s rd_valid low, read from cycle %0d expected", describe(p), slot.cycle));
+      end else begin
+        if (rd_status[p] !== slot.verdict.status)
+          fail($sformatf("%s rd_status %b, expected %b (decoder class %0d, position %0d, sev %b)", describe(p),
+                         rd_status[p], slot.verdict.status, slot.decoded.decode_class, slot.decoded.position, slot.sev));
+        if (rd_data[p] !== slot.verdict.data)
+          fail($sformatf("%s rd_data %h, expected %h", describe(p), rd_data[p], slot.verdict.data));
+        read_latency_max = read_latency_max > int'(n - slot.cycle) ? read_latency_max : int'(n - slot.cycle);
+      end
+      read_returned[p] = 1'b1;
+      read_now[p] = slot;
+    end else begin
+      if (rd_valid[p] !== 1'b0)
+        fail($sformatf("%s rd_valid high with no read presented five cycles earlier", describe(p)));
+      else if (hold_valid[p] && (rd_data[p] !== hold_rd_data[p] || rd_status[p] !== hold_rd_status[p]))
+        fail($sformatf("%s rd_data or rd_status changed while rd_valid is low", describe(p)));
+    end
+    if (rd_status[p] === 2'b11)
+      fail($sformatf("%s rd_status 11 driven", describe(p)));
+    hold_rd_data[p] = rd_data[p];
+    hold_rd_status[p] = rd_status[p];
+  endfunction
+
+  function automatic void check_write_port(int p, longint n);
+    phy_slot_t slot;
+    int expected_slot;
+    slot = phy_ring[p][n & 3];
+    if (slot.present && slot.cycle == n) begin
+      expected_slot = slot_of(p, slot.write_number);
+      if (wrdata_en[p] !== 1'b1) begin
+        fail($sformatf("%s no PHY transfer, expected slot %0d replay %0b", describe(p), expected_slot, slot.replay));
+      end else begin
+        if (wrreplay[p] !== slot.replay || wrptr[p] !== 6'(expected_slot))
+          fail($sformatf("%s PHY transfer slot %0d replay %b, expected slot %0d replay %b", describe(p), wrptr[p],
+                         wrreplay[p], expected_slot, slot.replay));
+        if ({wrdata[p], wrecc[p]} !== slot_word[p][expected_slot])
+          fail($sformatf("%s PHY transfer of slot %0d carries %h / %h, expected %h / %h", describe(p), expected_slot,
+                         wrdata[p], wrecc[p], slot_word[p][expected_slot].data, slot_word[p][expected_slot].ecc));
+        if (!slot.replay) begin
+          write_latency_max = write_latency_max > int'(n - slot_accept_cycle[p][expected_slot]) ?
+                              write_latency_max : int'(n - slot_accept_cycle[p][expected_slot]);
+        end else begin
+          replay_transfers[p]++;
+        end
+        take_transfer(p, n, slot.write_number, slot.replay, expected_slot);
+      end
+    end else begin
+      if (wrdata_en[p] !== 1'b0)
+        fail($sformatf("%s unexpected PHY transfer, slot %0d replay %b", describe(p), wrptr[p], wrreplay[p]));
+      if (wrreplay[p] !== 1'b0)
+        fail($sformatf("%s wrreplay high without wrdata_en", describe(p)));
+      if (hold_valid[p] && (wrdata[p] !== hold_wrdata[p] || wrecc[p] !== hold_wrecc[p] || wrptr[p] !== hold_wrptr[p]))
+        fail($sformatf("%s wrdata, wrecc or wrptr changed while wrdata_en is low", describe(p)));
+    end
+    hold_wrdata[p] = wrdata[p];
+    hold_wrecc[p] = wrecc[p];
+    hold_wrptr[p] = wrptr[p];
+  endfunction
+
+  function automatic void check_handshake(int p, longint n);
+    bit busy;
+    busy = phase[p] != RECOVERY_IDLE;
+
+    // In the MBIST window wr_ready follows the test state, which the bench can't time exactly.
+    if (mbist_window) begin
+      if (busy)
+        mbist_recovery_seen[p] = 1'b1;
+      if (wr_ready[p] === 1'b0)
+        mbist_ready_low_last[p] = n;
+      if (!mbist_recovery_seen[p] && wr_retry[p] !== 1'b0)
+        fail($sformatf("%s wr_retry high in MBIST without a link recovery", describe(p)));
+      return;
+    end
+    if (wr_ready[p] !== !busy)
+      fail($sformatf("%s wr_ready %b, expected %b (recovery phase %s)", describe(p), wr_ready[p], !busy, phase[p].name()));
+    if (wr_retry[p] !== busy)
+      fail($sformatf("%s wr_retry %b, expected %b (recovery phase %s)", describe(p), wr_retry[p], busy, phase[p].name()));
+  endfunction
+
+  function automatic void check_unknown(int p);
+    if ($isunknown({wrdata_en[p], wrreplay[p], wr_ready[p], wr_retry[p], rd_valid[p], rd_status[p]}))
+      fail($sformatf("%s control output unknown", describe(p)));
+    if (wrdata_en[p] === 1'b1 && $isunknown(wrptr[p]))
+      fail($sformatf("%s wrptr unknown during a transfer", describe(p)));
+  endfunction
+
+  function automatic void check_core(longint n);
+    for (int p = 0; p < PCS; p++) begin
+      ready_seen[p] = wr_ready[p] === 1'b1;
+      read_returned[p] = 1'b0;
+    end
+    if (n == reset_assert_cycle)
+      return;
+    for (int p = 0; p < PCS; p++) begin
+      check_unknown(p);
+
+      // Outputs stay low in reset and in the first cycle after it ends.
+      if (in_reset(n) || n == reset_release_cycle + 2) begin
+        if ({wr_ready[p], wr_retry[p], rd_valid[p], wrdata_en[p], wrreplay[p]} !== 5'b0)
+          fail($sformatf("%s wr_ready %b wr_retry %b rd_valid %b wrdata_en %b wrreplay %b in reset", describe(p),
+                         wr_ready[p], wr_retry[p], rd_valid[p], wrdata_en[p], wrreplay[p]));
+        hold_valid[p] = 1'b0;
+        continue;
+      end
+      check_read_port(p, n);
+      check_write_port(p, n);
+      check_handshake(p, n);
+      hold_valid[p] = 1'b1;
+    end
+    if (scan_phase !== 1'b0)
+      fail("scan_phase not 0 in func mode");
+  endfunction
+
+  // The stack's side of each PHY transfer
+
+  function automatic void take_transfer(int p, longint n, longint write_number, bit replay, int slot);
+    int transmission;
+    bit corrupted;
+    bit abandon;
+    longint expected_before;
+    transmission = transmissions[p][slot];
+    transmissions[p][slot]++;
+    corrupted = 1'b0;
+    abandon = 1'b0;
+    for (int index = 0; index < corruptions[p].size(); index++) begin
+      if (corruptions[p][index].write_number == write_number && corruptions[p][index].transmission == transmission) begin
+        corrupted = 1'b1;
+        abandon = corruptions[p][index].abandon;
+        order_report(p, n + corruptions[p][index].report_delay, slot);
+        corruptions[p].delete(index);
+        break;
+      end
+    end
+    expected_before = receiver[p].expected;
+    receiver[p].receive(write_number, replay, corrupted);
+    if (abandon)
+      receiver[p].abandon(write_number);
+    if (receiver[p].errors != receiver_errors[p]) begin
+      receiver_errors[p] = receiver[p].errors;
+      fail($sformatf("%s stack: %s", describe(p), receiver[p].last_error));
+    end
+    if (!receiver[p].discarding && expected_before == write_number && receiver[p].expected == write_number + 1 && !corrupted) begin
+      stack_store[p].push_back(slot_word[p][slot]);
+      if (stack_store[p].size() > 32)
+        void'(stack_store[p].pop_front());
+    end
+  endfunction
+
+  function automatic void order_report(int p, longint due_cycle, int slot);
+    report_order_t order;
+    order.due_cycle = due_cycle;
+    order.slot = slot;
+    order.age = 0;
+    order.by_age = 1'b0;
+    report_orders[p].push_back(order);
+  endfunction
+
+  function automatic void order_report_at_age(int p, int slot, int age);
+    report_order_t order;
+    order.due_cycle = 0;
+    order.slot = slot;
+    order.age = age;
+    order.by_age = 1'b1;
+    report_orders[p].push_back(order);
+  endfunction
+
+  function automatic void order_corruption(int p, longint write_number, int transmission, int report_delay, bit abandon);
+    corruption_t corruption;
+    corruption.write_number = write_number;
+    corruption.transmission = transmission;
+    corruption.report_delay = report_delay;
+    corruption.abandon = abandon;
+    corruptions[p].push_back(corruption);
+  endfunction
+
+  // Drive the inputs of one cycle
+
+  function automatic codeword_t encoded(data_t data);
+    return {data, code::encode(data)};
+  endfunction
+
+  function automatic read_item_t clean_read(logic [1:0] sev);
+    read_item_t item;
+    item.valid = 1'b1;
+    item.word = encoded(random_data());
+    item.sev = sev;
+    item.ready_low = 1'b0;
+    return item;
+  endfunction
+
+  function automatic read_item_t bubble();
+    read_item_t item;
+    item = clean_read(2'b00);
+    item.valid = 1'b0;
+    return item;
+  endfunction
+
+  function automatic int other_position(int position);
+    int other;
+    other = random_below(SYMBOLS - 1);
+    return other >= position ? other + 1 : other;
+  endfunction
+
+  // A realistic mix: mostly clean, some corrected, uncorrectable, refused by SEV and poisoned.
+  function automatic read_item_t mixed_read();
+    read_item_t item;
+    int draw;
+    int position;
+    item = clean_read(2'b00);
+    draw = random_below(1000);
+    if (draw < 40) begin
+      position = random_below(SYMBOLS);
+      item.word = code::flip(item.word, position, random_error());
+      item.sev = 2'(random_below(3));
+    end else if (draw < 55) begin
+      position = random_below(SYMBOLS);
+      item.word = code::flip(code::flip(item.word, position, random_error()), other_position(position), random_error());
+      item.sev = 2'(random_below(4));
+    end else if (draw < 65) begin
+      item.sev = 2'b11;
+    end else if (draw < 72) begin
+      item.word = POISON_CODEWORD;
+    end else if (draw < 75) begin
+      item.word = code::flip(POISON_CODEWORD, random_below(SYMBOLS), random_error());
+      item.sev = 2'(random_below(3));
+    end else if (draw < 150) begin
+      item.sev = 2'(1 + random_below(2));
+    end
+    return item;
+  endfunction
+
+  function automatic write_item_t random_write(int p);
+    write_item_t item;
+    item.data = random_data();
+    item.poison = poison_rate[p] > 0 && random_below(1000) < poison_rate[p];
+    return item;
+  endfunction
+
+  function automatic void drive_pseudo_channel(int p, longint n);
+    read_item_t item;
+    read_slot_t returning;
+    bit write_now;
+    report_order_t order;
+    bit reported;
+
+    // Plan the workload: each cycle of a pseudo-channel is a write or a returning read.
+    if (workload_on) begin
+      if (burst_left[p] == 0) begin
+        burst_read[p] = random_below(2) == 1;
+        burst_left[p] = 1 + random_below(12);
+      end
+      schedule_read[p][(n + READ_LATENCY) & 7] = burst_read[p];
+      burst_left[p]--;
+      write_now = !schedule_read[p][n & 7];
+      if (write_now && write_queue[p].size() == 0)
+        write_queue[p].push_back(random_write(p));
+    end else if (write_rate[p] > 0 && write_queue[p].size() == 0 && random_below(100) < write_rate[p]) begin
+      write_queue[p].push_back(random_write(p));
+    end
+
+    // Offer the oldest write until it is taken.
+    if (write_queue[p].size() > 0) begin
+      wr_valid[p] = 1'b1;
+      wr_data[p] = write_queue[p][0].data;
+      wr_poison[p] = write_queue[p][0].poison;
+    end else begin
+      wr_valid[p] = 1'b0;
+      wr_poison[p] = 1'b0;
+    end
+
+    // Present a read burst at the PHY.
+    item.valid = 1'b0;
+    if (workload_on) begin
+      if (schedule_read[p][(n + READ_LATENCY) & 7])
+        item = mixed_read();
+    end else if (read_queue[p].size() > 0) begin
+      item = read_queue[p].pop_front();
+    end else if (read_rate[p] > 0 && random_below(100) < read_rate[p]) begin
+      item = error_mix[p] != 0 ? mixed_read() : clean_read(2'b00);
+      item.ready_low = ready_drop_rate[p] > 0 && random_below(100) < ready_drop_rate[p];
+    end
+    read_presented[p] = item;
+    rddata_valid[p] = item.valid;
+    if (item.valid) begin
+      rddata[p] = item.word.data;
+      rdecc[p] = item.word.ecc;
+      rdsev[p] = item.sev;
+    end
+
+    // Take or drop the read returning this cycle; rd_ready is free in other cycles.
+    returning = read_ring[p][(n - READ_LATENCY) & 7];
+    if (returning.present && returning.cycle == n - READ_LATENCY)
+      rd_ready[p] = !returning.ready_low;
+    else
+      rd_ready[p] = workload_on ? 1'b1 : random_below(4) != 0;
+
+    // Send a due link report.
+    wrerr[p] = 1'b0;
+    reported = 1'b0;
+    for (int index = 0; index < report_orders[p].size() && !reported; index++) begin
+      order = report_orders[p][index];
+      if (order.by_age ? code::slot_age(judge_pointer(p, n + 1), order.slot) == order.age : order.due_cycle <= n) begin
+        wrerr[p] = 1'b1;
+        wrerr_ptr[p] = 6'(order.slot);
+        report_orders[p].delete(index);
+        reported = 1'b1;
+        reports_sent[p]++;
+      end
+    end
+  endfunction
+
+  function automatic void drive_core(longint n);
+    if (core_reset_request && core_rst_n) begin
+      core_rst_n = 1'b0;
+      reset_assert_cycle = n;
+      clear_core_model();
+    end else if (!core_reset_request && !core_rst_n) begin
+      core_rst_n = 1'b1;
+      reset_release_cycle = n;
+    end
+    for (int p = 0; p < PCS; p++)
+      drive_pseudo_channel(p, n);
+    if (!workload_on && (n & 63) == 0)
+      scan_in = {random32()[1:0], random32()};
+  endfunction
+
+  // Account for the edge that ends cycle n
+
+  function automatic void replay_read(int p, longint n);
+    phy_slot_t slot;
+    if (phase[p] == RECOVERY_DRAIN && !accepted_at[p][(n - 1) & 3] && !accepted_at[p][(n - 2) & 3])
+      phase[p] = RECOVERY_REPLAY;
+    if (phase[p] != RECOVERY_REPLAY)
+      return;
+    expect_transfer(p, n + 2, read_pointer[p], 1'b1);
+    read_pointer[p]++;
+    if (read_pointer[p] == write_count[p]) begin
+      phase[p] = RECOVERY_ENDING;
+      replay_end_cycle[p] = n + 2;
+    end
+  endfunction
+
+  function automatic void expect_transfer(int p, longint target_cycle, longint write_number, bit replay);
+    if (phy_ring[p][target_cycle & 3].present && phy_ring[p][target_cycle & 3].cycle == target_cycle)
+      fail($sformatf("%s bench model puts two transfers into cycle %0d", describe(p), target_cycle));
+    phy_ring[p][target_cycle & 3].cycle = target_cycle;
+    phy_ring[p][target_cycle & 3].present = 1'b1;
+    phy_ring[p][target_cycle & 3].write_number = write_number;
+    phy_ring[p][target_cycle & 3].replay = replay;
+  endfunction
+
+  function automatic record_t judge_report(int p, longint n, record_t record, output bit linked);
+    int slot;
+    int age;
+    bit accepted;
+    longint write_number;
+    linked = 1'b0;
+    if (!registered_report[p])
+      return record;
+    registered_report[p] = 1'b0;
+    slot = registered_slot[p];
+    age = code::slot_age(judge_pointer(p, n), slot);
+    accepted = code::report_accepted(slot_valid[p][slot], age, replay_count[p][slot]);
+    count_event(p, EVENT_LINK_RETRY);
+    linked = 1'b1;
+    record.slot = 6'(slot);
+    record.link_error = accepted;
+    record.link_fatal = !accepted;
+    if (!accepted) begin
+      reports_fatal[p]++;
+      return record;
+    end
+    reports_accepted[p]++;
+    replay_count[p][slot]++;
+    write_number = slot_write[p][slot];
+    case (phase[p])
+      RECOVERY_IDLE: begin
+        phase[p] = RECOVERY_DRAIN;
+        read_pointer[p] = write_number;
+      end
+      RECOVERY_DRAIN, RECOVERY_REPLAY: begin
+        if (write_number < read_pointer[p])
+          read_pointer[p] = write_number;
+      end
+      default: begin
+        // After the last replay read the pointer counts as newer than every slot.
+        read_pointer[p] = write_number;
+        phase[p] = RECOVERY_REPLAY;
+      end
+    endcase
+    return record;
+  endfunction
+
+  function automatic void account_pseudo_channel(int p, longint n, output bit has_record, output record_t record,
+                                                 output record_t care);
+    bit linked;
+    bit accepted;
+    longint write_number;
+    int slot;
+    write_item_t item;
+
+    replay_read(p, n);
+
+    // Form this cycle's record from the returned read and the report judged now.
+    record = code::empty_record(p[0]);
+    care = '1;
+    if (read_returned[p]) begin
+      record = code::read_record(p[0], read_now[p].decoded, read_now[p].verdict, read_now[p].sev, !rd_ready[p]);
+      if (read_now[p].decoded.decode_class == DECODE_UNCORRECTABLE || read_now[p].sev == SEV_UNCORRECTABLE)
+        care.poison_codeword = 1'b0;
+      if (read_now[p].decoded.decode_class == DECODE_CORRECTABLE && read_now[p].verdict.status != STATUS_CORRECTED)
+        care.position = '0;
+      if (read_now[p].verdict.status == STATUS_CORRECTED)
+        count_event(p, EVENT_CORRECTED);
+      if (read_now[p].verdict.status == STATUS_POISONED)
+        count_event(p, EVENT_POISONED);
+      if (!rd_ready[p])
+        count_event(p, EVENT_OVERRUN);
+      if (rd_ready[p] && n >= measure_start && n < measure_end)
+        transfers[p]++;
+    end
+    record = judge_report(p, n, record, linked);
+    has_record = code::record_needed(record, log_corrected_en);
+
+    // End a recovery whose last replay transfer is out.
+    if (phase[p] == RECOVERY_ENDING && n >= replay_end_cycle[p])
+      phase[p] = RECOVERY_IDLE;
+
+    // Take the write of this cycle.
+    accepted = wr_valid[p] && ready_seen[p];
+    accepted_at[p][n & 3] = accepted;
+    if (accepted) begin
+      item = write_queue[p].pop_front();
+      write_number = write_count[p];
+      write_count[p]++;
+      slot = slot_of(p, write_number);
+      slot_write[p][slot] = write_number;
+      slot_word[p][slot] = item.poison ? POISON_CODEWORD : encoded(item.data);
+      slot_valid[p][slot] = 1'b1;
+      replay_count[p][slot] = 0;
+      transmissions[p][slot] = 0;
+      slot_accept_cycle[p][slot] = n;
+      expect_transfer(p, n + WRITE_LATENCY, write_number, 1'b0);
+      if (n >= measure_start && n < measure_end)
+        transfers[p]++;
+    end
+
+    // Register this cycle's report and read.
+    registered_report[p] = wrerr[p];
+    registered_slot[p] = wrerr_ptr[p];
+    if (read_presented[p].valid) begin
+      read_ring[p][n & 7].cycle = n;
+      read_ring[p][n & 7].present = 1'b1;
+      read_ring[p][n & 7].optional = mbist_window;
+      read_ring[p][n & 7].word = read_presented[p].word;
+      read_ring[p][n & 7].sev = read_presented[p].sev;
+      read_ring[p][n & 7].ready_low = read_presented[p].ready_low && !mbist_window;
+      read_ring[p][n & 7].decoded = code::decode(read_presented[p].word);
+      read_ring[p][n & 7].verdict = code::arbitrate(read_ring[p][n & 7].decoded, read_presented[p].sev);
+    end
+  endfunction
+
+  function automatic void log_record(int channel, record_t record, record_t care, longint n);
+    int index;
+    index = log_pointer[channel];
+    log_expect[channel][index] = record;
+    log_care[channel][index] = care;
+    log_cycle[channel][index] = n;
+    log_known[channel][index] = 1'b1;
+    log_pointer[channel] = (index + 1) & 255;
+    if (log_pointer[channel] == 0)
+      log_wrapped[channel] = 1'b1;
+    records_logged[channel]++;
+  endfunction
+
+  function automatic void account_core(longint n);
+    bit has_record [2];
+    record_t record [2];
+    record_t care [2];
+    int arrivals;
+    int lost;
+    if (in_reset(n)) begin
+      for (int p = 0; p < PCS; p++) begin
+        registered_report[p] = 1'b0;
+        accepted_at[p][n & 3] = 1'b0;
+      end
+      return;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int pc = 0; pc < 2; pc++)
+        account_pseudo_channel(2 * channel + pc, n, has_record[pc], record[pc], care[pc]);
+
+      // Queue the records, p0 first; a record that finds no room is lost.
+      arrivals = int'(has_record[0]) + int'(has_record[1]);
+      lost = capture[channel].step(arrivals, 1'b0);
+      if (lost == 2) begin
+        count_event(2 * channel, EVENT_LOG_OVERFLOW);
+        count_event(2 * channel + 1, EVENT_LOG_OVERFLOW);
+      end else if (lost == 1) begin
+        count_event(has_record[1] ? 2 * channel + 1 : 2 * channel, EVENT_LOG_OVERFLOW);
+        if (has_record[0] && has_record[1])
+          log_record(channel, record[0], care[0], n);
+      end else begin
+        for (int pc = 0; pc < 2; pc++)
+          if (has_record[pc])
+            log_record(channel, record[pc], care[pc], n);
+      end
+    end
+  endfunction
+
+  // Core engine: check the outputs at mid-cycle, then drive the next inputs
+
+  initial begin
+    for (int p = 0; p < PCS; p++) begin
+      receiver[p] = new();
+      receiver_errors[p] = 0;
+      write_count[p] = 0;
+      epoch_first[p] = 0;
+      read_rate[p] = 0;
+      write_rate[p] = 0;
+      error_mix[p] = 0;
+      poison_rate[p] = 0;
+      ready_drop_rate[p] = 0;
+      burst_left[p] = 0;
+      burst_read[p] = 1'b0;
+      transfers[p] = 0;
+      reports_sent[p] = 0;
+      reports_accepted[p] = 0;
+      reports_fatal[p] = 0;
+      replay_transfers[p] = 0;
+      wrerr_ptr[p] = '0;
+      rddata[p] = '0;
+      rdecc[p] = '0;
+      rdsev[p] = '0;
+      wr_data[p] = '0;
+      read_presented[p].valid = 1'b0;
+      mbist_recovery_seen[p] = 1'b0;
+      mbist_ready_low_last[p] = 0;
+      for (int index = 0; index < 8; index++)
+        schedule_read[p][index] = 1'b0;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      capture[channel] = new(CAPTURE_DEPTH);
+      fail_bits_expected[channel] = '0;
+    end
+    clear_core_model();
+    forever begin
+      @(negedge core_clk);
+      check_core(cycle);
+      drive_core(cycle);
+      account_core(cycle);
+      cycle++;
+      ->cycle_done;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic bit traffic_idle();
+    for (int p = 0; p < PCS; p++)
+      if (read_queue[p].size() > 0 || write_queue[p].size() > 0 || report_orders[p].size() > 0 || phase[p] != RECOVERY_IDLE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait for queued traffic to finish, then for the pipelines and the ring to empty.
+  task automatic drain_traffic(int settle);
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  function automatic void stop_random_traffic();
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 0;
+      write_rate[p] = 0;
+      ready_drop_rate[p] = 0;
+    end
+  endfunction
+
+  // APB master
+
+  bit apb_busy = 1'b0;
+  bit apb_abort = 1'b0;
+  logic [31:0] apb_read_data;
+  bit apb_error;
+  int apb_waits;
+  bit apb_done;
+
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    apb_done = 1'b0;
+    apb_error = 1'b0;
+    apb_read_data = '0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = write ? value : random32();
+    apb_pstrb = write ? strobe : 4'b0000;
+    apb_pprot = random32()[2:0];
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort)
+        break;
+      if (apb_pready === 1'b1) begin
+        apb_read_data = apb_prdata;
+        apb_error = apb_pslverr === 1'b1;
+        apb_done = 1'b1;
+        if ($isunknown({apb_pslverr, apb_prdata}) && !write)
+          fail($sformatf("APB read of 0x%03h returns unknown bits", address));
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to 0x%03h never ends", address));
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 12'(random32());
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    apb_transfer(1'b1, address, value, 4'b1111);
+  endtask
+
+  task automatic apb_read(logic [11:0] address);
+    apb_transfer(1'b0, address, '0, 4'b0000);
+  endtask
+
+  // Expect an access outcome; a negative wait bound means any number of wait states.
+  task automatic apb_expect(bit write, logic [11:0] address, logic [31:0] value, logic [3:0] strobe, bit error,
+                            logic [31:0] expected, int wait_bound, string what);
+    apb_transfer(write, address, value, strobe);
+    if (!apb_done)
+      return;
+    if (apb_error != error)
+      fail($sformatf("%s: PSLVERR %b, expected %b", what, apb_error, error));
+    else if (!write && !error && apb_read_data !== expected)
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, apb_read_data, expected));
+    if (wait_bound >= 0 && apb_waits > wait_bound)
+      fail($sformatf("%s: %0d wait states, at most %0d expected", what, apb_waits, wait_bound));
+  endtask
+
+  // Read without an expected value; the caller judges apb_read_data.
+  task automatic apb_fetch(logic [11:0] address, int wait_bound, string what);
+    apb_transfer(1'b0, address, '0, '0);
+    if (!apb_done)
+      return;
+    if (apb_error)
+      fail($sformatf("%s: PSLVERR", what));
+    if (wait_bound >= 0 && apb_waits > wait_bound)
+      fail($sformatf("%s: %0d wait states, at most %0d expected", what, apb_waits, wait_bound));
+  endtask
+
+  // While presetn is low no access ends, and the bus outputs are quiet.
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        @(posedge pclk);
+        while (!presetn) begin
+          if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+            fail($sformatf("APB outputs pready %b pslverr %b prdata %h in APB reset", apb_pready, apb_pslverr, apb_prdata));
+          @(posedge pclk);
+        end
+      end else if (apb_psel && apb_penable && $isunknown({apb_pready, apb_pslverr})) begin
+        fail("apb_pready or apb_pslverr unknown");
+      end
+    end
+  end
+
+  // Register and log access
+
+  logic [63:0] entry_value;
+  logic [31:0] log_status_value;
+
+  task automatic select_log(int channel, int index);
+    apb_expect(1'b1, ADDRESS_LOG_SEL, {16'h0, 8'(index), 5'h0, 3'(channel)}, 4'b0011, 1'b0, '0, 0, "LOG_SEL write");
+  endtask
+
+  task automatic read_log_entry(int channel, int index);
+    select_log(channel, index);
+    apb_fetch(ADDRESS_LOG_DATA_LO, -1, "LOG_DATA_LO read");
+    entry_value[31:0] = apb_read_data;
+    apb_fetch(ADDRESS_LOG_DATA_HI, 0, "LOG_DATA_HI read");
+    entry_value[63:32] = apb_read_data;
+  endtask
+
+  function automatic void compare_entry(int channel, int index, logic [63:0] value);
+    record_t seen;
+    record_t expected;
+    record_t care;
+    logic [15:0] offset;
+    seen = value;
+    expected = log_expect[channel][index];
+    care = log_care[channel][index];
+    care.timestamp = '0;
+    if (((seen ^ expected) & care) != '0) begin
+      fail($sformatf("log c%0d[%0d] holds %h, expected %h (mask %h), record of cycle %0d", channel, index, value,
+                     expected, care, log_cycle[channel][index]));
+      return;
+    end
+
+    // Timestamps follow the cycle counter, so the offset to the bench's cycle is constant.
+    offset = seen.timestamp - 16'(log_cycle[channel][index]);
+    if (!stamp_known[channel]) begin
+      stamp_known[channel] = 1'b1;
+      stamp_offset[channel] = offset;
+    end else if (offset != stamp_offset[channel]) begin
+      fail($sformatf("log c%0d[%0d] timestamp %0d, expected %0d", channel, index, seen.timestamp,
+                     16'(log_cycle[channel][index]) + stamp_offset[channel]));
+    end
+  endfunction
+
+  task automatic check_log_entry(int channel, int index);
+    read_log_entry(channel, index);
+    if (!log_known[channel][index])
+      fail($sformatf("bench reads log c%0d[%0d], which it has no record for", channel, index));
+    else
+      compare_entry(channel, index, entry_value);
+  endtask
+
+  task automatic check_log_status(int channel);
+    select_log(channel, 0);
+    apb_fetch(ADDRESS_LOG_STATUS, -1, "LOG_STATUS read");
+    log_status_value = apb_read_data;
+    if (apb_read_data !== {17'h0, 1'b0, fail_bits_expected[channel], log_wrapped[channel], 8'(log_pointer[channel])})
+      fail($sformatf("LOG_STATUS of c%0d is %h: wptr %0d wrap %b fail %b test %b, expected wptr %0d wrap %b fail %b test 0",
+                     channel, apb_read_data, apb_read_data[7:0], apb_read_data[8], apb_read_data[13:9], apb_read_data[14],
+                     log_pointer[channel], log_wrapped[channel], fail_bits_expected[channel]));
+  endtask
+
+  // Read the entries logged since the last look, at most a given number from the end.
+  task automatic check_new_log_entries(int channel, int limit);
+    int count;
+    int first;
+    count = records_logged[channel] - log_checked[channel];
+    if (count > 255)
+      fail($sformatf("bench left %0d entries of c%0d unread, more than the log holds", count, channel));
+    if (limit >= 0 && count > limit)
+      count = limit;
+    first = (log_pointer[channel] - count) & 255;
+    if (count > 0)
+      $display("  log c%0d: %0d entries from index %0d", channel, count, first);
+    for (int index = 0; index < count; index++)
+      check_log_entry(channel, (first + index) & 255);
+    log_checked[channel] = records_logged[channel];
+  endtask
+
+  task automatic check_counters(int first_p, int last_p);
+    logic [11:0] address;
+    for (int p = first_p; p <= last_p; p++) begin
+      for (int kind = 0; kind < EVENTS; kind++) begin
+        address = ADDRESS_COUNT + 12'(4 * (8 * p + kind));
+        apb_fetch(address, -1, "COUNT read");
+        if (apb_done && !apb_error && (apb_read_data < count_low[p][kind] || apb_read_data > count_high[p][kind]))
+          fail($sformatf("counter %s event %0d is %0d, expected %0d to %0d", describe(p), kind, apb_read_data,
+                         count_low[p][kind], count_high[p][kind]));
+      end
+    end
+  endtask
+
+  task automatic check_all_counters();
+    $display("  reading the 80 event counters");
+    check_counters(0, PCS - 1);
+  endtask
+
+  task automatic clear_counters();
+    apb_expect(1'b1, ADDRESS_CNT_CLEAR, 32'h1, 4'b0001, 1'b0, '0, -1, "CNT_CLEAR write");
+    for (int p = 0; p < PCS; p++)
+      for (int kind = 0; kind < EVENTS; kind++) begin
+        count_low[p][kind] = 0;
+        count_high[p][kind] = 0;
+      end
+  endtask
+
+  task automatic set_log_corrected(bit enable);
+    apb_expect(1'b1, ADDRESS_CTRL, {31'h0, enable}, 4'b0001, 1'b0, '0, -1, "CTRL write");
+    wait_cycles(30);
+    log_corrected_en = enable;
+    apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, {31'h0, enable}, -1, "CTRL read");
+  endtask
+
+  // TAP master
+
+  bit tap_last_tdo;
+  logic [63:0] tap_data;
+
+  task automatic tap_cycle(bit tms, bit tdi);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tap_last_tdo = tap_tdo;
+  endtask
+
+  task automatic tap_to_idle();
+    repeat (5)
+      tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    for (int index = 0; index < 4; index++) begin
+      tap_cycle(index == 3, instruction[index]);
+      captured[index] = tap_last_tdo;
+    end
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    if (captured !== 4'b0001)
+      fail($sformatf("TAP captured IR %b, expected 0001", captured));
+  endtask
+
+  // Shift a data register of the given length; tap_data holds what came out.
+  task automatic tap_data_register(int length, logic [63:0] value, bit stop_before_update);
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_data = '0;
+    for (int index = 0; index < length; index++) begin
+      tap_cycle(index == length - 1, value[index]);
+      tap_data[index] = tap_last_tdo;
+    end
+    if (stop_before_update)
+      return;
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+  endtask
+
+  task automatic tap_check_idcode(string what);
+    tap_data_register(32, 64'(random32()), 1'b0);
+    if (tap_data[31:0] !== TAP_IDCODE)
+      fail($sformatf("%s: IDCODE %h, expected %h", what, tap_data[31:0], TAP_IDCODE));
+  endtask
+
+  // Reset sequences
+
+  task automatic release_core_reset();
+    core_reset_request = 1'b0;
+    wait_cycles(4);
+  endtask
+
+  task automatic start_run();
+    core_reset_request = 1'b1;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    release_core_reset();
+    repeat (3) @(negedge pclk);
+    $display("resets released at core cycle %0d", cycle);
+  endtask
+
+  // Figures
+
+  task automatic report_figures();
+    real lowest;
+    real rate;
+    longint cycles;
+    lowest = 2.0;
+    cycles = measure_end - measure_start;
+    for (int p = 0; p < PCS; p++) begin
+      rate = real'(transfers[p]) / real'(cycles);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE pc_transfers_per_cycle %0.4f", lowest);
+    $display("FIGURE read_latency_cycles %0d", read_latency_max);
+    $display("FIGURE write_latency_cycles %0d", write_latency_max);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    $display("workload: %0d cycles of full-rate writes and reads on all 16 pseudo-channels", WORKLOAD_CYCLES);
+    for (int p = 0; p < PCS; p++) begin
+      poison_rate[p] = 10;
+      for (int index = 0; index < 8; index++)
+        schedule_read[p][index] = 1'b0;
+    end
+    measure_start = cycle + 8;
+    measure_end = cycle + WORKLOAD_CYCLES;
+    workload_on = 1'b1;
+    wait_cycles(WORKLOAD_CYCLES);
+    workload_on = 1'b0;
+    drain_traffic(40);
+    report_figures();
+    for (int p = 0; p < PCS; p++)
+      if (transfers[p] < measure_end - measure_start)
+        $display("  %s made %0d transfers in %0d cycles", describe(p), transfers[p], measure_end - measure_start);
+
+    $display("workload: checking counters and logs");
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_log_status(channel);
+    check_new_log_entries(0, -1);
+    check_new_log_entries(7, 24);
+  endtask
+
+  task automatic test_registers();
+    $display("registers: identifier, reset values, strobes and unused addresses");
+    apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read");
+    apb_expect(1'b0, ADDRESS_STATUS, '0, '0, 1'b0, 32'h0, 0, "STATUS read");
+    apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, 32'h1, -1, "CTRL reset value");
+    apb_expect(1'b0, ADDRESS_CNT_CLEAR, '0, '0, 1'b0, 32'h0, -1, "CNT_CLEAR read");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0, 0, "LOG_SEL reset value");
+    apb_expect(1'b0, ADDRESS_LOG_DATA_HI, '0, '0, 1'b0, 32'h0, 0, "LOG_DATA_HI reset value");
+    apb_expect(1'b1, ADDRESS_LOG_SEL, 32'hFFFF_FFFF, 4'b1111, 1'b0, '0, 0, "LOG_SEL write");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0000_FF07, 0, "LOG_SEL fields");
+    apb_expect(1'b1, ADDRESS_LOG_SEL, 32'h0000_1200, 4'b0010, 1'b0, '0, 0, "LOG_SEL byte 1 write");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0000_1207, 0, "LOG_SEL after byte 1 write");
+    apb_expect(1'b1, ADDRESS_LOG_SEL, 32'h0000_3405, 4'b0001, 1'b0, '0, 0, "LOG_SEL byte 0 write");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0000_1205, 0, "LOG_SEL after byte 0 write");
+    apb_expect(1'b1, ADDRESS_CTRL, 32'h0, 4'b1110, 1'b0, '0, -1, "CTRL write without byte 0");
+    apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, 32'h1, -1, "CTRL after a masked write");
+    apb_expect(1'b0, 12'h020, '0, '0, 1'b1, '0, 0, "read of unused 0x020");
+    apb_expect(1'b1, 12'h0FC, 32'h1, 4'b1111, 1'b1, '0, 0, "write to unused 0x0FC");
+    apb_expect(1'b0, 12'h114, '0, '0, 1'b1, '0, 0, "read of unused counter 0x114");
+    apb_expect(1'b0, 12'h2FC, '0, '0, 1'b1, '0, 0, "read of unused counter 0x2FC");
+    apb_expect(1'b0, 12'h300, '0, '0, 1'b1, '0, 0, "read past the counters");
+    apb_expect(1'b0, 12'hFFC, '0, '0, 1'b1, '0, 0, "read of 0xFFC");
+    apb_expect(1'b1, ADDRESS_ID, 32'h1, 4'b1111, 1'b1, '0, 0, "write to ID");
+    apb_expect(1'b1, ADDRESS_STATUS, 32'h1, 4'b1111, 1'b1, '0, 0, "write to STATUS");
+    apb_expect(1'b1, ADDRESS_LOG_DATA_HI, 32'h1, 4'b1111, 1'b1, '0, 0, "write to LOG_DATA_HI");
+    apb_expect(1'b1, ADDRESS_COUNT + 12'h1F0, 32'h1, 4'b1111, 1'b1, '0, -1, "write to a counter");
+    apb_expect(1'b0, ADDRESS_COUNT + 12'h1F0, '0, '0, 1'b0, 32'h0, -1, "last counter read");
+    apb_expect(1'b0, ADDRESS_ID | 12'h003, '0, '0, 1'b0, BLOCK_ID, 0, "ID read with address bits 1:0 set");
+  endtask
+
+  // Queue a read on one pseudo-channel.
+  function automatic void queue_read(int p, codeword_t word, logic [1:0] sev, bit ready_low);
+    read_item_t item;
+    item.valid = 1'b1;
+    item.word = word;
+    item.sev = sev;
+    item.ready_low = ready_low;
+    read_queue[p].push_back(item);
+  endfunction
+
+  function automatic void queue_write(int p, data_t data, bit poison);
+    write_item_t item;
+    item.data = data;
+    item.poison = poison;
+    write_queue[p].push_back(item);
+  endfunction
+
+  task automatic test_errors();
+    codeword_t word;
+    int p;
+    int position;
+    int second;
+    int stored;
+
+    test_registers();
+
+    $display("errors: one bad symbol at each of the 35 positions with each SEV");
+    for (position = 0; position < SYMBOLS; position++)
+      for (int sev = 0; sev < 4; sev++) begin
+        p = (position * 4 + sev) % PCS;
+        queue_read(p, code::flip(encoded(random_data()), position, random_error()), 2'(sev), 1'b0);
+      end
+    drain_traffic(10);
+
+    $display("errors: clean reads and two bad symbols in data, check and mixed positions");
+    for (int sev = 0; sev < 4; sev++)
+      for (int kind = 0; kind < 4; kind++) begin
+        p = (sev * 4 + kind + 3) % PCS;
+        position = kind == 0 ? 3 + random_below(32) : random_below(3);
+        second = kind == 2 ? (position + 1 + random_below(2)) % 3 : 3 + random_below(32);
+        if (second == position)
+          second = position == 34 ? 3 : position + 1;
+        queue_read(p, encoded(random_data()), 2'(sev), 1'b0);
+        queue_read(p, code::flip(code::flip(encoded(random_data()), position, random_error()), second, random_error()),
+                   2'(sev), 1'b0);
+        queue_read(p, code::flip(code::flip(code::flip(encoded(random_data()), 0, random_error()), 17,
+                   random_error()), 34, random_error()), 2'(sev), 1'b0);
+      end
+
+    // Equal error values at two positions give S0 = 0.
+    word = encoded(random_data());
+    queue_read(1, code::flip(code::flip(word, 5, 8'h3C), 9, 8'h3C), 2'b00, 1'b0);
+    for (int index = 0; index < 40; index++)
+      queue_read(index % PCS, mixed_read().word, 2'(random_below(4)), 1'b0);
+    drain_traffic(10);
+
+    $display("errors: poisoned writes, read back clean and with bad symbols");
+    for (int index = 0; index < 6; index++) begin
+      queue_write(2, random_data(), index % 2 == 1);
+      queue_write(11, random_data(), index % 3 == 0);
+    end
+    drain_traffic(10);
+    foreach (stack_store[2][index]) begin
+      word = stack_store[2][index];
+      queue_read(4, word, 2'b00, 1'b0);
+      queue_read(4, word, 2'(1 + random_below(2)), 1'b0);
+      queue_read(4, code::flip(word, 3 + random_below(32), random_error()), 2'b00, 1'b0);
+      queue_read(4, code::flip(word, random_below(3), random_error()), 2'b01, 1'b0);
+      queue_read(4, code::flip(word, 10, random_error()), 2'b11, 1'b0);
+    end
+    foreach (stack_store[11][index]) begin
+      word = stack_store[11][index];
+      queue_read(13, word, 2'b00, 1'b0);
+      queue_read(13, code::flip(code::flip(word, 2, random_error()), 30, random_error()), 2'b10, 1'b0);
+      queue_read(13, code::flip(word, 34, random_error()), 2'b10, 1'b0);
+    end
+    stored = stack_store[2].size() + stack_store[11].size();
+    if (stored != 12)
+      fail($sformatf("stack stored %0d of the 12 poison test writes", stored));
+    drain_traffic(10);
+
+    $display("errors: one stuck line on every beat, DQ and ECC lines");
+    for (int index = 0; index < 24; index++) begin
+      word = encoded(random_data());
+      for (int beat = 0; beat < 8; beat++)
+        word.data[32 * beat + 7] = 1'b1;
+      queue_read(5, word, 2'b00, 1'b0);
+      word = encoded(random_data());
+      for (int beat = 0; beat < 8; beat++)
+        word.ecc[3 * beat + 2] = 1'b0;
+      queue_read(12, word, 2'b01, 1'b0);
+      word = encoded(random_data());
+      for (int beat = 0; beat < 8; beat++)
+        word.data[32 * beat + 31] = 1'b0;
+      queue_read(14, word, 2'b10, 1'b0);
+    end
+    drain_traffic(10);
+
+    $display("errors: corrected reads with logging of corrections off");
+    set_log_corrected(1'b0);
+    for (int index = 0; index < 16; index++) begin
+      queue_read(index, code::flip(encoded(random_data()), random_below(SYMBOLS), random_error()), 2'b00, 1'b0);
+      queue_read(index, code::flip(encoded(random_data()), random_below(SYMBOLS), random_error()), 2'b00, index < 4);
+      queue_read(index, encoded(random_data()), 2'b11, 1'b0);
+    end
+    drain_traffic(10);
+    set_log_corrected(1'b1);
+
+    $display("errors: reads dropped by rd_ready low");
+    for (int index = 0; index < 16; index++) begin
+      queue_read(index, encoded(random_data()), 2'b00, 1'b1);
+      queue_read(index, encoded(random_data()), 2'b01, 1'b0);
+      queue_read(index, code::flip(code::flip(encoded(random_data()), 4, 8'h11), 20, 8'h22), 2'b00, index % 3 == 0);
+    end
+    drain_traffic(40);
+
+    $display("errors: checking counters and every log");
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, -1);
+    end
+  endtask
+
+  task automatic test_xcheck();
+    $display("xcheck: short mixed traffic after reset, every control output known");
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 50;
+      write_rate[p] = 50;
+      error_mix[p] = 1;
+    end
+    wait_cycles(200);
+    stop_random_traffic();
+    drain_traffic(40);
+    apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read");
+    check_counters(0, 1);
+    check_log_status(0);
+    tap_to_idle();
+    tap_check_idcode("IDCODE after reset");
+  endtask
+
+  // Main sequence and watchdog
+
+  initial begin
+    longint limit_ns;
+    longint seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    limit_ns = 400000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    fork
+      begin
+        #(real'(limit_ns));
+        fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("run %s", test_name);
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
+
+`undef STETTLER_PSEUDO_CHANNEL
