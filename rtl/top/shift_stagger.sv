@@ -83,7 +83,6 @@ module shift_stagger (
   logic [3:0] next_gate_enable;
   logic [3:1] next_delay_select;
   logic [3:0] next_scan_enable;
-  logic       next_scan_phase;
 
   always_comb begin
     next_state = state;
@@ -188,9 +187,6 @@ module shift_stagger (
     endcase
   end
 
-  // mark the cycle that ends in a group 0 shift edge
-  assign next_scan_phase = (next_state == SHIFT) && next_gate_enable[0];
-
   always_ff @(posedge core_clk) begin
     if (!stagger_rst_n) begin
       state <= FUNC;
@@ -201,7 +197,6 @@ module shift_stagger (
       gate_enable <= 4'b1111;
       delay_select <= 3'b000;
       scan_enable_group <= 4'b0000;
-      scan_phase <= 1'b0;
     end else begin
       state <= next_state;
       target <= next_target;
@@ -211,7 +206,6 @@ module shift_stagger (
       gate_enable <= next_gate_enable;
       delay_select <= next_delay_select;
       scan_enable_group <= next_scan_enable;
-      scan_phase <= next_scan_phase;
     end
   end
 
@@ -341,5 +335,17 @@ module shift_stagger (
   );
 
   assign group_clock[0] = gate_clock_g0;
+
+  // Toggle the phase marker at every group 0 shift edge
+  // The marker runs on group 0's own clock, so that it is timed against
+  // shift_g0 like the chains of group 0. The group enable is low at every
+  // capture pulse and in func, which clears it there.
+  always_ff @(posedge gate_clock_g0) begin
+    if (!stagger_rst_n) begin
+      scan_phase <= 1'b0;
+    end else begin
+      scan_phase <= scan_enable_group[0] && !scan_phase;
+    end
+  end
 
 endmodule

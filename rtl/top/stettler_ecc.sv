@@ -388,6 +388,7 @@ module stettler_ecc (
   // group clocks and scan enables
   logic [3:0] group_clock;
   logic [3:0] scan_enable_group;
+  logic       phase_marker;
 
   shift_stagger u_stagger (
     .core_clk          (core_clk),
@@ -396,7 +397,7 @@ module stettler_ecc (
     .scan_en           (scan_en),
     .group_clock       (group_clock),
     .scan_enable_group (scan_enable_group),
-    .scan_phase        (scan_phase)
+    .scan_phase        (phase_marker)
   );
 
   // APB clock, from group 0 in test mode
@@ -463,11 +464,18 @@ module stettler_ecc (
   assign ring_rsp_data[8] = 64'd0;
   assign ring_rsp_event[8] = 88'd0;
 
-  // top scan chains, stitched in layout
-  logic [1:0] top_scan_in_unused;
+  // scan port gates
+  // Gate the chain ends and the phase marker with the raw mode pins, so that
+  // outside shift case analysis holds every scan output low and no path
+  // reaches it. The top's own chains are empty until the layout stitches its
+  // flops between scan_in and the gate, so they pass scan_in through here.
+  logic        scan_ports_open;
+  logic [33:0] chain_out;
 
-  assign top_scan_in_unused = scan_in[33:32];
-  assign scan_out[33:32] = 2'b00;
+  assign scan_ports_open = test_mode && scan_en;
+  assign chain_out[33:32] = scan_in[33:32];
+  assign scan_out = chain_out & {34{scan_ports_open}};
+  assign scan_phase = phase_marker && scan_ports_open;
 
   // APB registers
   logic        apb_request;
@@ -709,7 +717,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[0]),
     .scan_in             (scan_in[3:0]),
-    .scan_out            (scan_out[3:0]),
+    .scan_out            (chain_out[3:0]),
     .chan_id             (3'd0),
     .phy_p0_wrdata_en    (phy_c0_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c0_p0_wrdata),
@@ -775,7 +783,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[0]),
     .scan_in             (scan_in[7:4]),
-    .scan_out            (scan_out[7:4]),
+    .scan_out            (chain_out[7:4]),
     .chan_id             (3'd1),
     .phy_p0_wrdata_en    (phy_c1_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c1_p0_wrdata),
@@ -841,7 +849,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[1]),
     .scan_in             (scan_in[11:8]),
-    .scan_out            (scan_out[11:8]),
+    .scan_out            (chain_out[11:8]),
     .chan_id             (3'd2),
     .phy_p0_wrdata_en    (phy_c2_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c2_p0_wrdata),
@@ -907,7 +915,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[1]),
     .scan_in             (scan_in[15:12]),
-    .scan_out            (scan_out[15:12]),
+    .scan_out            (chain_out[15:12]),
     .chan_id             (3'd3),
     .phy_p0_wrdata_en    (phy_c3_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c3_p0_wrdata),
@@ -973,7 +981,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[2]),
     .scan_in             (scan_in[19:16]),
-    .scan_out            (scan_out[19:16]),
+    .scan_out            (chain_out[19:16]),
     .chan_id             (3'd4),
     .phy_p0_wrdata_en    (phy_c4_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c4_p0_wrdata),
@@ -1039,7 +1047,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[2]),
     .scan_in             (scan_in[23:20]),
-    .scan_out            (scan_out[23:20]),
+    .scan_out            (chain_out[23:20]),
     .chan_id             (3'd5),
     .phy_p0_wrdata_en    (phy_c5_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c5_p0_wrdata),
@@ -1105,7 +1113,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[3]),
     .scan_in             (scan_in[27:24]),
-    .scan_out            (scan_out[27:24]),
+    .scan_out            (chain_out[27:24]),
     .chan_id             (3'd6),
     .phy_p0_wrdata_en    (phy_c6_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c6_p0_wrdata),
@@ -1171,7 +1179,7 @@ module stettler_ecc (
     .test_mode           (test_mode),
     .scan_en             (scan_enable_group[3]),
     .scan_in             (scan_in[31:28]),
-    .scan_out            (scan_out[31:28]),
+    .scan_out            (chain_out[31:28]),
     .chan_id             (3'd7),
     .phy_p0_wrdata_en    (phy_c7_p0_wrdata_en),
     .phy_p0_wrdata       (phy_c7_p0_wrdata),
