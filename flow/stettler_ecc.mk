@@ -1,4 +1,4 @@
-# Top stettler_ecc: synthesis to detailed placement
+# Top stettler_ecc: synthesis to GDS and hand-off
 
 TOP_DIR := $(BUILD)/stettler_ecc
 TOP_LOGS := $(TOP_DIR)/logs
@@ -36,10 +36,15 @@ define top_stage
 	$(TOP_ENV) $(3) $(PNR_RUN) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth-stettler_ecc floorplan-stettler_ecc place-stettler_ecc
+.PHONY: synth-stettler_ecc floorplan-stettler_ecc place-stettler_ecc cts-stettler_ecc route-stettler_ecc \
+        final-stettler_ecc handoff-stettler_ecc
 synth-stettler_ecc: $(TOP_DIR)/synth.v
 floorplan-stettler_ecc: $(TOP_DIR)/floorplan.odb
 place-stettler_ecc: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+cts-stettler_ecc: $(TOP_DIR)/cts.odb $(TOP_DIR)/reports/cts_clock_func.rpt $(TOP_DIR)/reports/cts_clock_shift.rpt
+route-stettler_ecc: $(TOP_DIR)/route.odb
+final-stettler_ecc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png \
+                    $(TOP_DIR)/reports/final_clock_func.rpt $(TOP_DIR)/reports/final_clock_shift.rpt
 
 # Synthesis with the partition as a black box
 $(TOP_DIR)/synth.key: $(TOP_RTL) $(TOP_SDC_FILES) $(CHANNEL_LIB) tools/synth.tcl tools/tools.mk FORCE
@@ -76,3 +81,120 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/stettler_ecc/picture.tcl
 	MACRO_LEFS="$(abspath $(CHANNEL_LEF))" PICTURE_DEF=$(abspath $(TOP_DIR)/place.def) PICTURE=$(abspath $@) \
 	  $(PICTURE_RUN) flow/stettler_ecc/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# Layout stages after placement time the slow and the fast corner together
+TOP_CORNER_ENV = MACRO_LIBS_SS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_SS.lib)" \
+                 MACRO_LIBS_FF="$(abspath $(CHANNEL_VIEWS)/ecc_channel_FF.lib)" \
+                 CHANNEL_VIEW_SS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_SS.lib)" \
+                 CHANNEL_VIEW_FF="$(abspath $(CHANNEL_VIEWS)/ecc_channel_FF.lib)"
+TOP_CHANNEL_VIEWS = $(CHANNEL_LEF) $(CHANNEL_VIEWS)/ecc_channel_SS.lib $(CHANNEL_VIEWS)/ecc_channel_FF.lib
+TOP_STAGE_FLOW = flow/stettler_ecc/corners.tcl flow/stettler_ecc/settings.tcl flow/stettler_ecc/stagger.tcl \
+                 flow/stettler_ecc/clocks.tcl flow/stettler_ecc/ports.tcl flow/common/stage_checks.tcl tools/pnr_hook.tcl
+
+# Clock tree, balance of the groups and repair at both corners
+$(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
+                    flow/stettler_ecc/cts.tcl FORCE
+	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
+	$(call top_stage,cts,flow/stettler_ecc/cts.tcl,STAGE_DB=$(abspath $(TOP_DIR)/place.odb) $(TOP_CORNER_ENV))
+	@grep -h "^clock tree: \(group\|aim\|APB\)\|^clock tree round 3\|^hold cells" $(TOP_LOGS)/cts.log
+	@cat $(TOP_DIR)/reports/cts_summary.rpt
+
+# Global and detailed routing, repair, fill and the route check
+$(TOP_DIR)/route.key: $(TOP_DIR)/cts.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
+                      flow/stettler_ecc/route.tcl FORCE
+	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
+	$(call top_stage,route,flow/stettler_ecc/route.tcl,STAGE_DB=$(abspath $(TOP_DIR)/cts.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
+	@grep -h "^global route\|^route check" $(TOP_LOGS)/route.log
+
+# Final database, extracted timing and counts
+$(TOP_DIR)/final.key: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
+                      flow/stettler_ecc/final.tcl FORCE
+	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
+	$(call top_stage,final,flow/stettler_ecc/final.tcl,STAGE_DB=$(abspath $(TOP_DIR)/route.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
+	@cat $(TOP_DIR)/reports/final_summary.rpt
+
+# Clock arrivals by group in func and shift, after the tree and at the end
+$(TOP_DIR)/reports/cts_clock_%.rpt: $(TOP_DIR)/cts.odb flow/stettler_ecc/clock_report.tcl
+	$(call top_stage,cts_clock_$*,flow/stettler_ecc/clock_report.tcl,STAGE_DB=$(abspath $(TOP_DIR)/cts.odb) \
+	  FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV) FLOW_SDC=$(abspath constraints/stettler_ecc/$*.sdc) REPORT_STAGE=cts REPORT_MODE=$*)
+	@grep -h "skew\|gap" $@
+
+$(TOP_DIR)/reports/final_clock_%.rpt: $(TOP_DIR)/final.odb flow/stettler_ecc/clock_report.tcl
+	$(call top_stage,final_clock_$*,flow/stettler_ecc/clock_report.tcl,STAGE_DB=$(abspath $(TOP_DIR)/final.odb) \
+	  FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV) FLOW_SDC=$(abspath constraints/stettler_ecc/$*.sdc) REPORT_STAGE=final REPORT_MODE=$*)
+	@grep -h "skew\|gap" $@
+
+# Merged GDS: kit cells from their GDS and the partition's own GDS under its
+# eight instances. The technology file is made at run time, because its LEF
+# paths count from the DEF's folder.
+TOP_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CHANNEL_GDS ?= $(CHANNEL_VIEWS)/ecc_channel.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(CHANNEL_GDS)
+	@echo "GDS of stettler_ecc"
+	@mkdir -p $(TOP_DIR)/gds
+	$(GDS_TECH_RUN) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(abspath $(TOP_DIR))/gds/stettler_ecc.lyt \
+	  --lef-files $(TOP_CELL_LEFS) $(abspath $(CHANNEL_LEF)) --reference-dir $(abspath $(TOP_DIR)) > $(TOP_LOGS)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' $(GDS_MERGE_RUN) -rd design_name=stettler_ecc -rd in_def=$(abspath $(TOP_DIR))/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS) $(abspath $(CHANNEL_GDS))" -rd seal_file="" -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(TOP_DIR))/gds/stettler_ecc.lyt -rd layer_map="" >> $(TOP_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@test -s $@
+
+# Picture of the routed top
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/stettler_ecc/picture.tcl
+	MACRO_LEFS="$(abspath $(CHANNEL_LEF))" PICTURE_DEF=$(abspath $(TOP_DIR)/final.def) PICTURE=$(abspath $@) \
+	  $(PICTURE_RUN) flow/stettler_ecc/picture.tcl > $(TOP_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/final_picture.log; exit 1; }
+
+# Hand-off: GDS, abstract, timing models, netlist, SPEF per corner, SDC per mode
+# Each timing model and SPEF comes from a session with one corner loaded.
+TOP_MODES = func shift capture mbist
+TOP_VIEW_CORNERS = SS TT FF
+TOP_HANDOFF = $(TOP_DIR)/handoff
+TOP_VIEW_ENV = DESIGN=stettler_ecc RESULTS=$(abspath $(TOP_DIR)) FLOW_DIR=$(ROOT)/flow FLOW_THREADS=$(TOP_THREADS) \
+               MACRO_LEFS="$(abspath $(CHANNEL_LEF))" STAGE_DB=$(abspath $(TOP_DIR)/final.odb) FLOW_TREE_BUILT=1
+handoff-stettler_ecc: $(TOP_HANDOFF)/stettler_ecc.gds $(TOP_HANDOFF)/stettler_ecc.lef $(TOP_HANDOFF)/stettler_ecc.v \
+                      $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/stettler_ecc_$(corner).lib) \
+                      $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/stettler_ecc_$(corner).spef) \
+                      $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/stettler_ecc_$(mode).sdc)
+	@ls $(TOP_HANDOFF)
+
+$(TOP_HANDOFF)/stettler_ecc.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_HANDOFF)/stettler_ecc.v: $(TOP_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP_DIR)/final.v $@
+
+$(TOP_HANDOFF)/stettler_ecc.lef: $(TOP_DIR)/final.odb flow/common/views.tcl
+	@mkdir -p $(dir $@)
+	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath $(TOP_SDC)) VIEW_KIND=lef VIEW_TOP_LAYER=M7 \
+	VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lef.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/handoff_lef.log; exit 1; }
+
+$(TOP_HANDOFF)/stettler_ecc_%.lib: $(TOP_DIR)/final.odb flow/common/views.tcl
+	@mkdir -p $(dir $@)
+	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_$*.lib)" FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_CORNER=$* \
+	VIEW_KIND=lib VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lib_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/handoff_lib_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/stettler_ecc_%.spef: $(TOP_DIR)/final.odb flow/common/views.tcl
+	@mkdir -p $(dir $@)
+	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_$*.lib)" FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_CORNER=$* \
+	VIEW_KIND=spef VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_spef_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/handoff_spef_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/stettler_ecc_%.sdc: $(TOP_DIR)/final.odb flow/common/views.tcl $(TOP_SDC_FILES)
+	@mkdir -p $(dir $@)
+	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath constraints/stettler_ecc/$*.sdc) \
+	VIEW_KIND=sdc VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/handoff_sdc_$*.log; exit 1; }

@@ -1,0 +1,259 @@
+# Clock arrivals by stagger group
+
+# Return the partitions' own insertion from their view, as {early late}
+# The view gives it as the clock pin's clock tree path arcs, tables over the
+# slew at the pin, which are read at the given slew. The early arc is the SRAM
+# taps and the late one the registers.
+proc partition_insertion {view slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set found {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    set rise [string first "cell_rise(" $text $at]
+    if {$at < 0 || ![regexp -start $rise {cell_rise\(([a-z_0-9]+)\)[^"]*"([^"]*)"} $text -> template values]} {
+      error "no ${kind}_clock_tree_path on core_clk in $view"
+    }
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+      lappend found [lindex $values 0]
+      continue
+    }
+    set definition [string first "lu_table_template($template)" $text]
+    if {$definition < 0 || ![regexp -start $definition {index_1\("([^"]*)"\)} $text -> index]} {
+      error "no index for $template in $view"
+    }
+    set index [split $index ,]
+    set value [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set low [lindex $index [expr {$point - 1}]]
+        set high [lindex $index $point]
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$point - 1}]] * (1 - $share) + [lindex $values $point] * $share}]
+        break
+      }
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Return the mean of mid arrivals over pins
+proc mean_arrival {pins clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [pin_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + ([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clock arrival on [lindex $pins 0] and the rest"
+  }
+  return [expr {$total / $count}]
+}
+
+# Return {early late} clock arrival at a pin for a clock and corner
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# List the clock sinks of each group: the top's registers and the partitions
+# Each group's tree starts at its gate, or at its clock mux behind the gate,
+# and is walked through the tree's buffers. Group 0 takes in the APB registers
+# behind their test clock mux, which only shift and capture time.
+proc group_sinks {} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach group {0 1 2 3} root_pin {u_stagger.u_gate_g0.u_icg/GCLK u_stagger.u_mux_g1/Y u_stagger.u_mux_g2/Y u_stagger.u_mux_g3/Y} {
+    lassign [split $root_pin /] inst_name pin_name
+    set pending [list [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          dict lappend sinks $group [list [$inst getName]/[[$iterm getMTerm] getName] partition]
+        } elseif {[$master isSequential]} {
+          if {[$iterm isClocked]} {
+            dict lappend sinks $group [list [$inst getName]/[[$iterm getMTerm] getName] register]
+          }
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]
+                  || ([$inst getName] eq "u_pclk_mux" && [[$iterm getMTerm] getName] eq "B1")} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Report the arrivals of each group, partitions counted with their own
+# insertion, and return {group {earliest latest mean low high registers}}
+# Earliest and latest take the early and late arrivals with their derates, the
+# SRAM taps counted as a partition's earliest, and registers the earliest
+# register. Low and high are the spread of the mid arrivals at the registers,
+# which is the skew as the port budgets see it.
+proc report_group_arrivals {clock_of_group corner insertion label} {
+  lassign $insertion inside_early inside_late
+  clock_data_arcs cut
+  set spans {}
+  dict for {group sinks} [group_sinks] {
+    set clock [lindex $clock_of_group $group]
+    set early {}
+    set register_earlies {}
+    set late {}
+    set mids {}
+    set partition_mids {}
+    foreach sink $sinks {
+      lassign $sink pin kind
+      set arrival [pin_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign $arrival pin_early pin_late
+      set mid [expr {($pin_early + $pin_late) / 2}]
+      set register_early $pin_early
+      if {$kind eq "partition"} {
+        set mid [expr {$mid + $inside_late}]
+        set register_early [expr {$pin_early + 0.95 * $inside_late}]
+        set pin_early [expr {$pin_early + 0.95 * $inside_early}]
+        set pin_late [expr {$pin_late + 1.05 * $inside_late}]
+        lappend partition_mids $mid
+      }
+      lappend early $pin_early
+      lappend register_earlies $register_early
+      lappend late $pin_late
+      lappend mids $mid
+    }
+    if {[llength $early] == 0} {
+      puts [format "clock %s %s group %d: no sink on %s" $label $corner $group $clock]
+      continue
+    }
+    set span [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+                [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] \
+                [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] \
+                [tcl::mathfunc::min {*}$register_earlies]]
+    dict set spans $group $span
+    puts [format "clock %s %s group %d: %d sinks on %s, mean %.1f ps, mid %.1f to %.1f ps, partitions %s ps, early %.1f late %.1f ps" \
+            $label $corner $group [llength $early] $clock [lindex $span 2] [lindex $span 3] [lindex $span 4] \
+            [join [lmap value $partition_mids {format %.1f $value}] " "] [lindex $span 0] [lindex $span 1]]
+  }
+  clock_data_arcs restore
+  return $spans
+}
+
+# Return the mean arrival of a group's sinks, partitions with their insertion
+# The APB registers behind their test clock mux have no core clock in func
+# mode and are left out here.
+proc group_mean {group inside} {
+  set total 0.0
+  set count 0
+  foreach sink [dict get [group_sinks] $group] {
+    lassign $sink pin kind
+    set arrival [pin_arrival $pin core_clk SS]
+    if {$arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + [tcl::mathop::+ {*}$arrival] / 2.0 + ($kind eq "partition" ? $inside : 0.0)}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Return the clock pins of the registers on a tree below a net
+proc registers_below {root} {
+  set pins {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && [$iterm isClocked]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Build a string of delay buffers from a net to a list of pins
+# Any string of the same name is taken out first. The buffers are kept from
+# repair and the tree builder, like the delay steps.
+proc delay_string {name from_net loads count master location} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[string match ${name}_net_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach load $loads {
+    set inst [$load getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $inst setDoNotTouch $kept
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${name}_net_* [$net getName]]} {
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
+  }
+
+  lassign $location x y
+  set net $from_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  foreach load $loads {
+    set inst [$load getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load connect $net
+    $inst setDoNotTouch $kept
+  }
+  foreach net [$block getNets] {
+    if {[string match ${name}_net_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  return $net
+}

@@ -1,0 +1,89 @@
+# Top routing
+
+source $::env(FLOW_DIR)/stettler_ecc/corners.tcl
+source $::env(FLOW_DIR)/stettler_ecc/settings.tcl
+source $::env(FLOW_DIR)/stettler_ecc/stagger.tcl
+source $::env(FLOW_DIR)/common/stage_checks.tcl
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+# Return the total overflow from a global route's log
+proc global_route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/} $log -> overflow]} {
+    error "global route: no overflow total in the log"
+  }
+  return $overflow
+}
+
+# Count the markers in a route check report
+proc route_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Report setup and hold at both corners under a label
+proc report_corners {label} {
+  foreach corner {SS FF} {
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Route globally, judging congestion first
+# Signals stop at M7. M8 and M9 carry only the supply mesh.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+tee -variable route_log [list global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose]
+set overflow [global_route_overflow $route_log]
+puts "global route: overflow $overflow"
+if {$overflow > 0} {
+  error "global route: $overflow gcells overflow, see $reports/route_congestion.rpt"
+}
+
+# Repair on the global routes, the clock tree and the port wires kept
+estimate_parasitics -global_routing
+report_corners "global route before repair"
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+stagger_check_cells
+
+# Route the repaired cells
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corners "global route after repair"
+save_stage global_route
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+
+# Repair on extracted wires, where the tool has a step for it
+flow_hook after_detailed_route
+
+# Fill every free site, then join the fill to the supplies
+filler_placement $filler_cells
+global_connect
+check_placement
+stagger_check_cells
+check_supplies 1
+
+# Check the routes with the router's own checker
+# Markers do not stop the flow here, because sign-off's routing check judges
+# the final layout again and fails on any. They are counted into the summary.
+drt::check_drc -output_file $reports/route_check.rpt
+set markers [route_markers $reports/route_check.rpt]
+puts "route check: $markers markers"
+set summary [open $reports/route_summary.rpt w]
+puts $summary "stettler_ecc route overflow $overflow, router markers $markers"
+close $summary
+save_stage route

@@ -1,0 +1,34 @@
+# Top layout settings
+
+# Clock tree
+# The bound leaves the rest of the 100 ps core skew target to routing and to the
+# partitions' own insertion, which their views give only as a single figure.
+set clock_estimate_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+set clock_layers M4-M7
+
+# Slew at the partitions' clock pins, at which their views' insertion is read
+set partition_clock_slew 30.0
+
+# Delay strings that balance the groups ahead of their gates
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_guess 20.0
+
+# Repair after the tree
+# Hold repair may take the kit's delay cells, which the flow bars otherwise.
+# They give about three times a BUFx2's delay for less area, which keeps the
+# hold cells on the ring hops between groups under the 8% target.
+set cts_setup_margin 10
+set cts_hold_margin 5
+set hold_area_limit 0.08
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set signal_layers M2-M7
+set global_route_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 5
+set detailed_route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
