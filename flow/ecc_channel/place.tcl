@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/ecc_channel/settings.tcl
 # Buffer each port that meets logic
 # A port may drive or be driven by a register, a buffer or an inverter, never
 # a gate straight away, so each input that feeds a gate and each output that a
-# gate drives gets a buffer of its own.
+# gate drives gets a buffer of its own. The buffers are kept from later
+# repair, which otherwise removed half of them.
 proc is_register_or_buffer {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match BUF* $name] || [string match INV* $name] || [string match SDFH* $name] || [string match DFF* $name]}]
@@ -30,15 +31,20 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$meets_logic} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
     lappend buffered [$bterm getName]
   }
 }
 puts "port buffers: [llength $buffered] ports buffered"
 
 # Repair slew, load and fanout, then buffer long wires
+# Case analysis holds test_mode and scan_en, which hides their slew from
+# repair while sign-off checks it in every mode, so it is lifted for this step.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(FLOW_SDC)
 
 # Legalize
 detailed_placement
