@@ -37,7 +37,7 @@ set clock_layers M4-M6
 set m6_band_fraction [expr {1.0 / 3.0}]
 
 # Power grid
-set rail_layer M1
+set rail_layers {M1 M2}
 set strap_layers {M5 M6}
 set supply_pin_layer M6
 
