@@ -42,12 +42,10 @@ set_output_delay {*}$apb_outside -max 1800 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
+# The top gates every scan output with test_mode and scan_en, so case
+# analysis holds them low here and the output delays reach no path.
 set scan_outputs [get_ports {scan_out[*] scan_phase}]
 set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 2000 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-
-# Allow the scan outputs one shift period. The tester strobes them only in
-# shift, which starts at least one shift period after the mode pins change.
-set_max_delay 5000 -to $scan_outputs

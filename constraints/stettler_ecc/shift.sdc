@@ -58,6 +58,6 @@ for {set chain 0} {$chain < 34} {incr chain} {
   set_output_delay {*}$group_outside($group) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Phase marker, a core clock register
-set_output_delay {*}$core_outside -max 2000 [get_ports scan_phase]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_phase]
+# Phase marker, a register on group 0's clock
+set_output_delay {*}$group_outside(0) -max 2000 [get_ports scan_phase]
+set_output_delay {*}$group_outside(0) -min 0 [get_ports scan_phase]
