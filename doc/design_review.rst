@@ -170,10 +170,11 @@ the constraints still need.
      - The scan ports run on a divided clock whose phase the tester can't
        see, so it can't place scan data against the right edge.
      - moderate
-     - Top output ``scan_phase``, a ``core_clk`` register that is high in the
-       core cycle ending in each group 0 shift edge, so the tester knows
-       every group's edge.
-     - scan shift simulation driven from ``scan_phase`` (pending)
+     - Top output ``scan_phase``, a register on group 0's clock that toggles
+       at every group 0 shift edge and is timed against ``shift_g0``, so the
+       tester knows every group's edge within the 2 ns scan budget.
+     - Shift-mode timing of ``scan_phase`` against ``shift_g0``. Scan shift
+       simulation driven from ``scan_phase``: pending.
    * - L-5
      - A second report taken after the drain names a slot whose age includes
        the drained writes, so a 48-slot window rejected a valid report and
@@ -251,9 +252,11 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
      - The phase of ``scan_phase`` against the group edges was ambiguous, and
        after a reset in test mode the tester couldn't predict it.
      - moderate
-     - ``scan_phase`` is a ``core_clk`` register, high only in the cycle that
-       ends in a group 0 shift edge and low at every other time. In test mode
-       the stagger logic takes ``core_rst_n`` without its synchronizer.
+     - ``scan_phase`` toggles at every group 0 shift edge. It is 0 from the
+       first capture pulse on and starts every shift from func or capture at
+       0, and outside shift an AND with ``test_mode`` and ``scan_en`` holds it
+       low at the port. In test mode the stagger logic takes ``core_rst_n``
+       without its synchronizer.
      - scan shift simulation driven from ``scan_phase`` (pending)
    * - R2-5
      - The step had only a lower bound, and the plan called the last pair of

@@ -134,14 +134,19 @@ only while every gate is closed, from the edge before the switch to the
 fourth edge after it, so the first group edge after a switch is the fifth
 core edge after it.
 
-``scan_phase`` is high in the core cycle that ends at E0 and low otherwise.
-Use it to find E0, since you can't see the divider otherwise.
+``scan_phase`` toggles at every E0 and settles within 2 ns after it, so each
+change tells you where E0 fell. It is 0 before the first shift edge after a
+reset, after func and after a capture window, so the first change is a rise.
+Outside shift (``test_mode`` or ``scan_en`` at 0) it is held low, like every
+``scan_out`` bit.
 
 1. Hold ``core_rst_n`` high from here to the end of the capture window.
 2. Set ``test_mode`` to 1 and ``scan_en`` to 1. The gates close, and the
    enables and delay selects switch while they are closed.
-3. Wait for ``scan_phase``. The edge at the end of its high cycle is E0 of
-   the first frame.
+3. Wait for ``scan_phase`` to rise. E0 of the first frame lies at most 2 ns
+   before the rise, and counting core edges from the rise of ``scan_en``
+   fixes it exactly (step 8). Every later change of ``scan_phase`` follows
+   the next frame's E0 in the same way, five core cycles apart.
 4. In each frame, present the next bit on the scan inputs of group g before
    its edge E0 + g and take the bit on its scan outputs after it.
 5. A frame is followed by another while ``scan_en`` is high at core edge
@@ -159,7 +164,7 @@ Capture window
    groups.
 8. The gates stay closed until ``scan_en`` rises again. Group 0's first shift
    edge comes eight core edges after the first edge at which ``scan_en`` is
-   high, and ``scan_phase`` marks it. Unloading starts there.
+   high, and the rise of ``scan_phase`` marks it. Unloading starts there.
 
 When ``test_mode`` falls, the running frame or capture window completes,
 the gates close while the enables and muxes return to func, and then all

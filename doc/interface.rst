@@ -38,15 +38,19 @@ port            dir   width level     clock      meaning
                                                  registered per group in the top
 ``scan_in``     in    34/4  top/part. group      chain inputs; top chain 4k + c is chain c of
                                                  partition k, 32 and 33 are the top's
-``scan_out``    out   34/4  top/part. group      chain outputs; tied low in the partition RTL
-``scan_phase``  out   1     top       core_clk   high in the core cycle that ends in a group 0
-                                                 shift edge
+``scan_out``    out   34/4  top/part. group      chain outputs; tied low in the partition RTL;
+                                                 low at the top outside shift
+``scan_phase``  out   1     top       group 0    toggles at every group 0 shift edge; low
+                                                 outside shift and from the first capture pulse
 ``chan_id``     in    3     partition static     partition index, tied to K at the top
 =============== ===== ===== ========= ========== ===============================================
 
 The scan ports have a budget of 2 ns at the top, against the clock of the
-chain's group. The partition budgets them at 2.8 ns, which adds the repeated
-wire along the strip to the farthest partition.
+chain's group, and ``scan_phase`` counts against group 0's clock. The partition
+budgets them at 2.8 ns, which adds the repeated wire along the strip to the
+farthest partition. At the top, every ``scan_out`` bit and ``scan_phase`` pass
+an AND with ``test_mode`` and ``scan_en``, so they are held low unless both
+are 1. A partition's own ``scan_out`` bits come straight from its chain ends.
 
 PHY and controller
 ~~~~~~~~~~~~~~~~~~

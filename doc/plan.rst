@@ -673,10 +673,20 @@ Phase marker
 ~~~~~~~~~~~~
 
 The tester supplies ``core_clk`` but can't see the phase counter. The top
-output ``scan_phase`` is a ``core_clk`` register, outside the chains, that is
-high only in the core cycle that ends in a group 0 shift edge and low at every
-other time, func mode included. Group g's edge follows group 0's by g core
-cycles and g delay steps.
+output ``scan_phase`` comes from a register on group 0's clock, outside the
+chains, that toggles at every group 0 shift edge. It is timed against
+``shift_g0`` with the 2 ns scan budget, so each change follows its edge by at
+most 2 ns. Its input is the group 0 scan enable, which is low at every capture
+pulse and in func, so it is 0 from the first capture pulse on and at the
+start of every shift that follows func or a capture window. Group g's edge
+follows group 0's by g core cycles and g delay steps.
+
+Outside shift the scan ports carry nothing the tester reads. Every top
+``scan_out`` bit and ``scan_phase`` therefore pass an AND with ``test_mode``
+and ``scan_en``, so in func, capture and mbist case analysis holds them low
+and no timing path reaches them. The top's own two chains are empty in the
+RTL, where each passes its ``scan_in`` bit to the gate. The layout stitches
+the chain's flops in front of the gate.
 
 Capture window
 ~~~~~~~~~~~~~~
