@@ -236,6 +236,24 @@ module shift_stagger (
   assert property (quiet_switch);
   assert property (quiet_settle);
 
+  // Whenever the gates pulse together (func, capture or reset), the group
+  // enables and delay selects are low. This backs the case analysis on the
+  // scan flops' enables and the disabled delayed mux legs outside shift.
+  property unstaggered_pulse;
+    @(posedge core_clk)
+      (gate_enable == 4'b1111) |-> (scan_enable_group == 4'b0000) && (delay_select == 3'b000);
+  endproperty
+
+  // Through shift the enables and delay selects are high, which backs the
+  // disabled bypass legs in shift.
+  property staggered_pulse;
+    @(posedge core_clk) disable iff (!stagger_rst_n)
+      (state == SHIFT) |-> (scan_enable_group == 4'b1111) && (delay_select == 3'b111);
+  endproperty
+
+  assert property (unstaggered_pulse);
+  assert property (staggered_pulse);
+
   // Tie each gate's test enable low, because a gate forced open in test mode
   // would shift every group on the same edge.
   logic gate_clock_g0;
