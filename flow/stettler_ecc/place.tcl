@@ -38,8 +38,28 @@ foreach group {0 1} partition {u_chan0 u_chan2} {
     set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
   }
   set index [expr {32 + $group}]
-  scan_link_chain $chain scan_in\[$index\] scan_out\[$index\]
-  puts "scan chain $index: [llength $chain] flops of group $group"
+
+  # Put the chain between its input port and the output gate
+  # The RTL passes scan_in straight to the gate that holds scan_out low outside
+  # shift, so the chain's last flop takes over the gate's input and the port
+  # stays behind the gate.
+  set in_net [scan_port_net scan_in\[$index\]]
+  set gate_inputs [lsearch -all -inline -not [lmap iterm [$in_net getITerms] \
+    {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : ""}}] {}]
+  if {[llength $gate_inputs] != 1} {
+    error "scan chain $index: scan_in\[$index\] reaches [llength $gate_inputs] gate inputs, not one"
+  }
+  set gate_input [lindex $gate_inputs 0]
+  $gate_input disconnect
+  set previous $in_net
+  foreach inst $chain {
+    set scan_in_pin [$inst findITerm SI]
+    $scan_in_pin disconnect
+    $scan_in_pin connect $previous
+    set previous [scan_output_net $inst]
+  }
+  $gate_input connect $previous
+  puts "scan chain $index: [llength $chain] flops of group $group, ending on [[$gate_input getInst] getName]"
 }
 
 # place again for timing with the chains in
