@@ -13,7 +13,7 @@ if {[info exists ::env(REPORT_SPEF)]} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(REPORT_SPEF)
   }
-} elseif {$stage eq "route"} {
+} elseif {$stage in {route final}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

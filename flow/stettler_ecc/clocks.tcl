@@ -179,7 +179,7 @@ proc group_mean {group inside} {
   return [expr {$total / $count}]
 }
 
-# Return the clock pins of the registers on a tree below a net
+# Return the clock pins of the registers on a tree below a net, gates aside
 proc registers_below {root} {
   set pins {}
   set pending [list $root]
@@ -189,6 +189,9 @@ proc registers_below {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
       if {[[$inst getMaster] isSequential] && [$iterm isClocked]} {
@@ -206,6 +209,8 @@ proc registers_below {root} {
 # repair and the tree builder, like the delay steps.
 proc delay_string {name from_net loads count master location} {
   set block [ord::get_db_block]
+  set from_kept [$from_net isDoNotTouch]
+  $from_net setDoNotTouch 0
   foreach net [$block getNets] {
     if {[string match ${name}_net_* [$net getName]]} {
       $net setDoNotTouch 0
@@ -250,10 +255,71 @@ proc delay_string {name from_net loads count master location} {
     $load connect $net
     $inst setDoNotTouch $kept
   }
-  foreach net [$block getNets] {
-    if {[string match ${name}_net_* [$net getName]]} {
-      $net setDoNotTouch 1
+  foreach string_net [$block getNets] {
+    if {[string match ${name}_net_* [$string_net getName]]} {
+      $string_net setDoNotTouch 1
     }
   }
+  $from_net setDoNotTouch $from_kept
   return $net
+}
+
+# Return the cells of a delay string, in order
+proc string_cells {name} {
+  set block [ord::get_db_block]
+  set cells {}
+  for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Correct the delay strings once on the present wires
+# Each group and the stagger registers aim at the mean of them, so that the
+# latency does not grow, as far as the strings can shorten. A string's step is
+# measured along its own cells where it has two or more.
+proc rebalance_groups {inside master step_guess} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  clock_data_arcs cut
+  set means {}
+  foreach group {0 1 2 3} {
+    dict set means $group [group_mean $group $inside]
+  }
+  dict set means core [mean_arrival [registers_below $port_net] core_clk SS]
+  set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+  foreach key {0 1 2 3 core} {
+    set name [expr {$key eq "core" ? "u_stagger.clock_string_core" : "u_stagger.clock_string_g$key"}]
+    set cells [string_cells $name]
+    set count [llength $cells]
+    set step $step_guess
+    if {$count >= 2} {
+      set first [mean_arrival [list [[lindex $cells 0] getName]/Y] core_clk SS]
+      set last [mean_arrival [list [[lindex $cells end] getName]/Y] core_clk SS]
+      set step [expr {($last - $first) / ($count - 1)}]
+    }
+    set new_count [expr {max($key eq "core" ? 0 : 1, $count + round(($target - [dict get $means $key]) / $step))}]
+    puts [format "clock rebalance: %s at %.1f ps, string of %d cells to %d" $key [dict get $means $key] $count $new_count]
+    if {$new_count == $count} {
+      continue
+    }
+
+    # take the string's loads from its last net, or the port's tree roots
+    set end_net [expr {$count > 0 ? [[[lindex $cells end] findITerm Y] getNet] : $port_net}]
+    set loads {}
+    foreach iterm [$end_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_name [[$iterm getInst] getName]
+      if {$count > 0 || [string match clkbuf* $load_name]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    delay_string $name $port_net $loads $new_count $master [list $x $y]
+  }
+  clock_data_arcs restore
+  global_connect
+  return $target
 }

@@ -16,8 +16,10 @@ check_macros_legal
 check_supplies 1
 save_stage final
 
-# time the extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Time the global routes' wires at both corners
+# The router's own extraction priced the trunks' tapered wires at a tenth of
+# what sign-off's extraction finds, so the stage times them as routed globally.
+estimate_parasitics -global_routing
 set summary [open $reports/final_summary.rpt w]
 foreach corner {SS FF} {
   puts $summary [format "stettler_ecc final %s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/stettler_ecc/corners.tcl
 source $::env(FLOW_DIR)/stettler_ecc/settings.tcl
 source $::env(FLOW_DIR)/stettler_ecc/stagger.tcl
+source $::env(FLOW_DIR)/stettler_ecc/clocks.tcl
 source $::env(FLOW_DIR)/common/stage_checks.tcl
 set results $::env(RESULTS)
 set reports $results/reports
@@ -44,9 +45,18 @@ if {$overflow > 0} {
   error "global route: $overflow gcells overflow, see $reports/route_congestion.rpt"
 }
 
-# Repair on the global routes, the clock tree and the port wires kept
+# Balance the groups again on the global routes
+# The tree was balanced on placement wires, and the routes move the groups
+# apart by up to 40 ps, which hold repair on the ring hops between the groups
+# would pay for.
 estimate_parasitics -global_routing
 report_corners "global route before repair"
+global_route -start_incremental
+set insertion [partition_insertion $::env(CHANNEL_VIEW_SS) $partition_clock_slew]
+rebalance_groups [lindex $insertion 1] [[ord::get_db] findMaster $clock_delay_buffer] $clock_delay_guess
+detailed_placement
+
+# Repair on the global routes, the clock tree and the port wires kept
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
@@ -55,8 +65,7 @@ detailed_placement
 check_placement
 stagger_check_cells
 
-# Route the repaired cells
-global_route -start_incremental
+# Route the changed and repaired cells
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_corners "global route after repair"

@@ -1,0 +1,65 @@
+stettler_ecc: groups balanced again on the global routes
+========================================================
+
+The clock tree balances the four groups on placement wires. On the global
+routes the groups came apart again, group 1 by 70 to 110 ps, and hold repair
+then paid for the difference on the response ring, where each hop from
+partition 2g + 2 to 2g + 1 runs between two groups. On the first routed top,
+repair at global route put 2,658 hold cells on 300 ``rsp_out`` to ``rsp_in``
+nets, and the final database held 3,135 hold cells, 8.60% of the top's own
+cell area against the 8% target.
+
+Fix
+---
+
+The routing stage measures the group means again on the global routes and
+corrects each delay string once, aiming at the mean of the groups and the
+stagger registers, so that the latency does not grow. It then repairs setup
+at SS and hold at both corners, and routes the changed cells incrementally::
+
+   clock rebalance: 0 at 800.5 ps, string of 13 cells to 13
+   clock rebalance: 1 at 870.1 ps, string of 8 cells to 6
+   clock rebalance: 2 at 794.7 ps, string of 5 cells to 5
+   clock rebalance: 3 at 790.4 ps, string of 1 cells to 2
+   clock rebalance: core at 766.4 ps, string of 21 cells to 22
+
+================================  ==============  ==============
+Figure                            Before          After
+================================  ==============  ==============
+Hold cells at global route        2,658           146
+Hold cells in the final top       3,135           768
+Hold cell share of cell area      8.60%           2.46%
+================================  ==============  ==============
+
+The rest of the routed top, on global-route wires:
+
+================================  ==============
+Figure                            Value
+================================  ==============
+Global route overflow             0 (M5 18.2% used, most of any layer)
+Router markers                    16
+Func skew, mid arrivals, SS / FF  103.3 / 62.2 ps
+Setup WNS at SS                   -46.9 ps
+Hold WNS at SS / FF               -123.4 / -112.5 ps
+Shift gap, registers, SS          996.9, 1,072.0, 1,022.0, 1,113.0 ps
+================================  ==============
+
+All 16 router markers are M5 spacing at two partition pins,
+``phy_p0_wrecc[16]`` and ``phy_p1_wrecc[8]``, in every copy::
+
+   violation type: Metal Spacing
+   	srcs: net:phy_c0_p1_wrecc[8] inst:u_chan0
+   	bbox = (155.1600, 4.3200) - (155.2200, 4.4040) on Layer M5
+
+A straight M5 wire from the port into the pin gives the same marker. Inside
+the partition, these two pins' nets drop to M4 within 0.25 um of the edge,
+and the abstract draws that via as part of the obstruction beside the pin.
+The fix belongs to the partition's pins or abstract.
+
+Every hold and setup miss left is on a PHY or controller port, which the top
+may not buffer, and on the response ring's own repairs. The group 0 tree
+keeps 65 ps of spread of its own after routing, which puts the skew 3 ps over
+the 100 ps target. Not checked here: extracted timing, which sign-off runs.
+
+The picture ``stettler_ecc-route.png`` is the routed top as
+``make final-stettler_ecc`` draws it into ``build/stettler_ecc/final.png``.
