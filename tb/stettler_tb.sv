@@ -36,7 +36,6 @@ module stettler_tb;
 
   localparam int READ_LATENCY = 5;
   localparam int WRITE_LATENCY = 3;
-  localparam int ERROR_LIMIT = 25;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int WORKLOAD_CYCLES = 2000;
 
@@ -177,6 +176,8 @@ module stettler_tb;
   string test_name = "workload";
   longint cycle = 0;
   int error_count = 0;
+  int error_limit = 25;
+  int trace_channel = -1;
   event cycle_done;
 
   task automatic finish_run();
@@ -189,7 +190,7 @@ module stettler_tb;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= ERROR_LIMIT)
+    if (error_count <= error_limit)
       $display("ERROR in core cycle %0d: %s", cycle, message);
   endfunction
 
@@ -197,7 +198,7 @@ module stettler_tb;
   initial begin
     forever begin
       @(cycle_done);
-      if (error_count > ERROR_LIMIT) begin
+      if (error_count > error_limit) begin
         $display("stopping after %0d errors", error_count);
         finish_run();
       end
@@ -271,6 +272,7 @@ module stettler_tb;
   int error_mix [PCS];
   int poison_rate [PCS];
   int ready_drop_rate [PCS];
+  int link_failure_rate [PCS];
   bit workload_on = 1'b0;
   bit schedule_read [PCS][8];
   int burst_left [PCS];
@@ -595,10 +597,19 @@ module stettler_tb;
       if (corruptions[p][index].write_number == write_number && corruptions[p][index].transmission == transmission) begin
         corrupted = 1'b1;
         abandon = corruptions[p][index].abandon;
-        order_report(p, n + corruptions[p][index].report_delay, slot);
+        if (corruptions[p][index].report_delay >= 0)
+          order_report(p, n + corruptions[p][index].report_delay, slot);
         corruptions[p].delete(index);
         break;
       end
+    end
+
+    // Fail a random transfer that the stack would store, and report it within 40 cycles.
+    if (!corrupted && link_failure_rate[p] > 0 && !receiver[p].discarding && write_number == receiver[p].expected &&
+        random_below(1000) < link_failure_rate[p]) begin
+      corrupted = 1'b1;
+      abandon = replay_count[p][slot] >= REPLAY_LIMIT;
+      order_report(p, n + random_below(40), slot);
     end
     expected_before = receiver[p].expected;
     receiver[p].receive(write_number, replay, corrupted);
@@ -768,7 +779,8 @@ module stettler_tb;
     reported = 1'b0;
     for (int index = 0; index < report_orders[p].size() && !reported; index++) begin
       order = report_orders[p][index];
-      if (order.by_age ? code::slot_age(judge_pointer(p, n + 1), order.slot) == order.age : order.due_cycle <= n) begin
+      if (order.by_age ? code::slot_age(int'((write_count[p] - epoch_first[p]) & 63), order.slot) == order.age :
+                         order.due_cycle <= n) begin
         wrerr[p] = 1'b1;
         wrerr_ptr[p] = 6'(order.slot);
         report_orders[p].delete(index);
@@ -932,6 +944,8 @@ module stettler_tb;
   function automatic void log_record(int channel, record_t record, record_t care, longint n);
     int index;
     index = log_pointer[channel];
+    if (channel == trace_channel)
+      $display("  trace c%0d[%0d] cycle %0d record %h", channel, index, n, record);
     log_expect[channel][index] = record;
     log_care[channel][index] = care;
     log_cycle[channel][index] = n;
@@ -990,6 +1004,7 @@ module stettler_tb;
       error_mix[p] = 0;
       poison_rate[p] = 0;
       ready_drop_rate[p] = 0;
+      link_failure_rate[p] = 0;
       burst_left[p] = 0;
       burst_read[p] = 1'b0;
       transfers[p] = 0;
@@ -1054,6 +1069,7 @@ module stettler_tb;
       read_rate[p] = 0;
       write_rate[p] = 0;
       ready_drop_rate[p] = 0;
+      link_failure_rate[p] = 0;
     end
   endfunction
 
@@ -1264,10 +1280,19 @@ module stettler_tb;
       end
   endtask
 
+  // A read that meets the CONFIG command may use either value, so corrected reads pause around the change.
   task automatic set_log_corrected(bit enable);
+    int saved_mix [PCS];
+    for (int p = 0; p < PCS; p++) begin
+      saved_mix[p] = error_mix[p];
+      error_mix[p] = 0;
+    end
+    wait_cycles(READ_LATENCY + 2);
     apb_expect(1'b1, ADDRESS_CTRL, {31'h0, enable}, 4'b0001, 1'b0, '0, -1, "CTRL write");
     wait_cycles(30);
     log_corrected_en = enable;
+    for (int p = 0; p < PCS; p++)
+      error_mix[p] = saved_mix[p];
     apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, {31'h0, enable}, -1, "CTRL read");
   endtask
 
@@ -1546,6 +1571,494 @@ module stettler_tb;
     end
   endtask
 
+  // Every accepted write must have reached the stack, in order, unless a fatal report gave it up.
+  task automatic check_delivery();
+    for (int p = 0; p < PCS; p++) begin
+      if (receiver[p].discarding)
+        fail($sformatf("%s stack still waits for the replay of write %0d", describe(p), receiver[p].discard_from));
+      else if (receiver[p].expected != write_count[p])
+        fail($sformatf("%s stack holds writes up to %0d of %0d", describe(p), receiver[p].expected, write_count[p]));
+    end
+  endtask
+
+  // Offer back-to-back writes on one pseudo-channel.
+  function automatic void queue_writes(int p, int count);
+    for (int index = 0; index < count; index++)
+      queue_write(p, random_data(), random_below(16) == 0);
+  endfunction
+
+  // Release the core reset at a known cycle, and return that cycle.
+  task automatic release_core_reset_at(output longint release_cycle);
+    @(cycle_done);
+    core_reset_request = 1'b0;
+    release_cycle = cycle;
+    @(cycle_done);
+  endtask
+
+  task automatic test_retry();
+    longint start;
+    longint failed_write;
+
+    $display("retry: link reports from the first cycle after reset, on a never-written slot and at the window's limit");
+    core_reset_request = 1'b1;
+    wait_cycles(8);
+    release_core_reset_at(start);
+    order_report(10, start + 2, 0);
+    for (int p = 0; p < PCS; p++)
+      read_rate[p] = 30;
+
+    // Drain before replay: writes back to back, slot 0 fails in cycle 3 and is reported at once.
+    queue_writes(0, 40);
+    order_corruption(0, write_count[0], 0, 0, 1'b0);
+
+    // Report after the last replay read: writes in cycles 0 and 2, slot 0 fails twice.
+    queue_write(2, random_data(), 1'b0);
+    order_corruption(2, write_count[2], 0, 0, 1'b0);
+    order_corruption(2, write_count[2], 1, 0, 1'b0);
+
+    // Second report at age 52 is accepted, and one cycle later it is judged at age 53 and refused.
+    queue_writes(4, 70);
+    order_corruption(4, write_count[4], 0, 48, 1'b0);
+    order_corruption(4, write_count[4], 1, 0, 1'b0);
+    queue_writes(6, 70);
+    order_corruption(6, write_count[6], 0, 49, 1'b0);
+    order_corruption(6, write_count[6], 1, 0, 1'b1);
+
+    // A refused report on a never-written slot leaves the running replay unchanged.
+    queue_writes(8, 12);
+    order_corruption(8, write_count[8], 0, 0, 1'b0);
+    order_report(8, start + 12, 9);
+
+    // Two failed writes, one of them reported three times.
+    queue_writes(12, 60);
+    order_corruption(12, write_count[12] + 10, 0, 12, 1'b0);
+    order_corruption(12, write_count[12] + 10, 1, 8, 1'b0);
+    order_corruption(12, write_count[12] + 10, 2, 8, 1'b1);
+    order_corruption(12, write_count[12] + 13, 0, 8, 1'b0);
+
+    // A report on a slot never written, then reports during the drain and the replay.
+    queue_writes(14, 5);
+    order_report(14, start + 20, 40);
+    wait_cycles(3);
+    queue_write(2, random_data(), 1'b0);
+    wait_cycles(40);
+    queue_writes(14, 60);
+    order_corruption(14, write_count[14] + 25, 0, 6, 1'b0);
+    order_corruption(14, write_count[14] + 40, 0, 0, 1'b0);
+    wait_cycles(250);
+
+    // The stack's figure of 48 received writes gives age 50 when the report is judged.
+    $display("retry: a report at the stack's limit and a stale one at age 53 while writes flow");
+    queue_writes(1, 130);
+    wait_cycles(10);
+    failed_write = write_count[1] + 2;
+    order_corruption(1, failed_write, 0, -1, 1'b0);
+    order_report_at_age(1, slot_of(1, failed_write), 50);
+    wait_cycles(150);
+    order_report_at_age(1, slot_of(1, write_count[1] + 30), 53);
+    wait_cycles(120);
+
+    $display("retry: random link failures with reports up to 40 cycles late on every pseudo-channel");
+    for (int p = 0; p < PCS; p++) begin
+      write_rate[p] = 80;
+      link_failure_rate[p] = 15;
+      error_mix[p] = p % 2;
+    end
+    wait_cycles(1500);
+    stop_random_traffic();
+    drain_traffic(60);
+
+    $display("retry: checking delivery, counters and logs");
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 40);
+    end
+    for (int p = 0; p < PCS; p++)
+      if (reports_sent[p] > 0)
+        $display("  %s: %0d reports, %0d accepted, %0d refused, %0d replayed transfers", describe(p), reports_sent[p],
+                 reports_accepted[p], reports_fatal[p], replay_transfers[p]);
+  endtask
+
+  // Back-to-back error reads on both pseudo-channels of one channel, one record each per cycle.
+  function automatic void queue_record_burst(int channel, int cycles);
+    codeword_t word;
+    for (int index = 0; index < cycles; index++)
+      for (int pc = 0; pc < 2; pc++) begin
+        word = encoded(random_data());
+        case (random_below(5))
+          0: queue_read(2 * channel + pc, code::flip(code::flip(word, random_below(3), 8'h21), 3 + random_below(32), 8'h42),
+                        2'b00, 1'b0);
+          1: queue_read(2 * channel + pc, word, 2'b11, 1'b0);
+          2: queue_read(2 * channel + pc, POISON_CODEWORD, 2'b00, 1'b0);
+          3: queue_read(2 * channel + pc, code::flip(word, random_below(SYMBOLS), random_error()), 2'b01, 1'b0);
+          default: queue_read(2 * channel + pc, word, 2'b10, 1'b1);
+        endcase
+      end
+  endfunction
+
+  task automatic test_capture();
+    int first_index;
+    int index;
+    longint stream_end;
+    logic [63:0] expected_entry;
+    int expected_index;
+
+    $display("capture: %0d cycles of back-to-back records on both pseudo-channels of c3, no record lost", CAPTURE_DEPTH);
+    for (int p = 0; p < PCS; p++)
+      if (p / 2 != 3 && p / 2 != 5) begin
+        read_rate[p] = 40;
+        error_mix[p] = 1;
+      end
+    queue_record_burst(3, CAPTURE_DEPTH);
+    drain_traffic(30);
+    check_counters(6, 7);
+    check_log_status(3);
+    check_new_log_entries(3, -1);
+
+    $display("capture: %0d cycles, the last p1 record is lost and counted", CAPTURE_DEPTH + 1);
+    queue_record_burst(3, CAPTURE_DEPTH + 1);
+    drain_traffic(30);
+    check_counters(6, 7);
+    check_log_status(3);
+    check_new_log_entries(3, -1);
+
+    $display("capture: %0d cycles, then p0 alone", CAPTURE_DEPTH + 4);
+    queue_record_burst(3, CAPTURE_DEPTH + 4);
+    for (int count = 0; count < 6; count++)
+      queue_read(6, POISON_CODEWORD, 2'b00, 1'b0);
+    drain_traffic(30);
+    check_counters(6, 7);
+    check_new_log_entries(3, -1);
+
+    $display("capture: a log readout during a sustained error stream on c5");
+    for (int count = 0; count < 20; count++)
+      queue_read(10, POISON_CODEWORD, 2'b01, 1'b0);
+    drain_traffic(20);
+    check_new_log_entries(5, -1);
+    expected_index = (log_pointer[5] - 1) & 255;
+    expected_entry = log_expect[5][expected_index];
+    for (int count = 0; count < 240; count++)
+      queue_read(10, code::flip(encoded(random_data()), 10, 8'hFF), 2'b00, 1'b0);
+    stream_end = cycle + 240;
+    wait_cycles(20);
+    check_log_entry(5, expected_index);
+    if (cycle >= stream_end)
+      fail("log readout did not finish inside the error stream");
+    else
+      $display("  readout finished %0d cycles before the stream ended", stream_end - cycle);
+    drain_traffic(30);
+    stop_random_traffic();
+    drain_traffic(30);
+    check_log_status(5);
+    check_new_log_entries(5, 12);
+    check_all_counters();
+  endtask
+
+  task automatic test_resets();
+    longint release_cycle;
+    int polls;
+
+    $display("resets: mixed traffic on every pseudo-channel");
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 40;
+      write_rate[p] = 40;
+      error_mix[p] = 1;
+      ready_drop_rate[p] = 2;
+    end
+    wait_cycles(300);
+
+    $display("resets: core reset alone, with a log read waiting for the ring");
+    select_log(7, 3);
+    fork
+      apb_expect(1'b0, ADDRESS_LOG_DATA_LO, '0, '0, 1'b1, '0, -1, "LOG_DATA_LO read cut by the core reset");
+      begin
+        wait_cycles(8);
+        core_reset_request = 1'b1;
+      end
+    join
+    polls = 0;
+    do begin
+      apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
+      polls++;
+    end while (apb_read_data[0] !== 1'b1 && polls < 10);
+    if (apb_read_data[0] !== 1'b1)
+      fail("STATUS bit 0 stays low in core reset");
+    apb_expect(1'b0, ADDRESS_COUNT, '0, '0, 1'b1, '0, 0, "COUNT read in core reset");
+    apb_expect(1'b1, ADDRESS_CTRL, 32'h0, 4'b1111, 1'b1, '0, 0, "CTRL write in core reset");
+    apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read in core reset");
+    apb_expect(1'b1, ADDRESS_LOG_SEL, 32'h0000_0506, 4'b1111, 1'b0, '0, 0, "LOG_SEL write in core reset");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0000_0506, 0, "LOG_SEL read in core reset");
+    wait_cycles(20);
+
+    // Reads, reports and writes in the cycles right after the release.
+    release_core_reset_at(release_cycle);
+    queue_read(4, encoded(random_data()), 2'b00, 1'b0);
+    order_report(5, release_cycle + 1, 0);
+    @(cycle_done);
+    queue_read(4, code::flip(encoded(random_data()), 5, 8'h77), 2'b00, 1'b0);
+    order_report(6, release_cycle + 2, 0);
+    queue_write(7, random_data(), 1'b0);
+    polls = 0;
+    do begin
+      apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
+      polls++;
+    end while (apb_read_data[0] !== 1'b0 && polls < 20);
+    if (apb_read_data[0] !== 1'b0)
+      fail("STATUS bit 0 stays high after the core reset");
+    apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, 32'h1, -1, "first core access after the core reset");
+    wait_cycles(100);
+
+    $display("resets: APB reset alone, right after a counter clear and during a core access");
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 0;
+      ready_drop_rate[p] = 0;
+    end
+    wait_cycles(40);
+    clear_counters();
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_paddr = ADDRESS_ID;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (4) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    presetn = 1'b1;
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 1;
+      ready_drop_rate[p] = 2;
+    end
+    @(posedge pclk);
+    @(posedge pclk);
+    apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read in the first cycle after the APB reset");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0, 0, "LOG_SEL after the APB reset");
+    apb_expect(1'b0, ADDRESS_LOG_DATA_HI, '0, '0, 1'b0, 32'h0, 0, "LOG_DATA_HI after the APB reset");
+    wait_cycles(100);
+
+    // Cut a counter clear and a counter read in their access phase.
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 0;
+      ready_drop_rate[p] = 0;
+    end
+    wait_cycles(40);
+    fork
+      begin
+        apb_abort = 1'b1;
+        apb_transfer(1'b1, ADDRESS_CNT_CLEAR, 32'h1, 4'b0001);
+      end
+      begin
+        repeat (3) @(negedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    apb_abort = 1'b0;
+    for (int p = 0; p < PCS; p++)
+      for (int kind = 0; kind < EVENTS; kind++)
+        count_low[p][kind] = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 1;
+      ready_drop_rate[p] = 2;
+    end
+    check_counters(0, 1);
+    wait_cycles(100);
+
+    $display("resets: TAP reset alone, in the middle of a data register shift");
+    tap_to_idle();
+    tap_instruction(IR_BYPASS);
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    repeat (10)
+      tap_cycle(1'b0, 1'b1);
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    @(posedge tck);
+    @(posedge tck);
+    tap_cycle(1'b0, 1'b0);
+    tap_check_idcode("IDCODE in the first cycles after the TAP reset");
+    apb_expect(1'b0, ADDRESS_STATUS, '0, '0, 1'b0, 32'h0, 0, "STATUS after the TAP reset");
+
+    stop_random_traffic();
+    drain_traffic(60);
+    $display("resets: checking delivery, counters and logs");
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 24);
+    end
+  endtask
+
+  // Apply MBIST exit to the model: valid flops, replay counts and log pointers cleared.
+  function automatic void close_mbist_window();
+    mbist_window = 1'b0;
+    for (int p = 0; p < PCS; p++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_accept_cycle[p][slot] <= mbist_ready_low_last[p])
+          slot_valid[p][slot] = 1'b0;
+        replay_count[p][slot] = 0;
+      end
+      mbist_recovery_seen[p] = 1'b0;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      clear_log_model(channel);
+  endfunction
+
+  task automatic start_mbist();
+    tap_instruction(IR_MBIST_START);
+    tap_data_register(1, 64'h1, 1'b1);
+    mbist_window = 1'b1;
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+  endtask
+
+  task automatic wait_mbist_done();
+    int polls;
+    bit running_seen;
+    polls = 0;
+    running_seen = 1'b0;
+    do begin
+      apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
+      running_seen |= apb_read_data[1];
+      polls++;
+    end while (apb_read_data[2] !== 1'b1 && polls < 20000);
+    if (apb_read_data[2:1] !== 2'b10)
+      fail($sformatf("MBIST did not finish: STATUS %h", apb_read_data));
+    if (!running_seen)
+      fail("STATUS never showed MBIST running");
+    $display("  MBIST done at core cycle %0d", cycle);
+  endtask
+
+  task automatic check_mbist_status(bit done);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data_register(42, '0, 1'b0);
+    if (tap_data[41:0] !== {40'h0, 1'b0, done})
+      fail($sformatf("MBIST_STATUS %h, expected done %b, not running, no fail bit", tap_data[41:0], done));
+  endtask
+
+  task automatic test_mbist();
+    longint release_cycle;
+
+    $display("mbist: TAP identification and bypass");
+    tap_to_idle();
+    tap_check_idcode("IDCODE after reset");
+    tap_instruction(IR_BYPASS);
+    tap_data_register(16, 64'hA5C3, 1'b0);
+    if (tap_data[15:0] !== 16'h4B86)
+      fail($sformatf("BYPASS shifted out %h, expected 4b86", tap_data[15:0]));
+    tap_instruction(4'b0010);
+    tap_data_register(8, 64'h5A, 1'b0);
+    if (tap_data[7:0] !== 8'hB4)
+      fail($sformatf("unused instruction does not bypass: %h", tap_data[7:0]));
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("IDCODE selected again");
+
+    $display("mbist: traffic, then MBIST from the TAP while a replay runs on c4_p0");
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 40;
+      write_rate[p] = p == 8 || p == 9 ? 0 : 40;
+      error_mix[p] = 1;
+    end
+    queue_writes(9, 30);
+    wait_cycles(300);
+    for (int p = 0; p < PCS; p++)
+      error_mix[p] = 0;
+    wait_cycles(30);
+    tap_instruction(IR_MBIST_START);
+    queue_writes(8, 150);
+    order_corruption(8, write_count[8] + 10, 0, 44, 1'b0);
+    tap_data_register(1, 64'h1, 1'b1);
+    mbist_window = 1'b1;
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    $display("  MBIST started at core cycle %0d", cycle);
+    tap_instruction(IR_MBIST_START);
+    tap_data_register(1, 64'h1, 1'b0);
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    @(posedge tck);
+    @(posedge tck);
+    tap_to_idle();
+    wait_mbist_done();
+    wait_cycles(100);
+    close_mbist_window();
+    check_mbist_status(1'b1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_log_status(channel);
+
+    $display("mbist: traffic with link errors after MBIST, and a report on a slot from before it");
+    queue_writes(8, 40);
+    order_corruption(8, write_count[8] + 5, 0, 10, 1'b0);
+    order_report(9, cycle + 30, slot_of(9, write_count[9] - 3));
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 1;
+      link_failure_rate[p] = 10;
+    end
+    wait_cycles(400);
+
+    $display("mbist: core reset during MBIST abandons it");
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 0;
+      link_failure_rate[p] = 0;
+    end
+    drain_traffic(20);
+    start_mbist();
+    wait_cycles(400);
+    core_reset_request = 1'b1;
+    wait_cycles(20);
+    mbist_window = 1'b0;
+    release_core_reset_at(release_cycle);
+    wait_cycles(20);
+    apb_expect(1'b0, ADDRESS_STATUS, '0, '0, 1'b0, 32'h0, 0, "STATUS after MBIST was abandoned");
+    check_mbist_status(1'b0);
+    for (int p = 0; p < PCS; p++)
+      error_mix[p] = 1;
+    wait_cycles(200);
+    stop_random_traffic();
+    drain_traffic(60);
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 16);
+    end
+  endtask
+
+  task automatic test_mixed();
+    $display("mixed: random writes, reads, errors, overruns and link failures on every pseudo-channel");
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 50;
+      write_rate[p] = 60;
+      error_mix[p] = 1;
+      poison_rate[p] = 30;
+      ready_drop_rate[p] = 3;
+      link_failure_rate[p] = 8;
+    end
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(500);
+      if (round == 1)
+        set_log_corrected(1'b0);
+      if (round == 2)
+        set_log_corrected(1'b1);
+    end
+    stop_random_traffic();
+    drain_traffic(60);
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 24);
+    end
+  endtask
+
   task automatic test_xcheck();
     $display("xcheck: short mixed traffic after reset, every control output known");
     for (int p = 0; p < PCS; p++) begin
@@ -1569,6 +2082,8 @@ module stettler_tb;
     longint limit_ns;
     longint seed;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("trace_channel=%d", trace_channel));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     limit_ns = 400000;
@@ -1586,6 +2101,11 @@ module stettler_tb;
     case (test_name)
       "workload": test_workload();
       "errors": test_errors();
+      "retry": test_retry();
+      "capture": test_capture();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "mixed": test_mixed();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
