@@ -101,15 +101,30 @@ Static IR drop, estimated
 -------------------------
 
 Since the sign-off check could not run, the flow's own grid analysis was run
-on the routed database as an estimate, with 20% input activity at SS (54 mW)
-and the M6 straps as the supply. The drop is 0.4 to 1.8% in the south two
-thirds and reaches 11.0% in the north third, where M6 is left to the top's
-routes and the M5 straps alone carry the current for 44 um. The locked limit
-is 0.5% at workload power, so the partition grid cannot meet it while the
-north third has no M6 supply. Either M6 straps at a wide pitch in the band,
-with the band widened to keep a third of the tracks, or a split of the drop
-budget that allows for the band is needed. Both change the floorplan of the
-strip and the limit, and are left to the plan.
+as an estimate, with 20% input activity at SS (52 to 54 mW) and the M6
+straps as the supply. On the routed layout the drop is 0.4 to 1.8% in the
+south two thirds and reaches 11.0% in the north third, where M6 is left to
+the top's routes and the M5 straps alone carry the current for 44 um. A
+scratch placement with M6 straps over the whole core, band and all, gave
+2.9% at worst, just above the retry SRAMs:
+
+==============================  ===================  ===================
+Rows (y, um)                    M6 band kept         M6 straps everywhere
+==============================  ===================  ===================
+0 to 30                         0.3 to 0.5%          0.3 to 0.4%
+30 to 80                        1.0 to 2.1%          1.0 to 1.6%
+80 to 90                        3.1%                 2.9%
+90 to 132                       7.8 to 9.8%          0.2 to 1.6%
+==============================  ===================  ===================
+
+The locked limit is 0.5% at workload power. The band alone costs a factor of
+three, and even without it the grid of 0.12 um M5 and 0.288 um M6 straps on a
+5.4 um pitch is five times over at this power. Meeting the limit needs M6
+supply in the band (straps at a wide pitch, with the band widened to keep a
+third of the tracks), a denser strap grid, or a split of the drop budget that
+allows for the band. Each changes the floorplan of the strip or the limit,
+and is left to the plan. These figures rest on assumed activity and must be
+replaced by sign-off's once the workload runs on the final netlist.
 
 Not checked
 -----------
