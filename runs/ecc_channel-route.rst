@@ -16,36 +16,37 @@ Results
 -------
 
 The first column is the first complete pass of the new stages, the second the
-layout that the sign-off run reads.
+layout that the sign-off runs read last (with the M2 rails of
+``runs/ecc_channel-signoff-1.rst``).
 
 =======================================  ==================  ==================
 Figure                                   First pass          Final layout
 =======================================  ==================  ==================
-Register clock arrivals at SS            224 to 351 ps       200 to 229 ps
-Register clock arrivals at FF            not measured        113 to 131 ps
-SRAM clocks ahead of the register mean   -65 to +42 ps       27 to 54 ps
-Hold buffers (share of cell area)        9.1% after the tree 5.1% routed
+Register clock arrivals at SS            224 to 351 ps       200 to 221 ps
+Register clock arrivals at FF            not measured        113 to 130 ps
+SRAM clocks ahead of the register mean   -65 to +42 ps       40 to 61 ps
+Hold buffers (share of cell area)        9.1% after the tree 5.0% routed
 Global route overflow                    20 gcell edges      0
 Router markers after detailed route      5                   0
-Ports that meet a gate directly          163                 0 (169 buffered)
-Setup WNS / TNS (extracted, SS and FF)   not reached         +21.7 / 0 ps
-Hold WNS / TNS (extracted, SS and FF)    not reached         +0.7 / 0 ps
+Ports that meet a gate directly          163                 0 (167 buffered)
+Setup WNS / TNS (extracted, SS and FF)   not reached         +46.8 / 0 ps
+Hold WNS / TNS (extracted, SS and FF)    not reached         +0.9 / 0 ps
 Utilization routed                       not reached         51.7%
 SLVT share                               0                   0
-Signal wire length                       not reached         370,232 um
+Signal wire length                       not reached         368,248 um
 =======================================  ==================  ==================
 
 The hold share counts every buffer that repair named for hold, at the tree,
 at global route and on the extracted routes, against all cells but macros,
-taps and fillers (249.7 of 4,923.6 um2). Utilization counts cells, taps and
+taps and fillers (244.4 of 4,920.4 um2). Utilization counts cells, taps and
 macros over the 17,360.7 um2 core. Slack here is the flow's own, from its
 extraction with both corners loaded. The routed arrivals come from the final
 report::
 
-   clock arrivals routed at SS: 5962 registers, 199.9 to 228.5 ps, mean 208.1 ps
-   clock arrivals routed at FF: 5962 registers, 112.5 to 131.3 ps, mean 120.2 ps
-   hold cells: 2927 cells, 249.7 um2 of 4923.6 um2 cell area (5.07%)
-   utilization: 8976.4 um2 of 17360.7 um2 core (51.7%)
+   clock arrivals routed at SS: 5962 registers, 200.1 to 221.1 ps, mean 209.4 ps
+   clock arrivals routed at FF: 5962 registers, 112.5 to 129.5 ps, mean 121.1 ps
+   hold cells: 2854 cells, 244.4 um2 of 4920.4 um2 cell area (4.97%)
+   utilization: 8973.2 um2 of 17360.7 um2 core (51.7%)
 
 SRAM clock tap
 --------------
@@ -59,7 +60,7 @@ drives only buffers, with the buffer midway or beside the macro, times the
 arrival at the macro pin, keeps the closest to the aim and then picks the
 buffer size. The tree itself is balanced to 16 ps at SS before the SRAMs are
 added, and the SRAMs' extra load on the upper nets widens the register spread
-to 29 ps. The macros are clocked 27 to 54 ps ahead at SS. The aim is 50 ps,
+by 5 to 13 ps. The macros are clocked 40 to 61 ps ahead at SS. The aim is 50 ps,
 and the first SRAMs drift later as the others are hung on the same nets.
 
 Congestion at the SRAM corners
@@ -76,7 +77,7 @@ before legalization because taps stand under them. That left one to three
 tracks over on M3 or M5 at the same corner. The vertical layers M3 and M5
 keep a 10% reserve and the others 20%, with 35 to 38% of each layer in use,
 and global routing then ends without overflow. Detailed routing went from
-1,973 violations to none in seven passes.
+1,952 violations to none in eight passes.
 
 Stacked retry SRAMs
 -------------------
@@ -103,8 +104,8 @@ The first sign-off timing run (``--only timing,layout``) passed slack in all
          ctl_p0_wr_valid and 158 more
 
 The placement stage now puts a buffer on every port whose net reaches a cell
-other than a register, buffer or inverter (169 ports). Setup slack after the
-tree fell from +38.9 to +37.6 ps.
+other than a register, buffer or inverter (167 ports), and the buffers are
+kept from later repair.
 
 Not checked
 -----------
