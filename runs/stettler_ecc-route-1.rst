@@ -31,18 +31,32 @@ Hold cells in the final top       3,135           768
 Hold cell share of cell area      8.60%           2.46%
 ================================  ==============  ==============
 
-The rest of the routed top, on global-route wires:
+That run left the partitions of group 0 60 ps behind the group's registers
+and those of group 1 30 ps ahead, because the routes slow the long branches
+to the partitions more than the placement wires did. The routing stage now
+first aligns the partitions of these two groups with their registers, with a
+string ahead of whichever side is early, and then balances the groups::
 
-================================  ==============
-Figure                            Value
-================================  ==============
-Global route overflow             0 (M5 18.2% used, most of any layer)
-Router markers                    16
-Func skew, mid arrivals, SS / FF  103.3 / 62.2 ps
-Setup WNS at SS                   -46.9 ps
-Hold WNS at SS / FF               -123.4 / -112.5 ps
-Shift gap, registers, SS          996.9, 1,072.0, 1,022.0, 1,113.0 ps
-================================  ==============
+   clock align: group 0 partitions 859.9 ps, registers 800.4 ps, 2 cells
+   clock align: group 1 partitions 837.0 ps, registers 870.1 ps, 1 cells
+
+================================  ==============  ==============
+Figure                            Groups only     Also aligned
+================================  ==============  ==============
+Func skew, mid arrivals, SS       103.3 ps        50.5 ps
+Func skew, mid arrivals, FF       62.2 ps         43.3 ps
+Shift gap 0 to 1, registers, SS   996.9 ps        1,057.8 ps
+Shift gap 2 to 3, registers, SS   1,022.0 ps      1,000.9 ps
+Setup WNS at SS                   -46.9 ps        -32.0 ps
+Hold WNS at SS / FF               -123.4 / -112.5 -114.5 / -111.2 ps
+Hold cell share of cell area      2.46%           3.49%
+================================  ==============  ==============
+
+The rest of the routed top, on global-route wires: overflow 0 (M5 18.2%
+used, most of any layer), 16 router markers, shift gaps at SS of 1,057.8,
+1,029.4, 1,000.9 and 1,137.7 ps from registers to registers, and 1,025.3,
+948.9, 920.5 and 1,057.2 ps when the partitions' SRAM taps count as the
+earliest edges.
 
 All 16 router markers are M5 spacing at two partition pins,
 ``phy_p0_wrecc[16]`` and ``phy_p1_wrecc[8]``, in every copy::
@@ -57,9 +71,7 @@ and the abstract draws that via as part of the obstruction beside the pin.
 The fix belongs to the partition's pins or abstract.
 
 Every hold and setup miss left is on a PHY or controller port, which the top
-may not buffer, and on the response ring's own repairs. The group 0 tree
-keeps 65 ps of spread of its own after routing, which puts the skew 3 ps over
-the 100 ps target. Not checked here: extracted timing, which sign-off runs.
+may not buffer, and on the response ring's own repairs. Not checked here: extracted timing, which sign-off runs.
 
 The picture ``stettler_ecc-route.png`` is the routed top as
 ``make final-stettler_ecc`` draws it into ``build/stettler_ecc/final.png``.

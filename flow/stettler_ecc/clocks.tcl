@@ -323,3 +323,87 @@ proc rebalance_groups {inside master step_guess} {
   global_connect
   return $target
 }
+
+# Bring the partitions of group 0 and 1 in line with the group's registers
+# These groups hang two partitions and some 1,500 registers on one tree, and
+# the routes can move the partitions' branch apart from the registers'. Strings
+# go ahead of whichever side is early.
+proc align_partitions {group inside master step} {
+  set block [ord::get_db_block]
+  clock_data_arcs cut
+  set partition_pins {}
+  set register_pins {}
+  foreach sink [dict get [group_sinks] $group] {
+    lassign $sink pin kind
+    if {[string match u_pclk_mux* $pin]} {
+      continue
+    }
+    if {$kind eq "partition"} {
+      lappend partition_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+  set partitions [expr {[mean_arrival $partition_pins core_clk SS] + $inside}]
+  set registers [mean_arrival $register_pins core_clk SS]
+  set count [expr {round(abs($partitions - $registers) / $step)}]
+  puts [format "clock align: group %d partitions %.1f ps, registers %.1f ps, %d cells" $group $partitions $registers $count]
+  if {$count == 0} {
+    clock_data_arcs restore
+    return
+  }
+
+  # collect the nets on the partitions' branch
+  set branch {}
+  foreach pin $partition_pins {
+    lassign [split $pin /] inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    while {$net ne "NULL"} {
+      dict set branch [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  # Delay the early side: the partitions at their own pins, or else every
+  # branch that leaves the partitions' path towards the registers
+  set strings {}
+  if {$partitions < $registers} {
+    foreach pin $partition_pins {
+      lassign [split $pin /] inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      lappend strings [list [$iterm getNet] [list $iterm]]
+    }
+  } else {
+    dict for {net_name flag} $branch {
+      set net [$block findNet $net_name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set output [expr {[string match clkbuf* [$inst getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
+        if {$output eq "NULL" || ![dict exists $branch [$output getName]]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > 0} {
+        lappend strings [list $net $loads]
+      }
+    }
+  }
+  set index 0
+  foreach entry $strings {
+    lassign $entry net loads
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    delay_string u_stagger.clock_align_g${group}_$index $net $loads $count $master [list $x $y]
+    incr index
+  }
+  puts "clock align: group $group, $index strings of $count cells"
+  clock_data_arcs restore
+  global_connect
+}

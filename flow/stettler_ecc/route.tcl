@@ -47,13 +47,22 @@ if {$overflow > 0} {
 
 # Balance the groups again on the global routes
 # The tree was balanced on placement wires, and the routes move the groups
-# apart by up to 40 ps, which hold repair on the ring hops between the groups
-# would pay for.
+# apart by up to 110 ps, and the partitions of groups 0 and 1 from the
+# registers beside them by up to 60 ps, which hold repair on the ring hops
+# between the groups would pay for. The partitions are aligned first, then the
+# groups.
 estimate_parasitics -global_routing
 report_corners "global route before repair"
-global_route -start_incremental
 set insertion [partition_insertion $::env(CHANNEL_VIEW_SS) $partition_clock_slew]
-rebalance_groups [lindex $insertion 1] [[ord::get_db] findMaster $clock_delay_buffer] $clock_delay_guess
+set string_master [[ord::get_db] findMaster $clock_delay_buffer]
+foreach group {0 1} {
+  align_partitions $group [lindex $insertion 1] $string_master $clock_delay_step
+}
+detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+rebalance_groups [lindex $insertion 1] $string_master $clock_delay_step
 detailed_placement
 
 # Repair on the global routes, the clock tree and the port wires kept

@@ -15,6 +15,7 @@ set partition_clock_slew 30.0
 # Delay strings that balance the groups ahead of their gates
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_guess 20.0
+set clock_delay_step 30.0
 
 # Repair after the tree
 # Hold repair may take the kit's delay cells, which the flow bars otherwise.
