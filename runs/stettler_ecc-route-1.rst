@@ -70,8 +70,12 @@ the partition, these two pins' nets drop to M4 within 0.25 um of the edge,
 and the abstract draws that via as part of the obstruction beside the pin.
 The fix belongs to the partition's pins or abstract.
 
-Every hold and setup miss left is on a PHY or controller port, which the top
-may not buffer, and on the response ring's own repairs. Not checked here: extracted timing, which sign-off runs.
+The setup miss left at SS (-32 ps) and the hold misses up to -111 ps in the
+gated clock group are the clock gating checks on the selects of the three
+group clock muxes, which switch only while every gate is closed and want an
+exception in the constraints. The other hold misses, up to -114.5 ps, are on
+PHY and controller ports, which the top may not buffer. Not checked here:
+extracted timing, which sign-off runs.
 
 The picture ``stettler_ecc-route.png`` is the routed top as
 ``make final-stettler_ecc`` draws it into ``build/stettler_ecc/final.png``.
