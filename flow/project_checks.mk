@@ -1,0 +1,210 @@
+# Project checks of the targets that sign-off does not measure
+
+PROJECT_CHECK_DIR := $(BUILD)/checks
+PROJECT_SIM_THREADS ?= 2
+
+# Latest layout and netlist of each level
+# A check reads the furthest stage of the current run, unless the variable
+# names another file, and fails when there is none.
+latest_stage = $(shell scripts/latest_stage $(1) $(3) $(2))
+ECC_CHECK_DEF ?= $(call latest_stage,$(ECC_DIR),gpl place cts route final,def)
+ECC_CHECK_NETLIST ?= $(call latest_stage,$(ECC_DIR),place cts route final,v)
+TOP_CHECK_DEF ?= $(call latest_stage,$(TOP_DIR),place cts route final,def)
+TOP_CHECK_NETLIST ?= $(call latest_stage,$(TOP_DIR),place cts route final,v)
+
+LAYOUT_CHECK_ECC = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ECC_MACRO_LEFS)"
+LAYOUT_CHECK_TOP = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(CHANNEL_LEF))"
+
+# Run a check, keep its log and require its last line to be CHECK PASS
+# A third argument keeps make going, for a part whose verdict a later check reads.
+# $(call project_check,NAME,COMMAND[,keep])
+define project_check
+	@mkdir -p $(PROJECT_CHECK_DIR)
+	@echo "check $(1)"
+	@{ $(2) ; } 2>&1 | tee $(PROJECT_CHECK_DIR)/$(1).log \
+	  | grep --line-buffered -E "^(check|bench|scan|mbist|timing|ir|PASS|FAIL|FIGURE|CHECK)" | tee $(PROJECT_CHECK_DIR)/$(1).txt
+	@grep -q "^CHECK" $(PROJECT_CHECK_DIR)/$(1).txt || { echo "check: no verdict, last lines of the log:"; \
+	  tail -5 $(PROJECT_CHECK_DIR)/$(1).log; echo "CHECK FAIL" | tee -a $(PROJECT_CHECK_DIR)/$(1).txt; }
+	@$(if $(3),true,tail -1 $(PROJECT_CHECK_DIR)/$(1).txt | grep -qx "CHECK PASS")
+endef
+
+# Run a check on a planted fault and pass only if it fails on the named line
+# $(call planted_check,NAME,COMMAND,FAILURE LINE)
+define planted_check
+	@mkdir -p $(PROJECT_CHECK_DIR)
+	@echo "check $(1) on a planted fault"
+	@{ $(2) ; } 2>&1 | tee $(PROJECT_CHECK_DIR)/$(1).log \
+	  | grep --line-buffered -E "^(check|bench|scan|mbist|plant|PASS|FAIL|FIGURE|CHECK)" | tee $(PROJECT_CHECK_DIR)/$(1).txt
+	@if tail -1 $(PROJECT_CHECK_DIR)/$(1).txt | grep -qx "CHECK FAIL" && grep -q "^FAIL $(3)" $(PROJECT_CHECK_DIR)/$(1).txt; then \
+	  echo "the check caught the planted fault"; else echo "the check missed the planted fault"; exit 1; fi
+endef
+
+.PHONY: project-checks project-check-faults \
+        check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
+        check-utilization-ecc_channel check-channels-stettler_ecc \
+        check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
+        check-flat-timing check-ir \
+        check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
+        check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
+        check-mbist-fault-stettler_ecc
+
+project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
+                check-utilization-ecc_channel check-channels-stettler_ecc \
+                check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
+                check-flat-timing check-ir
+
+project-check-faults: check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
+                      check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
+                      check-mbist-fault-stettler_ecc
+
+# SLVT share
+check-slvt-ecc_channel:
+	$(call project_check,slvt-ecc_channel,$(LAYOUT_CHECK_ECC) CHECK_DEF=$(ECC_CHECK_DEF) $(CHECK_RUN) scripts/check_slvt.tcl)
+
+check-slvt-stettler_ecc:
+	$(call project_check,slvt-stettler_ecc,$(LAYOUT_CHECK_TOP) CHECK_DEF=$(TOP_CHECK_DEF) $(CHECK_RUN) scripts/check_slvt.tcl)
+
+check-slvt-fault-ecc_channel:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,slvt-fault-ecc_channel,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(ECC_CHECK_DEF) $(PROJECT_CHECK_DIR)/faults/slvt.def slvt && \
+	  $(LAYOUT_CHECK_ECC) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/slvt.def $(CHECK_RUN) scripts/check_slvt.tcl,SLVT share)
+
+# Hold buffers
+check-hold-ecc_channel:
+	$(call project_check,hold-ecc_channel,$(LAYOUT_CHECK_ECC) CHECK_DEF=$(ECC_CHECK_DEF) $(CHECK_RUN) scripts/check_hold_buffers.tcl)
+
+check-hold-stettler_ecc:
+	$(call project_check,hold-stettler_ecc,$(LAYOUT_CHECK_TOP) CHECK_DEF=$(TOP_CHECK_DEF) $(CHECK_RUN) scripts/check_hold_buffers.tcl)
+
+# The copy gains 4,000 unconnected BUFx4 named as hold repair names its cells.
+check-hold-fault-ecc_channel:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,hold-fault-ecc_channel,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(ECC_CHECK_DEF) $(PROJECT_CHECK_DIR)/faults/hold.def \
+	    cells --prefix hold9000 --master BUFx4_ASAP7_75t_R --count 4000 && \
+	  $(LAYOUT_CHECK_ECC) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/hold.def $(CHECK_RUN) scripts/check_hold_buffers.tcl,hold buffer area)
+
+# Partition utilization
+check-utilization-ecc_channel:
+	$(call project_check,utilization-ecc_channel,$(LAYOUT_CHECK_ECC) CHECK_DEF=$(ECC_CHECK_DEF) $(CHECK_RUN) scripts/check_utilization.tcl)
+
+# The copy gains 8,000 unconnected BUFx4, about 6 points of the core.
+check-utilization-fault-ecc_channel:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,utilization-fault-ecc_channel,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(ECC_CHECK_DEF) $(PROJECT_CHECK_DIR)/faults/utilization.def \
+	    cells --prefix planted --master BUFx4_ASAP7_75t_R --count 8000 && \
+	  $(LAYOUT_CHECK_ECC) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/utilization.def $(CHECK_RUN) scripts/check_utilization.tcl,utilization)
+
+# Channels between partitions
+check-channels-stettler_ecc:
+	$(call project_check,channels-stettler_ecc,$(LAYOUT_CHECK_TOP) CHECK_DEF=$(TOP_CHECK_DEF) $(CHECK_RUN) scripts/check_channels.tcl)
+
+# The copy moves u_chan5 and everything east of it stays, so the channel west
+# of u_chan5 widens by 1 um and the one east of it narrows.
+check-channels-fault-stettler_ecc:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,channels-fault-stettler_ecc,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(TOP_CHECK_DEF) $(PROJECT_CHECK_DIR)/faults/channels.def \
+	    move --instance u_chan5 --dx 1080 && \
+	  $(LAYOUT_CHECK_TOP) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/channels.def $(CHECK_RUN) scripts/check_channels.tcl,channel width)
+
+# Simulation benches of the netlists with the kit's cells and the SRAM models
+NETLIST_BENCH = PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) VERILATOR=$(VERILATOR) \
+                SIM_THREADS=$(PROJECT_SIM_THREADS) scripts/netlist_bench
+SIM_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(or $(SIM_SEED),1)
+
+ECC_SCAN_DIR = $(PROJECT_CHECK_DIR)/scan-ecc_channel
+ECC_SCAN_DRIVEN = core_clk core_rst_n test_mode scan_en scan_in
+TOP_SCAN_DIR = $(PROJECT_CHECK_DIR)/scan-stettler_ecc
+TOP_SCAN_DRIVEN = core_clk core_rst_n presetn trst_n test_mode scan_en scan_in
+MBIST_DIR = $(PROJECT_CHECK_DIR)/mbist-stettler_ecc
+MBIST_DRIVEN = core_clk core_rst_n pclk presetn tck trst_n test_mode scan_en tap_tms tap_tdi
+
+# Scan shift through the partition's four chains
+check-scan-ecc_channel:
+	$(call project_check,scan-ecc_channel,\
+	  PLANTED_CHAIN=2 $(NETLIST_BENCH) $(ECC_SCAN_DIR) ecc_channel 0-3 "$(ECC_SCAN_DRIVEN)" chains.svh scan_shift_tb "" \
+	    $(ECC_CHECK_NETLIST) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM))
+
+# The same build, with the last flop of chain 2 held at 0
+check-scan-fault-ecc_channel:
+	$(call planted_check,scan-fault-ecc_channel,\
+	  PLANTED_CHAIN=2 $(NETLIST_BENCH) $(ECC_SCAN_DIR) ecc_channel 0-3 "$(ECC_SCAN_DRIVEN)" chains.svh scan_shift_tb "" \
+	    $(ECC_CHECK_NETLIST) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 2:)
+
+# Scan shift through all 34 chains of the top, with the partitions' netlists
+check-scan-stettler_ecc:
+	$(call project_check,scan-stettler_ecc,\
+	  PLANTED_CHAIN=32 $(NETLIST_BENCH) $(TOP_SCAN_DIR) stettler_ecc 0-33 "$(TOP_SCAN_DRIVEN)" chains.svh scan_shift_tb \
+	    -DSTAGGERED $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM))
+
+# The same build, with the last flop of the top's chain 32 held at 0
+check-scan-fault-stettler_ecc:
+	$(call planted_check,scan-fault-stettler_ecc,\
+	  PLANTED_CHAIN=32 $(NETLIST_BENCH) $(TOP_SCAN_DIR) stettler_ecc 0-33 "$(TOP_SCAN_DRIVEN)" chains.svh scan_shift_tb \
+	    -DSTAGGERED $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 32:)
+
+# MBIST from the TAP on the top's netlist with the partitions' netlists
+check-mbist-stettler_ecc:
+	$(call project_check,mbist-stettler_ecc,\
+	  $(NETLIST_BENCH) $(MBIST_DIR) stettler_ecc "" "$(MBIST_DRIVEN)" ties.svh mbist_tb "" \
+	    $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(MBIST_DIR)/obj/bench $(SIM_RANDOM))
+
+# The same build, with one SRAM output bit held at 1 in u_chan3
+check-mbist-fault-stettler_ecc:
+	$(call planted_check,mbist-fault-stettler_ecc,\
+	  $(NETLIST_BENCH) $(MBIST_DIR) stettler_ecc "" "$(MBIST_DRIVEN)" ties.svh mbist_tb "" \
+	    $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(MBIST_DIR)/obj/bench $(SIM_RANDOM) +stuck_sram,u_chan3: fail bits 00100)
+
+# Flat timing of the routed levels, with core skew and the shift stagger
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift capture mbist
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_PARTITION_NETLIST ?= $(ECC_DIR)/final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff/stettler_ecc_%s.spef
+FLAT_PARTITION_SPEF ?= $(ECC_DIR)/handoff/ecc_channel_%s.spef
+check-flat-timing:
+	$(call project_check,flat-timing,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ECC_MACRO_LIBS)" FLAT_THREADS=$(PROJECT_SIM_THREADS) \
+	  FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" FLAT_SDC_DIR=$(ROOT)/constraints/stettler_ecc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  $(PNR_RUN) scripts/check_flat_timing.tcl)
+
+# Static IR drop of both levels at 1.25 times workload power and in shift
+# The activity comes from the bench's sustained workload and from a shift
+# run with random patterns, each dumped for its level.
+IR_ACTIVITY_DIR ?= $(BUILD)/activity
+IR_DIR = $(PROJECT_CHECK_DIR)/ir
+IR_SCALE_workload = 1.25
+IR_SCALE_shift = 1.0
+IR_SDC_workload = func.sdc
+IR_SDC_shift = shift.sdc
+IR_SCOPE_ecc_channel ?= stettler_tb.dut.u_chan0
+IR_SCOPE_stettler_ecc ?= stettler_tb.dut
+IR_SOURCES_ecc_channel = STRAPS
+IR_SOURCES_stettler_ecc = BUMPS
+IR_DEF_ecc_channel = $(ECC_DIR)/final.def
+IR_DEF_stettler_ecc = $(TOP_DIR)/final.def
+IR_LEFS_ecc_channel = $(ECC_MACRO_LEFS)
+IR_LEFS_stettler_ecc = $(abspath $(CHANNEL_LEF))
+IR_LIBS_ecc_channel = $(ECC_MACRO_LIBS)
+IR_LIBS_stettler_ecc = $(abspath $(CHANNEL_LIB))
+IR_RUNS = $(foreach level,ecc_channel stettler_ecc,$(foreach scenario,workload shift,ir-$(level)-$(scenario)))
+
+.PHONY: $(IR_RUNS)
+$(IR_RUNS): ir-%:
+	@mkdir -p $(IR_DIR)
+	$(eval level := $(word 1,$(subst -, ,$*)))
+	$(eval scenario := $(word 2,$(subst -, ,$*)))
+	$(call project_check,ir-$*,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IR_LEFS_$(level))" MACRO_LIBS="$(IR_LIBS_$(level))" \
+	  CHECK_DEF=$(IR_DEF_$(level)) IR_SDC=$(ROOT)/constraints/$(level)/$(IR_SDC_$(scenario)) \
+	  IR_ACTIVITY=$(IR_ACTIVITY_DIR)/$(level)_$(scenario).vcd IR_SCOPE=$(IR_SCOPE_$(level)) \
+	  IR_SCALE=$(IR_SCALE_$(scenario)) IR_SOURCE_TYPE=$(IR_SOURCES_$(level)) IR_SCENARIO=$(scenario) \
+	  IR_REPORT_DIR=$(abspath $(IR_DIR)) $(CHECK_RUN) scripts/check_ir.tcl,keep)
+
+check-ir: $(IR_RUNS)
+	$(call project_check,ir,$(PYTHON) scripts/check_ir_sum.py $(foreach run,$(IR_RUNS),$(PROJECT_CHECK_DIR)/$(run).txt))
