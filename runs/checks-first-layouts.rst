@@ -5,8 +5,8 @@ The targets that sign-off does not measure are held by the project's own
 checks in ``flow/project_checks.mk``. Each prints its progress, one or more
 ``FIGURE`` lines and a last line ``CHECK PASS`` or ``CHECK FAIL``. A missing
 input, a crash or a log without a verdict counts as a failure. You run them
-all with ``make project-checks``, and the planted faults with
-``make project-check-faults``.
+all with ``make -k project-checks``, so that one failure does not stop the
+rest, and the planted faults with ``make -k project-check-faults``.
 
 Each check reads the furthest stage of the level's current run
 (``scripts/latest_stage``): a later stage that is older than an earlier one

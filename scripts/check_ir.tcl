@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] layout_check.tcl]
 set supply 0.63
 
 # Check the inputs of this level and scenario
-foreach name {PLATFORM_DIR CHECK_DEF MACRO_LIBS IR_SDC IR_ACTIVITY IR_SCOPE IR_SCALE IR_SOURCE_TYPE IR_SCENARIO} {
+foreach name {PLATFORM_DIR CHECK_DEF MACRO_LIBS IR_SDC IR_ACTIVITY IR_SCOPE IR_SCALE IR_SOURCE_TYPE IR_SCENARIO IR_REPORT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     check_abort "$name is not set"
   }
