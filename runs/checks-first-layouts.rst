@@ -155,9 +155,11 @@ the top's SPEF, which the top's hand-off target writes and which has not been
 made yet. The IR check solves each rail of
 each level from the bench's activity, scales the workload drop by 1.25, and
 adds the levels' drops against 3% per rail. It stopped on the activity
-files, which the bench does not dump yet. Note that it takes the SRAMs'
-power from their timing views, not the estimates of the specification, and
-that its reading of the solver's voltage file is unproven.
+files, which the bench does not dump yet. The solver's voltage file, which
+the check reads for the worst drop, was tried on the partition's final layout
+with the default activity (0.373 mV worst on VDD). Note that the check takes
+the SRAMs' power from their timing views, not the estimates of the
+specification.
 
 Every check is to be rerun on the databases that go to sign-off. The scan
 bench is a zero-delay, two-state simulation: it proves the chains' order,
