@@ -24,3 +24,12 @@ all: place-ecc_channel place-stettler_ecc
 .PHONY: ci
 ci:
 	scripts/ci_steps
+
+# Both levels to GDS, the sign-off command at each level, then the project's own checks
+.PHONY: signoff
+signoff: final-ecc_channel views-ecc_channel handoff-ecc_channel
+	signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j $(THREADS) || true
+	$(MAKE) final-stettler_ecc handoff-stettler_ecc
+	signoff run signoff/stettler_ecc.toml --out $(BUILD)/signoff/stettler_ecc -j $(THREADS) || true
+	$(MAKE) -k project-checks
+	@grep -h '"verdict"' $(BUILD)/signoff/ecc_channel/report.json $(BUILD)/signoff/stettler_ecc/report.json
