@@ -1,6 +1,8 @@
 // Stettler-ECC reference model
 
 package stettler_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   typedef logic [255:0] data_t;
   typedef logic [23:0] ecc_t;

@@ -23,10 +23,10 @@
     .ctl_c``K``_p``N``_rd_status    (rd_status[2*K+N]),
 
 module stettler_tb;
-  import stettler_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import stettler_model_pkg::*;
 
   localparam int CHANNELS = 8;
   localparam int PCS = 16;
@@ -35,6 +35,7 @@ module stettler_tb;
   localparam int CAPTURE_DEPTH = 9;
 
   localparam int READ_LATENCY = 5;
+  localparam int INITIAL_RESET_CYCLES = 8;
   localparam int WRITE_LATENCY = 3;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int WORKLOAD_CYCLES = 2000;
@@ -371,6 +372,7 @@ module stettler_tb;
   longint reset_assert_cycle = 0;
   longint reset_release_cycle = -100;
   bit mbist_window = 1'b0;
+  bit scan_window = 1'b0;
   bit mbist_recovery_seen [PCS];
   longint mbist_ready_low_last [PCS];
 
@@ -560,7 +562,8 @@ module stettler_tb;
       ready_seen[p] = wr_ready[p] === 1'b1;
       read_returned[p] = 1'b0;
     end
-    if (n == reset_assert_cycle)
+    // Judge nothing in the cycle a reset asserts, nor while the first reset spreads from a random start.
+    if (n == reset_assert_cycle || n < INITIAL_RESET_CYCLES || scan_window)
       return;
     for (int p = 0; p < PCS; p++) begin
       check_unknown(p);
@@ -1158,14 +1161,16 @@ module stettler_tb;
       fail($sformatf("%s: %0d wait states, at most %0d expected", what, apb_waits, wait_bound));
   endtask
 
-  // While presetn is low no access ends, and the bus outputs are quiet.
+  // While presetn is low no access ends, and the bus outputs are quiet once the reset has acted. The first
+  // reset needs one edge more, because its synchronizer starts unknown.
   initial begin
+    @(posedge pclk);
     forever begin
       @(posedge pclk);
       if (!presetn) begin
         @(posedge pclk);
         while (!presetn) begin
-          if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+          if (!scan_window && apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
             fail($sformatf("APB outputs pready %b pslverr %b prdata %h in APB reset", apb_pready, apb_pslverr, apb_prdata));
           @(posedge pclk);
         end
@@ -1756,6 +1761,56 @@ module stettler_tb;
     check_all_counters();
   endtask
 
+  // In shift mode scan_phase toggles at every group 0 shift edge, one core cycle in five.
+  task automatic check_scan_phase(int cycles, string what);
+    logic last;
+    longint last_change;
+    int changes;
+    last = scan_phase;
+    last_change = -1;
+    changes = 0;
+    for (int index = 0; index < cycles; index++) begin
+      wait_cycles(1);
+      if ($isunknown(scan_phase))
+        fail($sformatf("%s: scan_phase unknown", what));
+      if (scan_phase !== last) begin
+        if (last_change < 0 && index > 20)
+          fail($sformatf("%s: scan_phase first toggles after %0d cycles", what, index));
+        if (last_change >= 0 && cycle - last_change != 5)
+          fail($sformatf("%s: scan_phase toggles after %0d cycles, expected 5", what, cycle - last_change));
+        last = scan_phase;
+        last_change = cycle;
+        changes++;
+      end
+    end
+    if (changes < (cycles - 20) / 5)
+      fail($sformatf("%s: scan_phase toggled %0d times in %0d cycles", what, changes, cycles));
+  endtask
+
+  // Shift and capture with no traffic and the APB in reset, then reset the core back into func mode.
+  task automatic shift_and_capture();
+    drain_traffic(10);
+    presetn = 1'b0;
+    scan_window = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    check_scan_phase(60, "shift");
+    scan_en = 1'b0;
+    wait_cycles(20);
+    scan_en = 1'b1;
+    check_scan_phase(40, "shift after capture");
+    scan_en = 1'b0;
+    wait_cycles(10);
+    test_mode = 1'b0;
+    core_reset_request = 1'b1;
+    wait_cycles(10);
+    scan_window = 1'b0;
+    wait_cycles(10);
+    @(negedge pclk);
+    presetn = 1'b1;
+    release_core_reset();
+  endtask
+
   task automatic test_resets();
     longint release_cycle;
     int polls;
@@ -1894,6 +1949,23 @@ module stettler_tb;
       check_log_status(channel);
       check_new_log_entries(channel, 24);
     end
+
+    $display("resets: shift and capture, then reset and traffic again");
+    shift_and_capture();
+    for (int p = 0; p < PCS; p++) begin
+      read_rate[p] = 40;
+      write_rate[p] = 40;
+      error_mix[p] = 1;
+    end
+    wait_cycles(200);
+    stop_random_traffic();
+    drain_traffic(40);
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel += 3) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 8);
+    end
   endtask
 
   // Apply MBIST exit to the model: valid flops, replay counts and log pointers cleared.
@@ -1973,12 +2045,12 @@ module stettler_tb;
     wait_cycles(30);
     tap_instruction(IR_MBIST_START);
     queue_writes(8, 150);
-    order_corruption(8, write_count[8] + 10, 0, 44, 1'b0);
+    order_corruption(8, write_count[8] + 30, 0, 44, 1'b0);
     tap_data_register(1, 64'h1, 1'b1);
     mbist_window = 1'b1;
     tap_cycle(1'b1, 1'b0);
+    $display("  MBIST started at core cycle %0d, c4_p0 recovery phase %s", cycle, phase[8].name());
     tap_cycle(1'b0, 1'b0);
-    $display("  MBIST started at core cycle %0d", cycle);
     tap_instruction(IR_MBIST_START);
     tap_data_register(1, 64'h1, 1'b0);
     trst_n = 1'b0;
