@@ -40,6 +40,7 @@ set m6_band_fraction [expr {1.0 / 3.0}]
 set rail_layers {M1 M2}
 set strap_layers {M5 M6}
 set supply_pin_layer M6
+set m5_strap_offsets {0.3 3.0}
 
 # Scan
 set scan_chain_count 4
