@@ -65,6 +65,11 @@ foreach group {0 1} partition {u_chan0 u_chan2} {
 # place again for timing with the chains in
 global_placement -timing_driven -density $density
 
+# Buffer the ports of the top logic
+# The PHY and controller ports keep their single wire to the partition pin,
+# which the floorplan marked as don't-touch.
+buffer_ports -inputs -outputs
+
 # repair slew, load and fanout
 # The chain inputs and the mode pins stand under case analysis in this mode, so
 # no slew is seen on them, but in shift they carry the chains across the strip.
