@@ -209,28 +209,39 @@ module read_path (
     end else begin
       ctl_rd_valid <= verdict_valid && !test_state;
       test_drop <= verdict_valid && test_state;
-      if (verdict_valid) begin
+      if (verdict_valid && !test_state) begin
         ctl_rd_status <= verdict_status;
       end
     end
   end
 
+  // A read dropped in the test state leaves the controller outputs as they were.
+  logic output_load;
+
+  assign output_load = verdict_valid && !test_state;
+
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (verdict_valid),
+    .enable    (output_load),
     .test_en   (test_mode),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     ctl_rd_data <= verdict_data;
-    outcome_corrected <= verdict_corrected;
-    outcome_due <= verdict_due;
-    outcome_poisoned <= verdict_poisoned;
-    outcome_poison_codeword <= verdict_poison_codeword;
-    outcome_position <= verdict_position;
-    outcome_syndrome <= verdict_syndrome;
-    outcome_severity <= verdict_severity;
+  end
+
+  // outcome of every read, dropped or not, for its events
+  always_ff @(posedge clk) begin
+    if (verdict_valid) begin
+      outcome_corrected <= verdict_corrected;
+      outcome_due <= verdict_due;
+      outcome_poisoned <= verdict_poisoned;
+      outcome_poison_codeword <= verdict_poison_codeword;
+      outcome_position <= verdict_position;
+      outcome_syndrome <= verdict_syndrome;
+      outcome_severity <= verdict_severity;
+    end
   end
 
 endmodule
