@@ -83,12 +83,9 @@ Stacked retry SRAMs
 -------------------
 
 With the 64x28 abutting the 64x256 below it, detailed routing stopped with
-five markers, all on the lowest read-data pin of each 64x28, which the router
-could reach only through the 64x256's obstruction::
-
-   violation type: Short
-     srcs: net:_06539_ inst:g_pc\[1\].u_retry_buffer.u_check.u_sram
-     bbox = (117.6700, 67.3920) - (117.7540, 67.4160) on Layer M4
+five markers, all on the lowest read-data pin of each 64x28 (a short and a
+spacing marker on M4 at y = 67.39 um, between the pin and the 64x256's
+obstruction), which the router could reach only through the other macro.
 
 A 2 um gap now parts the two macros, and the router check reports no marker.
 
