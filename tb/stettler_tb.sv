@@ -37,7 +37,7 @@ module stettler_tb;
   localparam int READ_LATENCY = 5;
   localparam int INITIAL_RESET_CYCLES = 8;
   localparam int WRITE_LATENCY = 3;
-  localparam int APB_WAIT_LIMIT = 200;
+  localparam int APB_HANG_LIMIT = 5000;
   localparam int WORKLOAD_CYCLES = 2000;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -1078,6 +1078,8 @@ module stettler_tb;
 
   // APB master
 
+  // A core access ends within the ring time-out of 256 core cycles, 64 pclk cycles, plus the handshakes.
+  int apb_wait_limit = 200;
   bit apb_busy = 1'b0;
   bit apb_abort = 1'b0;
   logic [31:0] apb_read_data;
@@ -1116,7 +1118,9 @@ module stettler_tb;
         break;
       end
       apb_waits++;
-      if (apb_waits > APB_WAIT_LIMIT) begin
+      if (apb_waits == apb_wait_limit)
+        fail($sformatf("APB access to 0x%03h still waits after %0d pclk cycles", address, apb_wait_limit));
+      if (apb_waits > APB_HANG_LIMIT) begin
         fail($sformatf("APB access to 0x%03h never ends", address));
         break;
       end
@@ -1865,13 +1869,25 @@ module stettler_tb;
     apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, 32'h1, -1, "first core access after the core reset");
     wait_cycles(100);
 
-    $display("resets: APB reset alone, right after a counter clear and during a core access");
+    $display("resets: APB reset alone after a counter clear, and during a cut counter clear");
     for (int p = 0; p < PCS; p++) begin
       error_mix[p] = 0;
       ready_drop_rate[p] = 0;
     end
     wait_cycles(40);
     clear_counters();
+
+    // Let events count after the clear, so that a clear repeated by the APB reset would show.
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 1;
+      ready_drop_rate[p] = 2;
+    end
+    wait_cycles(80);
+    for (int p = 0; p < PCS; p++) begin
+      error_mix[p] = 0;
+      ready_drop_rate[p] = 0;
+    end
+    wait_cycles(40);
     presetn = 1'b0;
     apb_psel = 1'b1;
     apb_paddr = ADDRESS_ID;
@@ -1881,22 +1897,14 @@ module stettler_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     presetn = 1'b1;
-    for (int p = 0; p < PCS; p++) begin
-      error_mix[p] = 1;
-      ready_drop_rate[p] = 2;
-    end
     @(posedge pclk);
     @(posedge pclk);
     apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read in the first cycle after the APB reset");
     apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0, 0, "LOG_SEL after the APB reset");
     apb_expect(1'b0, ADDRESS_LOG_DATA_HI, '0, '0, 1'b0, 32'h0, 0, "LOG_DATA_HI after the APB reset");
-    wait_cycles(100);
+    check_counters(0, 3);
 
-    // Cut a counter clear and a counter read in their access phase.
-    for (int p = 0; p < PCS; p++) begin
-      error_mix[p] = 0;
-      ready_drop_rate[p] = 0;
-    end
+    // Cut a counter clear in its access phase, so that the core may or may not clear.
     wait_cycles(40);
     fork
       begin
@@ -1916,11 +1924,11 @@ module stettler_tb;
     presetn = 1'b1;
     @(posedge pclk);
     @(posedge pclk);
+    check_counters(0, 1);
     for (int p = 0; p < PCS; p++) begin
       error_mix[p] = 1;
       ready_drop_rate[p] = 2;
     end
-    check_counters(0, 1);
     wait_cycles(100);
 
     $display("resets: TAP reset alone, in the middle of a data register shift");
@@ -1991,20 +1999,26 @@ module stettler_tb;
     tap_cycle(1'b0, 1'b0);
   endtask
 
-  task automatic wait_mbist_done();
+  task automatic wait_mbist_running();
     int polls;
-    bit running_seen;
     polls = 0;
-    running_seen = 1'b0;
     do begin
       apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
-      running_seen |= apb_read_data[1];
+      polls++;
+    end while (apb_read_data[1] !== 1'b1 && polls < 100);
+    if (apb_read_data[2:1] !== 2'b01)
+      fail($sformatf("STATUS %h does not show MBIST running", apb_read_data));
+  endtask
+
+  task automatic wait_mbist_done();
+    int polls;
+    polls = 0;
+    do begin
+      apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
       polls++;
     end while (apb_read_data[2] !== 1'b1 && polls < 20000);
     if (apb_read_data[2:1] !== 2'b10)
       fail($sformatf("MBIST did not finish: STATUS %h", apb_read_data));
-    if (!running_seen)
-      fail("STATUS never showed MBIST running");
     $display("  MBIST done at core cycle %0d", cycle);
   endtask
 
@@ -2059,6 +2073,15 @@ module stettler_tb;
     @(posedge tck);
     @(posedge tck);
     tap_to_idle();
+
+    // A readout during MBIST waits for the test and returns what the test left.
+    wait_mbist_running();
+    select_log(6, 0);
+    apb_wait_limit = 2000;
+    apb_fetch(ADDRESS_LOG_STATUS, -1, "LOG_STATUS read during MBIST");
+    apb_wait_limit = 200;
+    if (apb_read_data !== 32'h0)
+      fail($sformatf("LOG_STATUS of c6 read during MBIST is %h, expected the state after MBIST exit", apb_read_data));
     wait_mbist_done();
     wait_cycles(100);
     close_mbist_window();
@@ -2083,6 +2106,7 @@ module stettler_tb;
     end
     drain_traffic(20);
     start_mbist();
+    wait_mbist_running();
     wait_cycles(400);
     core_reset_request = 1'b1;
     wait_cycles(20);
