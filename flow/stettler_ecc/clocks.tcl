@@ -399,7 +399,7 @@ proc align_partitions {group inside master step} {
   set index 0
   foreach entry $strings {
     lassign $entry net loads
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    lassign [[lindex $loads 0] getAvgXY] found x y
     delay_string u_stagger.clock_align_g${group}_$index $net $loads $count $master [list $x $y]
     incr index
   }
