@@ -41,7 +41,13 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
     if {$pair ne ""} { lappend parameters -parameter $pair }
   }
 }
-read_rtl -top $top -arrays words {*}$parameters {*}$rtl_args
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
+    if {$module ne ""} { lappend boxes -blackbox $module }
+  }
+}
+read_rtl -top $top -arrays words {*}$parameters {*}$boxes {*}$rtl_args
 set_thread_count $::env(FLOW_THREADS)
 if {[info exists ::env(SYNTH_RESETS)] && [string trim $::env(SYNTH_RESETS)] ne ""} {
   set_reset_inputs [split [string trim $::env(SYNTH_RESETS)]]
