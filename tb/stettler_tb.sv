@@ -49,6 +49,7 @@ module stettler_tb;
   localparam logic [11:0] ADDRESS_LOG_DATA_HI = 12'h018;
   localparam logic [11:0] ADDRESS_LOG_STATUS = 12'h01C;
   localparam logic [11:0] ADDRESS_COUNT = 12'h100;
+  localparam logic [11:0] REGISTER_ALIASES [5] = '{12'h020, 12'h040, 12'h080, 12'h400, 12'h800};
 
   localparam logic [31:0] BLOCK_ID = 32'h5EC0_0100;
   localparam logic [31:0] TAP_IDCODE = 32'h0ECC_0001;
@@ -463,9 +464,14 @@ module stettler_tb;
     slot = read_ring[p][(n - READ_LATENCY) & 7];
     expected = slot.present && slot.cycle == n - READ_LATENCY;
 
-    // A read in the MBIST window may be dropped by the test state, and is then an overrun.
+    // A read in the MBIST window may be dropped by the test state, and is then an overrun. Whether its
+    // outcome still counts is left open, so the counters accept both.
     if (expected && slot.optional && rd_valid[p] === 1'b0) begin
       count_event(p, EVENT_OVERRUN);
+      if (slot.verdict.status == STATUS_CORRECTED)
+        count_high[p][EVENT_CORRECTED]++;
+      if (slot.verdict.status == STATUS_POISONED)
+        count_high[p][EVENT_POISONED]++;
       expected = 1'b0;
     end
 
@@ -1250,7 +1256,7 @@ module stettler_tb;
     int count;
     int first;
     count = records_logged[channel] - log_checked[channel];
-    if (count > 255)
+    if (limit < 0 && count > 255)
       fail($sformatf("bench left %0d entries of c%0d unread, more than the log holds", count, channel));
     if (limit >= 0 && count > limit)
       count = limit;
@@ -1427,6 +1433,7 @@ module stettler_tb;
   endtask
 
   task automatic test_registers();
+    logic [11:0] address;
     $display("registers: identifier, reset values, strobes and unused addresses");
     apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, "ID read");
     apb_expect(1'b0, ADDRESS_STATUS, '0, '0, 1'b0, 32'h0, 0, "STATUS read");
@@ -1454,6 +1461,17 @@ module stettler_tb;
     apb_expect(1'b1, ADDRESS_COUNT + 12'h1F0, 32'h1, 4'b1111, 1'b1, '0, -1, "write to a counter");
     apb_expect(1'b0, ADDRESS_COUNT + 12'h1F0, '0, '0, 1'b0, 32'h0, -1, "last counter read");
     apb_expect(1'b0, ADDRESS_ID | 12'h003, '0, '0, 1'b0, BLOCK_ID, 0, "ID read with address bits 1:0 set");
+
+    // No register answers at an address that differs in a higher bit.
+    for (int high = 0; high < 5; high++)
+      for (int word = 0; word < 8; word++) begin
+        address = REGISTER_ALIASES[high] | 12'(4 * word);
+        apb_expect(1'b0, address, '0, '0, 1'b1, '0, 0, $sformatf("read of unused 0x%03h", address));
+        if (word == 1 || word == 3 || word == 4)
+          apb_expect(1'b1, address, 32'h0, 4'b1111, 1'b1, '0, 0, $sformatf("write to unused 0x%03h", address));
+      end
+    apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, 32'h1, -1, "CTRL after writes to unused addresses");
+    apb_expect(1'b0, ADDRESS_LOG_SEL, '0, '0, 1'b0, 32'h0000_1205, 0, "LOG_SEL after writes to unused addresses");
   endtask
 
   // Queue a read on one pseudo-channel.
@@ -1667,6 +1685,18 @@ module stettler_tb;
     order_report_at_age(1, slot_of(1, write_count[1] + 30), 53);
     wait_cycles(120);
 
+    $display("retry: on every pseudo-channel, a report moves the start back in the drain, and a third report is refused");
+    drain_traffic(10);
+    for (int p = 0; p < PCS; p++) begin
+      queue_writes(p, 60);
+      failed_write = write_count[p] + 10;
+      order_corruption(p, failed_write, 0, 12, 1'b0);
+      order_corruption(p, failed_write + 3, 0, 8, 1'b0);
+      order_corruption(p, failed_write, 1, 8, 1'b0);
+      order_corruption(p, failed_write, 2, 8, 1'b1);
+    end
+    drain_traffic(20);
+
     $display("retry: random link failures with reports up to 40 cycles late on every pseudo-channel");
     for (int p = 0; p < PCS; p++) begin
       write_rate[p] = 80;
@@ -1726,20 +1756,34 @@ module stettler_tb;
     check_log_status(3);
     check_new_log_entries(3, -1);
 
-    $display("capture: %0d cycles, the last p1 record is lost and counted", CAPTURE_DEPTH + 1);
-    queue_record_burst(3, CAPTURE_DEPTH + 1);
+    $display("capture: %0d cycles on every channel, the last p1 record is lost and counted", CAPTURE_DEPTH + 1);
+    stop_random_traffic();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_record_burst(channel, CAPTURE_DEPTH + 1);
     drain_traffic(30);
-    check_counters(6, 7);
-    check_log_status(3);
-    check_new_log_entries(3, -1);
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, channel == 3 ? -1 : 2);
+    end
 
-    $display("capture: %0d cycles, then p0 alone", CAPTURE_DEPTH + 4);
-    queue_record_burst(3, CAPTURE_DEPTH + 4);
-    for (int count = 0; count < 6; count++)
-      queue_read(6, POISON_CODEWORD, 2'b00, 1'b0);
+    $display("capture: %0d cycles on every channel, then p0 alone", CAPTURE_DEPTH + 4);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      queue_record_burst(channel, CAPTURE_DEPTH + 4);
+      for (int count = 0; count < 6; count++)
+        queue_read(2 * channel, POISON_CODEWORD, 2'b00, 1'b0);
+    end
     drain_traffic(30);
-    check_counters(6, 7);
-    check_new_log_entries(3, -1);
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, channel == 3 ? -1 : 2);
+    end
+    for (int p = 0; p < PCS; p++)
+      if (p / 2 != 3 && p / 2 != 5) begin
+        read_rate[p] = 40;
+        error_mix[p] = 1;
+      end
 
     $display("capture: a log readout during a sustained error stream on c5");
     for (int count = 0; count < 20; count++)
@@ -1762,6 +1806,16 @@ module stettler_tb;
     drain_traffic(30);
     check_log_status(5);
     check_new_log_entries(5, 12);
+
+    $display("capture: every log wraps");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int count = 0; count < 260; count++)
+        queue_read(2 * channel + channel % 2, code::flip(encoded(random_data()), 3 + count % 32, 8'h81), 2'b00, 1'b0);
+    drain_traffic(30);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_log_status(channel);
+      check_new_log_entries(channel, 2);
+    end
     check_all_counters();
   endtask
 
@@ -2074,8 +2128,19 @@ module stettler_tb;
     @(posedge tck);
     tap_to_idle();
 
-    // A readout during MBIST waits for the test and returns what the test left.
+    // Send every kind of read while the test state drops them.
     wait_mbist_running();
+    fork
+      begin
+        for (int p = 0; p < PCS; p++)
+          error_mix[p] = 1;
+        wait_cycles(600);
+        for (int p = 0; p < PCS; p++)
+          error_mix[p] = 0;
+      end
+    join_none
+
+    // A readout during MBIST waits for the test and returns what the test left.
     select_log(6, 0);
     apb_wait_limit = 2000;
     apb_fetch(ADDRESS_LOG_STATUS, -1, "LOG_STATUS read during MBIST");
