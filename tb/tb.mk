@@ -40,7 +40,7 @@ bench-poppy: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/four-state
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(SIM) sim --threads $(BENCH_THREADS) -top stettler_tb $(BENCH_FILES) +test=$$run +period_ns=1 \
+	  $(SIM_RUN) -top stettler_tb $(BENCH_FILES) +test=$$run +period_ns=1 \
 	    > $(BENCH_DIR)/four-state/$$run.log 2>&1; \
 	  if $(call bench_verdict,$(BENCH_DIR)/four-state/$$run.log); then \
 	    echo "four-state bench $$run: pass"; \
@@ -52,7 +52,7 @@ bench-poppy: $(BENCH_FILES)
 
 xcheck: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/four-state
-	$(SIM) sim --threads $(BENCH_THREADS) -top stettler_tb $(BENCH_FILES) +test=xcheck +period_ns=1 \
+	$(SIM_RUN) -top stettler_tb $(BENCH_FILES) +test=xcheck +period_ns=1 \
 	  > $(BENCH_DIR)/four-state/xcheck.log 2>&1 || true
 	@if $(call bench_verdict,$(BENCH_DIR)/four-state/xcheck.log); then \
 	  echo "xcheck: no control output unknown after reset"; \
