@@ -86,5 +86,15 @@ Hold cell share of cell area        3.49%           3.36%
 Router markers                      16              0
 ==================================  ==============  ==============
 
-Not run on the rebuilt top: the whole sign-off. Not checked in this run:
-the levels, which need the partition's own full run.
+Sign-off's timing of the rebuilt top (``--only electrical,slack``), worst
+slack in ps::
+
+   mode     corner  setup    hold
+   func     SS         -3     -70   ctl_c4_p0_rd_ready, phy_c3_p0_rddata[192] into the partitions
+   func     TT       +144     -48
+   func     FF       +227     -56
+   shift    SS       -484    -773
+   capture  SS       -374     -75
+
+Not run on the rebuilt top: the rest of the sign-off. Not checked in the
+full run: the levels, which need the partition's own full run.
