@@ -59,6 +59,27 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 	  $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
 	@grep -h "cells" $(TOP_DIR)/results.rpt | head -5
 
+# Synthesis with the partition known only by its RTL ports
+# CI holds the top's constraints to their limits on this netlist, since it
+# needs no layout of the partition.
+BOX_DIR := $(BUILD)/stettler_ecc-box
+CHANNEL_RTL = $(sort $(wildcard rtl/channel/*.sv))
+
+.PHONY: synth-stettler_ecc-box
+synth-stettler_ecc-box: $(BOX_DIR)/synth.v
+
+$(BOX_DIR)/synth.key: $(TOP_RTL) $(CHANNEL_RTL) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call top_key,$(SYNTH_RUN) $(TOP_THREADS) $(TOP_RESETS) box)
+
+$(BOX_DIR)/synth.v: $(BOX_DIR)/synth.key
+	@mkdir -p $(BOX_DIR)/logs
+	@echo "synthesis of stettler_ecc with ecc_channel as a black box"
+	SYNTH_TOP=stettler_ecc SYNTH_OUT=$(abspath $(BOX_DIR)) SYNTH_FILES="$(abspath $(TOP_RTL) $(CHANNEL_RTL))" \
+	SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_BLACKBOXES=ecc_channel FLOW_THREADS=$(TOP_THREADS) \
+	SYNTH_RESETS="$(TOP_RESETS)" \
+	  $(SYNTH_RUN) > $(BOX_DIR)/logs/synth.log 2>&1 || { tail -20 $(BOX_DIR)/logs/synth.log; exit 1; }
+	@grep -h "cells" $(BOX_DIR)/results.rpt | head -5
+
 # Floorplan, partitions, ports, power grid and scan flops
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
                           $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/stettler_ecc/pdn.tcl \
