@@ -75,3 +75,23 @@ MBIST test. ``bench`` and ``coverage`` failed on the MBIST test of the
 testbench on the RTL (an APB access still waiting past the ring time-out),
 and ``mutants`` passed in the third run. None of these depends on the
 layout.
+
+Layout from the new RTL
+-----------------------
+
+A partial run on that layout (``--only slack,electrical,routing,placement,
+rtl,equiv``) passed placement, equivalence and the RTL proof, and found two
+misses::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between:
+   phy_p1_rddata_valid
+   fail hold/shift/FF: -0.001999 ns (at least 0), scan_en to
+   g_pc[0].u_read_path.input_ecc[6]$_DFF_P_/SE; 4 of 18578 endpoints miss,
+   by 0.005081 ns in all
+
+Repair after placement brought a gate onto ``phy_p1_rddata_valid``, which
+had met only registers when the ports were buffered, and hold repair never
+sees ``scan_en`` because the functional constraints hold it at 0. A trial
+that buffered the ports again after each repair and repaired hold with
+``scan_en`` free ended global routing with two gcells over, so it was not
+kept. Both remain open for the next layout.
