@@ -65,10 +65,24 @@ foreach group {0 1} partition {u_chan0 u_chan2} {
 # place again for timing with the chains in
 global_placement -timing_driven -density $density
 
-# Buffer the ports of the top logic
+# Buffer the ports of the top logic and keep the buffers from repair
 # The PHY and controller ports keep their single wire to the partition pin,
-# which the floorplan marked as don't-touch.
+# which the floorplan marked as don't-touch. Repair would take the new buffers
+# out again as cells that gain nothing.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 buffer_ports -inputs -outputs
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers kept"
 
 # repair slew, load and fanout
 # The chain inputs and the mode pins stand under case analysis in this mode, so
