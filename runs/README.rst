@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something, with the record that gives its
+paths, cause and fix. Setup and hold are the worst slack at SS in ps
+(hold at FF where the record gives it), on the wires of the stage reached.
+"Ideal" marks timing before the clock tree. Area is the standard-cell area
+without macros, in um2, unless the row says otherwise.
+
+===================================  ==========  =========  =====  =========  ========  =====  ==========
+Record                               Stage       Setup      TNS    Hold       Overflow  DRC    Area
+===================================  ==========  =========  =====  =========  ========  =====  ==========
+ecc_channel-synth                    synthesis   +2 est.    0      n/a        n/a       n/a    3,891
+ecc_channel-place (depth 16)         placed      +48.0      0      -7 ideal   n/a       n/a    4,937
+ecc_channel-place-depth9             placed      +55.0      0      -7 ideal   n/a       n/a    n/a
+ecc_channel-route                    routed      +21.7      0      +0.7       0         0      4,924
+ecc_channel-signoff-1                sign-off    +36        0      +3         0         35     n/a
+ecc_channel-signoff-2                sign-off    +60        0      +3         0         0      4,912
+stettler_ecc-place-1                 placed      +85.3      0      ideal      n/a       n/a    2,400
+stettler_ecc-place-2 (no fence)      placed      -127.3     -1964  ideal      n/a       n/a    2,521
+stettler_ecc-place-3 (shift)         placed      +87.8      0      ideal      n/a       n/a    n/a
+stettler_ecc-place-4                 placed      +48.1      n/a    ideal      n/a       n/a    n/a
+stettler_ecc-place-5                 placed      -46.9      n/a    ideal      n/a       n/a    n/a
+stettler_ecc-cts-1                   clock tree  -57        n/a    -122       n/a       n/a    n/a
+stettler_ecc-route-1                 routed      -32.0      n/a    -114.5     0         16     n/a
+stettler_ecc-signoff-1               sign-off    -3         n/a    -70        0         n/a    n/a
+===================================  ==========  =========  =====  =========  ========  =====  ==========
+
+DRC counts the router's markers for routed stages and the kit deck's markers
+beyond a stock block's for sign-off. The partition rows from placement on
+are at capture depth 9 except the first placement. The top's sign-off row is
+its rebuilt layout, timed by ``--only electrical,slack``. Where a cell is
+n/a, the record does not give the figure.
+
+The checks of the project's own on both routed levels are in
+``checks-first-layouts.rst``.
