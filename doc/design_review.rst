@@ -29,7 +29,7 @@ the constraints still need.
        writes.
      - Both retry models, run without error, fail on the planted variant
        without the drain (see :doc:`retry_model`). Bench run with a report in
-       the middle of back-to-back writes: pending.
+       the middle of back-to-back writes: test=retry, pass.
    * - DR-2
      - Under sustained writes a report for the oldest slot arrives while the
        slot is rewritten, a report after reset names a slot never written,
@@ -41,17 +41,18 @@ the constraints still need.
        fatal, four parity bits checked on replay with the poison codeword
        sent on a mismatch, at most two accepted reports per write.
      - Both retry models, run without error, fail on the planted variants
-       without the valid flops and the window. Bench runs with a report at
-       the window's limit and beyond it, a report in the first cycle after
-       reset and a corrupted retry entry: pending.
+       without the valid flops and the window. Bench run test=retry, with
+       reports right after reset, on a never-written slot, at the window's
+       limit and beyond it: pass. A corrupted retry entry: pending, no bench
+       run injects one.
    * - DR-3
      - With a stuck DQ line and reads every cycle the log is written every
        cycle, a readout never gets the log port and ``apb_pready`` stays low.
      - serious
      - A readout waits at most 32 cycles, then takes the log port for one
        cycle, and the depth guarantee counts that cycle.
-     - bench run reading the log over APB during a sustained error stream
-       (pending)
+     - Bench run test=capture, reading the log over APB during a sustained
+       error stream: pass.
    * - DR-4
      - Overrun records come two cycles after the read's own record, so four
        records can meet a queue that takes two, and a registered FIFO of D
@@ -60,8 +61,9 @@ the constraints still need.
      - One record per read, formed at the controller output stage with the
        overrun and any link report of that cycle, and a bypass to the log
        when the queue is empty.
-     - bench runs of ``CAPTURE_DEPTH`` cycles of back-to-back errors on both
-       pseudo-channels and of one cycle more (pending)
+     - Bench run test=capture, ``CAPTURE_DEPTH`` cycles of back-to-back
+       records on both pseudo-channels with none lost, and one cycle more with
+       the last record lost and counted: pass.
    * - DR-5
      - The PHY has no poison signal. A poisoned write sent as a valid
        codeword reads back clean, and one sent as a non-codeword is replayed
@@ -69,15 +71,15 @@ the constraints still need.
      - serious
      - Send the poison codeword and return poisoned for a read whose corrected
        data equals its pattern. The aliasing of real data (2^-256) is stated.
-     - bench runs writing poison and reading it back clean and with one bad
-       symbol (pending)
+     - Bench run test=errors, writing poison and reading it back clean and
+       with bad symbols: pass.
    * - DR-6
      - A symbol on a DQ pair is 16 bits, 35 symbols don't fit 17.5 pairs, and
        a pair fault hits two symbols, which is only detected.
      - moderate
      - One symbol is one of the 35 lines over eight beats, tabulated in the
        specification.
-     - bench run with one stuck line on every beat (pending)
+     - Bench run test=errors, one stuck DQ or ECC line on every beat: pass.
    * - DR-7
      - An APB access to a core register during a core reset is never
        answered, and a lone APB reset leaves a toggle handshake one-sided so
@@ -86,8 +88,9 @@ the constraints still need.
      - A synchronized core-in-reset flag ends such accesses at once with
        PSLVERR, and both ends of every handshake reset when either domain
        does.
-     - bench runs with each reset alone in mid-traffic and an access in the
-       first cycle after each reset ends (pending)
+     - Bench run test=resets, core, APB and TAP reset each alone in
+       mid-traffic, with accesses during the core reset and right after each
+       reset ends: pass.
    * - DR-8
      - MBIST overwrites retry slots with all-zero words, a valid codeword that
        a later report replays unnoticed, and a log write can collide with a
@@ -95,15 +98,21 @@ the constraints still need.
      - moderate
      - MBIST refuses writes and drops reads first, and clears the valid flops
        and the log pointers at exit.
-     - bench run of traffic, MBIST, then traffic with a link error (pending)
+     - Bench run test=mbist, traffic, MBIST from the TAP during a replay,
+       then traffic with link errors: pass.
    * - DR-9
      - ``scan_en`` fans out to about 45,000 flops within 2 ns and arrives
        after the next group's edge for three of the four groups.
      - serious
      - Register the scan enable once per group (pipelined scan enable).
        L-3 changed the clock of these registers.
-     - shift timing at both corners; scan shift simulation through every
-       chain with a capture between loads (pending)
+     - Scan shift simulation through every chain of both routed levels with
+       a capture between loads (``runs/checks-first-layouts.rst``): pass.
+       Shift timing: the partition misses hold at FF by 2 ps on four scan
+       enables in the layout from the new RTL
+       (``runs/ecc_channel-signoff-2.rst``), and the top's worst shift slack at
+       SS is -484 ps setup and -773 ps hold
+       (``runs/stettler_ecc-signoff-1.rst``): fail.
    * - DR-10
      - The whole insertion delay to a group is uncommon, so with 5% OCV the
        gates' 1.0 ns spacing shrinks to about 0.94 ns before the spread
@@ -114,14 +123,21 @@ the constraints still need.
        and capture bypass, and a stagger report of latest against earliest
        arrival. The derivation in the specification bounds the step from
        both ends (see R2-5).
-     - stagger report from flat timing (pending)
+     - Stagger gaps of the rebuilt top at SS, 1,104 / 1,001 / 1,031 /
+       1,130 ps at the registers (``runs/stettler_ecc-signoff-1.rst``), and
+       916 ps at worst when the partitions' early SRAM clock taps count
+       (project overview, "Targets and results"): fail against 1.0 ns.
+       Stagger report from flat timing: pending, the top's SPEF is not built.
    * - DR-11
      - The plan's own cell and macro areas need about 15,600 um2 at 52%,
        more than its partition outline.
      - moderate
      - Core of about 125 x 125 um, die as derived in the specification,
        outline set from the first synthesis.
-     - cell area of the first synthesis and the utilization check (pending)
+     - First synthesis at depth 9, 25,935 cells and 7,881.4 um2 with the
+       SRAMs, which set the 131.76 um core
+       (``runs/ecc_channel-synth.rst``). Utilization check, routed 51.69%
+       (``runs/checks-first-layouts.rst``): pass.
    * - DR-12
      - A 64x256 flush with the south edge covers 33 um of a pseudo-channel's
        61 um half, leaving the 578 PHY pins above it without escape and
@@ -129,8 +145,11 @@ the constraints still need.
      - moderate
      - No macro within about 20 um of the south edge, and the log SRAM moved
        to the middle of the north half.
-     - floorplan check script and the congestion map at the first global
-       route (pending)
+     - Floorplan check after global placement: pass, and fails on a planted
+       fault (``runs/ecc_channel-place.rst``). First global route: 20 gcell
+       edges one track over, all at macro edges, worst at the pin-side corner
+       of the p0 64x256; none after the corner blockages and the 10% reserve
+       on M3 and M5 (``runs/ecc_channel-route.rst``).
    * - DR-13
      - A 50 um pitch per rail needs about 126 bumps where the die has 63
        sites, and with alternating rails each rail's bumps are 71 to 100 um
@@ -139,7 +158,12 @@ the constraints still need.
      - Bumps on the shared 50 um grid in a checkerboard, IR split moved to
        0.625% partition and 2.375% top (0.5% and 1.9% at workload power),
        revisited after the first top-level IR run.
-     - first top-level IR run and the 1.25x IR script (pending)
+     - The first top-level IR run stopped on a stale bump list, whose feed
+       points lie on no wire of the grown die
+       (``runs/stettler_ecc-signoff-1.rst``): to be rerun. Partition static
+       drop 0.63% against 0.5% at workload power
+       (``runs/ecc_channel-signoff-2.rst``): fail. The 1.25x IR script:
+       pending, the bench does not dump its activity files yet.
    * - L-1
      - A read to an address whose write is waiting for a replay returns old
        data. The block sees no address, so it can't hold the read itself.
@@ -148,7 +172,8 @@ the constraints still need.
        running, and the stack's and controller's ordering rules in the
        specification.
      - Read property of the retry message model, run without error. Bench
-       run with reads during a replay: pending.
+       runs test=retry and test=mixed, with reads during replays and
+       ``wr_retry`` checked every cycle: pass.
    * - L-2
      - A third report for one write, arriving during the replay of another
        failed write, ended the recovery and abandoned that other write.
@@ -156,8 +181,9 @@ the constraints still need.
      - Log the third report as fatal and finish the running replay through
        the last drained write.
      - Both retry models, run without error, fail on the planted variant
-       that ends the replay. Bench run with a refused report during a
-       replay: pending.
+       that ends the replay. Bench run test=retry, with a report on a
+       never-written slot during a replay and a refused third report on
+       every pseudo-channel: pass.
    * - L-3
      - A per-group scan enable registered on its own gated group clock
        updates only at the group's next pulse, which is the first capture
@@ -165,7 +191,10 @@ the constraints still need.
      - serious
      - Register the per-group enables on the free-running core clock and
        change them only while all group gates are closed.
-     - scan shift simulation with a capture between loads (pending)
+     - Scan shift simulation of both routed levels with a capture between
+       loads, which must change a flop of every chain
+       (``runs/checks-first-layouts.rst``): pass. Bench run test=resets,
+       shift and capture, then reset and traffic: pass.
    * - L-4
      - The scan ports run on a divided clock whose phase the tester can't
        see, so it can't place scan data against the right edge.
@@ -174,7 +203,8 @@ the constraints still need.
        at every group 0 shift edge and is timed against ``shift_g0``, so the
        tester knows every group's edge within the 2 ns scan budget.
      - Shift-mode timing of ``scan_phase`` against ``shift_g0``. Scan shift
-       simulation driven from ``scan_phase``: pending.
+       simulation of the routed top driven from ``scan_phase``
+       (``runs/checks-first-layouts.rst``): pass.
    * - L-5
      - A second report taken after the drain names a slot whose age includes
        the drained writes, so a 48-slot window rejected a valid report and
@@ -184,8 +214,9 @@ the constraints still need.
        (age <= 52), the stack's 48 plus the four writes that get a slot
        before the refusal takes effect.
      - Retry pipeline model, run without error, fails with a window of the
-       stack's figure and of that figure plus three. Bench run with a second
-       report at age 52 and one at age 53: pending.
+       stack's figure and of that figure plus three. Bench run test=retry,
+       with a second report at age 52 accepted and one at age 53 refused:
+       pass.
 
 
 Review of the changed plan
@@ -216,9 +247,10 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        data arrives, and holds reads to possibly undelivered writes after
        that. The stack returns no data for a read received after a failed
        write until it has stored that write's replay.
-     - Bench run with reads outstanding at a report, a read in the cycle
-       ``wr_retry`` rises and a stack that answers during a short recovery:
-       pending.
+     - Bench runs test=retry and test=mixed, with reads outstanding at
+       reports and ``wr_retry`` checked every cycle: pass. A stack that
+       answers during a short recovery: pending, the bench's stack does not
+       hold read data.
    * - R2-2
      - A go-back-N stack that makes a third report for a slot waits for a
        replay that never comes, so the pseudo-channel stalls. The plan said
@@ -233,8 +265,10 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        reports per write", with that case given.
      - Both retry models, run without error, cover a rejected report
        leaving the running replay unchanged (L-2). They stop at the lost
-       link and don't model the stack after a third report. Bench runs of
-       a third report during a replay and of the case with x and z: pending.
+       link and don't model the stack after a third report. Bench run
+       test=retry, with a third report refused during a replay on every
+       pseudo-channel and the stack dropping that write: pass. The case with
+       x and z: pending, no bench run sends it.
    * - R2-3
      - The per-group scan enables need about 2 ns to settle along the strip,
        but the gates were closed for only one edge after a switch, so the
@@ -246,8 +280,9 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        whose reason is stated. Assertions in the stagger logic check the
        closed gates.
      - The five-cycle path is not yet in the committed top constraints: open.
-       Scan shift simulation with a capture between loads, which also checks
-       the assertions: pending.
+       Scan shift simulation of both routed levels with a capture between
+       loads (``runs/checks-first-layouts.rst``): pass. It runs the netlists,
+       which carry no assertions, so the assertions: pending.
    * - R2-4
      - The phase of ``scan_phase`` against the group edges was ambiguous, and
        after a reset in test mode the tester couldn't predict it.
@@ -257,7 +292,11 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        0, and outside shift an AND with ``test_mode`` and ``scan_en`` holds it
        low at the port. In test mode the stagger logic takes ``core_rst_n``
        without its synchronizer.
-     - scan shift simulation driven from ``scan_phase`` (pending)
+     - Scan shift simulation of the routed top driven from ``scan_phase``,
+       which must rise at the first frame and change once in every frame
+       (``runs/checks-first-layouts.rst``): pass. Bench run test=resets,
+       checking that ``scan_phase`` toggles every five cycles in shift and
+       after a capture: pass.
    * - R2-5
      - The step had only a lower bound, and the plan called the last pair of
        its table the tightest, which was the wrap from group 3 to group 0 and
@@ -267,7 +306,12 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
      - Both bounds with their assumptions, the tightest pair corrected, the
        step sized by the slow Liberty, and the wrap gap in the stagger
        report.
-     - stagger report from flat timing (pending)
+     - Stagger gaps of the rebuilt top at SS: the wrap from group 3 to
+       group 0 is 1,130 ps at the registers, the tightest 1,001 ps
+       (``runs/stettler_ecc-signoff-1.rst``), and 916 ps when the partitions'
+       early SRAM clock taps count (project overview, "Targets and
+       results"): fail against 1.0 ns. Stagger report from flat timing:
+       pending, the top's SPEF is not built.
    * - R2-6
      - Rule 4 held the last 52 writes, but the block accepts a report at age
        52, which names the 53rd-last write. The stack's bound did not say
@@ -279,7 +323,8 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        replayed transfers as received writes.
      - Retry pipeline model, run without error, judges age against the
        window and counts every transfer the stack receives (L-5). Bench run
-       with a second report at age 52 and one at age 53: pending.
+       test=retry, with a report at the stack's limit, a second report at
+       age 52 accepted and one at age 53 refused: pass.
    * - R2-7
      - Each group's tree below its gate is uncommon, so a ring hop from
        partition 2g + 1 to 2g + 2, and from ``u_chan0`` to the top's counter
@@ -290,7 +335,7 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        The top's other ring registers stay in group 0.
      - The partition constraints still give 510 ps, derived with 30 ps of
        skew only: open. Flat timing of every ring hop at SS with OCV:
-       pending.
+       pending, the top's SPEF is not built.
    * - R2-8
      - A report registered in the cycle ``wr_ready`` rises, at the end of a
        replay, was not specified, and it meets a write accepted at the same
@@ -300,9 +345,11 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        ``wr_ready`` is high and ``wr_retry`` low for that one cycle, and the
        write accepted then drains before the new replay.
      - Retry pipeline model, whose rule here is the RTL's and whose stack may
-       report in any cycle, run without error. Bench run with a report on the
-       last replay transfer and a write offered as ``wr_ready`` rises:
-       pending.
+       report in any cycle, run without error. Bench run test=retry, with a
+       report after the last replay read and random late reports while
+       writes are offered, ``wr_ready`` and ``wr_retry`` checked every
+       cycle: pass. No run places a report in the exact cycle ``wr_ready``
+       rises: pending.
    * - R2-9
      - A channel of 9.9 um puts the partitions off the 0.432 um grid, and the
        stagger gates were bare ICG cells, built and checked unlike every
@@ -310,4 +357,5 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
      - minor
      - Channels of 10.00 um, or 9.57 um one grid step down, and the stagger
        gates as ``clock_gate`` wrappers with their test enable tied low.
-     - floorplan check script (pending)
+     - Channel check of the routed top, all seven channels 9.720 um in one
+       row (``runs/checks-first-layouts.rst``): pass.
