@@ -13,7 +13,7 @@ define bench_verdict
 grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 endef
 
-.PHONY: bench bench-poppy xcheck
+.PHONY: bench bench-four-state xcheck
 
 $(BENCH_BINARY): $(BENCH_FILES) tb/tb.mk
 	@mkdir -p $(BENCH_DIR)
@@ -36,7 +36,7 @@ bench: $(BENCH_BINARY)
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log 2>/dev/null || true; \
 	exit $$failed
 
-bench-poppy: $(BENCH_FILES)
+bench-four-state: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/four-state
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
