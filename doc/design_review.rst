@@ -279,10 +279,11 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        the enables and delay selects are a five-cycle path of ``core_clk``
        whose reason is stated. Assertions in the stagger logic check the
        closed gates.
-     - The five-cycle path is not yet in the committed top constraints: open.
-       Scan shift simulation of both routed levels with a capture between
-       loads (``runs/checks-first-layouts.rst``): pass. It runs the netlists,
-       which carry no assertions, so the assertions: pending.
+     - The top constraints state the five-cycle path (setup 5, hold 4) with
+       the assertions as its proof. Bench run test=resets takes the RTL
+       through shift and capture with the assertions live: pass. Scan shift
+       simulation of both routed levels with a capture between loads
+       (``runs/checks-first-layouts.rst``): pass.
    * - R2-4
      - The phase of ``scan_phase`` against the group edges was ambiguous, and
        after a reset in test mode the tester couldn't predict it.
