@@ -240,7 +240,7 @@ module shift_stagger (
   // enables and delay selects are low. This backs the case analysis on the
   // scan flops' enables and the disabled delayed mux legs outside shift.
   property unstaggered_pulse;
-    @(posedge core_clk)
+    @(posedge core_clk) disable iff (!stagger_rst_n)
       (gate_enable == 4'b1111) |-> (scan_enable_group == 4'b0000) && (delay_select == 3'b000);
   endproperty
 
