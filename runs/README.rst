@@ -33,4 +33,5 @@ its rebuilt layout, timed by ``--only electrical,slack``. Where a cell is
 n/a, the record does not give the figure.
 
 The checks of the project's own on both routed levels are in
-``checks-first-layouts.rst``.
+``checks-first-layouts.rst``, and the integration run with the bench,
+coverage and mutant figures in ``function-checks-1.rst``.
