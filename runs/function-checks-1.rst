@@ -40,8 +40,9 @@ needs a better test, not a change of the design:
   mode on a gate of the partition)
 * ``replay_parity_error`` held at 0 in ``write_path``, because no run can
   corrupt a retry SRAM entry from the ports
-* bit 4 of the log readout wait counter held at 1, since no readout waits
-  16 cycles or more
+* bit 4 of the log readout wait counter held at 1, which halves the wait,
+  because no run checks the exact cycle at which a waiting readout takes the
+  log port
 * bit 0 of the functional address of a retry data SRAM inverted on the MBIST
   select mux (the retry data and check SRAMs are always written and read at
   the same address, so the inversion is invisible)
