@@ -63,9 +63,9 @@ module stettler_tb;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic trst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [33:0] scan_in = '0;
@@ -73,6 +73,15 @@ module stettler_tb;
   wire scan_phase;
 
   real core_period = 1.0;
+
+  // Assert the resets with a falling edge before the first clock edge, so that
+  // the reset synchronizers clear at once from any power-up state.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
