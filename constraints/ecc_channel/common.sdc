@@ -23,38 +23,48 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # PHY ports
-# The top adds no register here, only its port buffer and a few um of wire
-# (35 to 40 ps at SS with derate, rounded to 40). Another 30 ps covers the
-# offset between the top's mean clock arrival and this partition's registers.
-# 350 + 40 + 30 = 420 ps.
+# The top adds no register here, only a few um of wire and its port (35 to
+# 40 ps at SS with derate, rounded to 40). The top's clock reaches this
+# partition over about 0.6 ns of tree that shares nothing with the top
+# register the budgets count from, so 5% OCV on both sides costs about 70 ps.
+# 350 + 40 + 70 = 460 ps.
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max 420 $phy_inputs
-set_input_delay {*}$outside -min 0 $phy_inputs
-set_output_delay {*}$outside -max 420 $phy_outputs
+set_input_delay {*}$outside -max 460 $phy_inputs
+set_output_delay {*}$outside -max 460 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
 
 # Controller ports
-# The same allowances on the top's 500 ps give 570 ps.
+# The same allowances on the top's 500 ps give 610 ps.
 set controller_inputs [get_ports -filter "direction == input" ctl_*]
 set controller_outputs [get_ports -filter "direction == output" ctl_*]
-set_input_delay {*}$outside -max 570 $controller_inputs
-set_input_delay {*}$outside -min 0 $controller_inputs
-set_output_delay {*}$outside -max 570 $controller_outputs
+set_input_delay {*}$outside -max 610 $controller_inputs
+set_output_delay {*}$outside -max 610 $controller_outputs
 set_output_delay {*}$outside -min 0 $controller_outputs
+
+# Early data at the PHY and controller inputs
+# The same 70 ps of OCV works against hold at the inputs, because the top
+# times them from a register that is clocked over another branch. The first
+# top layout missed hold there by 70 ps at SS and 56 ps at FF, so the inputs
+# take data up to 70 ps before the mean clock arrival. The outputs kept
+# 25 ps or more at the top and need no such margin.
+set_input_delay {*}$outside -min -70 [concat $phy_inputs $controller_inputs]
 
 # Ring ports
 # A hop runs from a register in one partition to a register in its neighbour
-# over a channel of at most 10 um. With period T = 1000, setup uncertainty
-# U = 30, channel wire W = 10 and skew between neighbours S = 30, each side
-# keeps T - U - D and the hop needs 2 (T - U - D) + W + S <= T - U, so the
-# delay outside the pin is D = (T - U + W + S) / 2 = 505, rounded to 510 ps.
+# over a channel of at most 10 um. Neighbours in different stagger groups, and
+# u_chan0 against the top's counter bank, hang on different branches below
+# the group gates, which costs up to about 60 ps of OCV skew. With period
+# T = 1000, setup uncertainty U = 30, channel wire W = 10 and that skew
+# S = 60, a budget D outside each pin leaves T - U - D inside, and the hop
+# fits when 2 (T - U - D) + W + S <= T - U. That gives D = 520, and 535 ps
+# keeps 15 ps in hand, so each side has 435 ps inside.
 # chan_id is tied at the top and takes the same budget.
 set ring_inputs [get_ports {cmd_in_* rsp_in_* chan_id*}]
 set ring_outputs [get_ports {cmd_out_* rsp_out_*}]
-set_input_delay {*}$outside -max 510 $ring_inputs
+set_input_delay {*}$outside -max 535 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
-set_output_delay {*}$outside -max 510 $ring_outputs
+set_output_delay {*}$outside -max 535 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Scan and test pins
