@@ -25,7 +25,16 @@ add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply pins to the M5 straps
+# Give the 64x28 SRAMs M5 straps of their own every 1.08 um
+# Each draws as much as a 64x256 through eight thin M4 pins on a macro only
+# 6 um tall, and with the core straps alone its pins were the worst place
+# for static drop.
+define_pdn_grid -name check_srams -voltage_domains CORE -macro -cells $retry_check_master -halo [list $macro_halo]
+add_pdn_stripe -grid check_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid check_srams -layers {M4 M5}
+add_pdn_connect -grid check_srams -layers {M5 M6}
+
+# Join the other macros' M4 supply pins to the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

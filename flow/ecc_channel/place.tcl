@@ -33,6 +33,7 @@ foreach bterm [$block getBTerms] {
   if {$meets_logic} {
     set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
     lappend buffered [$bterm getName]
   }
 }

@@ -67,8 +67,12 @@ set sram_tap_delay_guess 40.0
 set sram_tap_tries 40
 
 # Repair after the tree
+# Hold repair may use the delay cells, which give about three times a small
+# buffer's delay for 1.4 times its area. Most hold cells sit on the PHY and
+# controller inputs, which take data 70 ps early.
 set cts_setup_margin 10
 set cts_hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing and repair on routes
 # The vertical layers keep a smaller reserve. Their only overflow was one to
