@@ -150,8 +150,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 source $::env(FLOW_DIR)/stettler_ecc/pdn.tcl
 
 # swap the top's own flops for scan flops
-# The TAP, the stagger logic and the reset synchronizers stay out of the chains.
-scan_swap_flops {u_tap.* u_stagger.* *reset_sync.* u_core_flag_sync.*}
+# The TAP, the stagger logic and the reset synchronizers stay out of the
+# chains. So do the first stages of the other synchronizers, because in shift
+# a first stage in a chain would also feed the next flop's scan input.
+scan_swap_flops {u_tap.* u_stagger.* *reset_sync.* u_core_flag_sync.* *.first_stage*}
 
 # Find the group of a flop by tracing its clock back through gates and muxes
 # to the clock of a partition in that group.
