@@ -81,6 +81,20 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# APB inputs that no register reads
+# The registers are word-addressed, apb_pprot is ignored, and CTRL and LOG_SEL
+# hold bits 2:0 and 15:8 only, so the other write bits and byte lanes 3:2
+# reach nothing.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]",
+         "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+         "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "word addresses, apb_pprot ignored, and write bits 7:3 and 31:16 with byte lanes 3:2 unused by CTRL and LOG_SEL, as the interface specification states"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "other"
@@ -161,150 +175,144 @@ reason = "the top's two chains are stitched after the first global placement, an
 # copy it here again whenever the die changes.
 [power]
 sources.VDD = [
-  ["M9", 23.908, 21.820],
-  ["M9", 13.908, 21.820],
-  ["M9", 23.908, 121.820],
-  ["M9", 13.908, 121.820],
-  ["M9", 73.908, 71.820],
-  ["M9", 63.908, 71.820],
-  ["M9", 123.908, 21.820],
-  ["M9", 113.908, 21.820],
-  ["M9", 123.908, 121.820],
-  ["M9", 113.908, 121.820],
-  ["M9", 173.908, 71.820],
-  ["M9", 163.908, 71.820],
-  ["M9", 223.908, 21.820],
-  ["M9", 213.908, 21.820],
-  ["M9", 223.908, 121.820],
-  ["M9", 213.908, 121.820],
-  ["M9", 273.908, 71.820],
-  ["M9", 263.908, 71.820],
-  ["M9", 323.908, 21.820],
-  ["M9", 313.908, 21.820],
-  ["M9", 323.908, 121.820],
-  ["M9", 313.908, 121.820],
-  ["M9", 373.908, 71.820],
-  ["M9", 363.908, 71.820],
-  ["M9", 423.908, 21.820],
-  ["M9", 413.908, 21.820],
-  ["M9", 423.908, 121.820],
-  ["M9", 413.908, 121.820],
-  ["M9", 473.908, 71.820],
-  ["M9", 463.908, 71.820],
-  ["M9", 523.908, 21.820],
-  ["M9", 513.908, 21.820],
-  ["M9", 523.908, 121.820],
-  ["M9", 513.908, 121.820],
-  ["M9", 573.908, 71.820],
-  ["M9", 563.908, 71.820],
-  ["M9", 623.908, 21.820],
-  ["M9", 613.908, 21.820],
-  ["M9", 623.908, 121.820],
-  ["M9", 613.908, 121.820],
-  ["M9", 673.908, 71.820],
-  ["M9", 663.908, 71.820],
-  ["M9", 723.908, 21.820],
-  ["M9", 713.908, 21.820],
-  ["M9", 723.908, 121.820],
-  ["M9", 713.908, 121.820],
-  ["M9", 773.908, 71.820],
-  ["M9", 763.908, 71.820],
-  ["M9", 823.908, 21.820],
-  ["M9", 813.908, 21.820],
-  ["M9", 823.908, 121.820],
-  ["M9", 813.908, 121.820],
-  ["M9", 873.908, 71.820],
-  ["M9", 863.908, 71.820],
-  ["M9", 923.908, 21.820],
-  ["M9", 913.908, 21.820],
-  ["M9", 923.908, 121.820],
-  ["M9", 913.908, 121.820],
-  ["M9", 973.908, 71.820],
-  ["M9", 963.908, 71.820],
-  ["M9", 1023.908, 21.820],
-  ["M9", 1013.908, 21.820],
-  ["M9", 1023.908, 121.820],
-  ["M9", 1013.908, 121.820],
-  ["M9", 1073.908, 71.820],
-  ["M9", 1063.908, 71.820],
-  ["M9", 1123.908, 21.820],
-  ["M9", 1113.908, 21.820],
-  ["M9", 1123.908, 121.820],
-  ["M9", 1113.908, 121.820],
-  ["M9", 1173.908, 71.820],
-  ["M9", 1163.908, 71.820],
+  ["M9", 40.268, 20.740],
+  ["M9", 30.268, 20.740],
+  ["M9", 40.268, 120.740],
+  ["M9", 30.268, 120.740],
+  ["M9", 90.268, 70.740],
+  ["M9", 80.268, 70.740],
+  ["M9", 140.268, 20.740],
+  ["M9", 130.268, 20.740],
+  ["M9", 140.268, 120.740],
+  ["M9", 130.268, 120.740],
+  ["M9", 190.268, 70.740],
+  ["M9", 180.268, 70.740],
+  ["M9", 240.268, 20.740],
+  ["M9", 230.268, 20.740],
+  ["M9", 240.268, 120.740],
+  ["M9", 230.268, 120.740],
+  ["M9", 290.268, 70.740],
+  ["M9", 280.268, 70.740],
+  ["M9", 340.268, 20.740],
+  ["M9", 330.268, 20.740],
+  ["M9", 340.268, 120.740],
+  ["M9", 330.268, 120.740],
+  ["M9", 390.268, 70.740],
+  ["M9", 380.268, 70.740],
+  ["M9", 440.268, 20.740],
+  ["M9", 430.268, 20.740],
+  ["M9", 440.268, 120.740],
+  ["M9", 430.268, 120.740],
+  ["M9", 490.268, 70.740],
+  ["M9", 480.268, 70.740],
+  ["M9", 540.268, 20.740],
+  ["M9", 530.268, 20.740],
+  ["M9", 540.268, 120.740],
+  ["M9", 530.268, 120.740],
+  ["M9", 590.268, 70.740],
+  ["M9", 580.268, 70.740],
+  ["M9", 640.268, 20.740],
+  ["M9", 630.268, 20.740],
+  ["M9", 640.268, 120.740],
+  ["M9", 630.268, 120.740],
+  ["M9", 690.268, 70.740],
+  ["M9", 680.268, 70.740],
+  ["M9", 740.268, 20.740],
+  ["M9", 730.268, 20.740],
+  ["M9", 740.268, 120.740],
+  ["M9", 730.268, 120.740],
+  ["M9", 790.268, 70.740],
+  ["M9", 780.268, 70.740],
+  ["M9", 840.268, 20.740],
+  ["M9", 830.268, 20.740],
+  ["M9", 840.268, 120.740],
+  ["M9", 830.268, 120.740],
+  ["M9", 890.268, 70.740],
+  ["M9", 880.268, 70.740],
+  ["M9", 940.268, 20.740],
+  ["M9", 930.268, 20.740],
+  ["M9", 940.268, 120.740],
+  ["M9", 930.268, 120.740],
+  ["M9", 990.268, 70.740],
+  ["M9", 980.268, 70.740],
+  ["M9", 1040.268, 20.740],
+  ["M9", 1030.268, 20.740],
+  ["M9", 1040.268, 120.740],
+  ["M9", 1030.268, 120.740],
+  ["M9", 1090.268, 70.740],
+  ["M9", 1080.268, 70.740],
+  ["M9", 1140.268, 20.740],
+  ["M9", 1130.268, 20.740],
+  ["M9", 1140.268, 120.740],
+  ["M9", 1130.268, 120.740],
 ]
 sources.VSS = [
-  ["M9", 18.908, 71.820],
-  ["M9", 8.908, 71.820],
-  ["M9", 68.908, 21.820],
-  ["M9", 58.908, 21.820],
-  ["M9", 68.908, 121.820],
-  ["M9", 58.908, 121.820],
-  ["M9", 118.908, 71.820],
-  ["M9", 108.908, 71.820],
-  ["M9", 168.908, 21.820],
-  ["M9", 158.908, 21.820],
-  ["M9", 168.908, 121.820],
-  ["M9", 158.908, 121.820],
-  ["M9", 218.908, 71.820],
-  ["M9", 208.908, 71.820],
-  ["M9", 268.908, 21.820],
-  ["M9", 258.908, 21.820],
-  ["M9", 268.908, 121.820],
-  ["M9", 258.908, 121.820],
-  ["M9", 318.908, 71.820],
-  ["M9", 308.908, 71.820],
-  ["M9", 368.908, 21.820],
-  ["M9", 358.908, 21.820],
-  ["M9", 368.908, 121.820],
-  ["M9", 358.908, 121.820],
-  ["M9", 418.908, 71.820],
-  ["M9", 408.908, 71.820],
-  ["M9", 468.908, 21.820],
-  ["M9", 458.908, 21.820],
-  ["M9", 468.908, 121.820],
-  ["M9", 458.908, 121.820],
-  ["M9", 518.908, 71.820],
-  ["M9", 508.908, 71.820],
-  ["M9", 568.908, 21.820],
-  ["M9", 558.908, 21.820],
-  ["M9", 568.908, 121.820],
-  ["M9", 558.908, 121.820],
-  ["M9", 618.908, 71.820],
-  ["M9", 608.908, 71.820],
-  ["M9", 668.908, 21.820],
-  ["M9", 658.908, 21.820],
-  ["M9", 668.908, 121.820],
-  ["M9", 658.908, 121.820],
-  ["M9", 718.908, 71.820],
-  ["M9", 708.908, 71.820],
-  ["M9", 768.908, 21.820],
-  ["M9", 758.908, 21.820],
-  ["M9", 768.908, 121.820],
-  ["M9", 758.908, 121.820],
-  ["M9", 818.908, 71.820],
-  ["M9", 808.908, 71.820],
-  ["M9", 868.908, 21.820],
-  ["M9", 858.908, 21.820],
-  ["M9", 868.908, 121.820],
-  ["M9", 858.908, 121.820],
-  ["M9", 918.908, 71.820],
-  ["M9", 908.908, 71.820],
-  ["M9", 968.908, 21.820],
-  ["M9", 958.908, 21.820],
-  ["M9", 968.908, 121.820],
-  ["M9", 958.908, 121.820],
-  ["M9", 1018.908, 71.820],
-  ["M9", 1008.908, 71.820],
-  ["M9", 1068.908, 21.820],
-  ["M9", 1058.908, 21.820],
-  ["M9", 1068.908, 121.820],
-  ["M9", 1058.908, 121.820],
-  ["M9", 1118.908, 71.820],
-  ["M9", 1108.908, 71.820],
-  ["M9", 1168.908, 21.820],
-  ["M9", 1158.908, 21.820],
-  ["M9", 1168.908, 121.820],
-  ["M9", 1158.908, 121.820],
+  ["M9", 35.268, 70.740],
+  ["M9", 25.268, 70.740],
+  ["M9", 85.268, 20.740],
+  ["M9", 75.268, 20.740],
+  ["M9", 85.268, 120.740],
+  ["M9", 75.268, 120.740],
+  ["M9", 135.268, 70.740],
+  ["M9", 125.268, 70.740],
+  ["M9", 185.268, 20.740],
+  ["M9", 175.268, 20.740],
+  ["M9", 185.268, 120.740],
+  ["M9", 175.268, 120.740],
+  ["M9", 235.268, 70.740],
+  ["M9", 225.268, 70.740],
+  ["M9", 285.268, 20.740],
+  ["M9", 275.268, 20.740],
+  ["M9", 285.268, 120.740],
+  ["M9", 275.268, 120.740],
+  ["M9", 335.268, 70.740],
+  ["M9", 325.268, 70.740],
+  ["M9", 385.268, 20.740],
+  ["M9", 375.268, 20.740],
+  ["M9", 385.268, 120.740],
+  ["M9", 375.268, 120.740],
+  ["M9", 435.268, 70.740],
+  ["M9", 425.268, 70.740],
+  ["M9", 485.268, 20.740],
+  ["M9", 475.268, 20.740],
+  ["M9", 485.268, 120.740],
+  ["M9", 475.268, 120.740],
+  ["M9", 535.268, 70.740],
+  ["M9", 525.268, 70.740],
+  ["M9", 585.268, 20.740],
+  ["M9", 575.268, 20.740],
+  ["M9", 585.268, 120.740],
+  ["M9", 575.268, 120.740],
+  ["M9", 635.268, 70.740],
+  ["M9", 625.268, 70.740],
+  ["M9", 685.268, 20.740],
+  ["M9", 675.268, 20.740],
+  ["M9", 685.268, 120.740],
+  ["M9", 675.268, 120.740],
+  ["M9", 735.268, 70.740],
+  ["M9", 725.268, 70.740],
+  ["M9", 785.268, 20.740],
+  ["M9", 775.268, 20.740],
+  ["M9", 785.268, 120.740],
+  ["M9", 775.268, 120.740],
+  ["M9", 835.268, 70.740],
+  ["M9", 825.268, 70.740],
+  ["M9", 885.268, 20.740],
+  ["M9", 875.268, 20.740],
+  ["M9", 885.268, 120.740],
+  ["M9", 875.268, 120.740],
+  ["M9", 935.268, 70.740],
+  ["M9", 925.268, 70.740],
+  ["M9", 985.268, 20.740],
+  ["M9", 975.268, 20.740],
+  ["M9", 985.268, 120.740],
+  ["M9", 975.268, 120.740],
+  ["M9", 1035.268, 70.740],
+  ["M9", 1025.268, 70.740],
+  ["M9", 1085.268, 20.740],
+  ["M9", 1075.268, 20.740],
+  ["M9", 1085.268, 120.740],
+  ["M9", 1075.268, 120.740],
+  ["M9", 1135.268, 70.740],
+  ["M9", 1125.268, 70.740],
 ]
