@@ -21,7 +21,19 @@ module reset_sync (
     end
   end
 
+  logic functional_mode;
+
+  assign functional_mode = ~test_mode;
+
   // Bypass the flops in test mode so that the scan controller drives reset directly during capture.
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // The bypass is a kit cell so that synthesis can't merge it into the logic
+  // that the reset drives, where the raw reset would then reach every register.
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (rst_out_n)
+  );
 
 endmodule
