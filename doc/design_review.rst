@@ -334,9 +334,8 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
      - moderate
      - Ring port budgets of 535 ps outside and 435 ps inside the partition.
        The top's other ring registers stay in group 0.
-     - The partition constraints still give 510 ps, derived with 30 ps of
-       skew only: open. Flat timing of every ring hop at SS with OCV:
-       pending, the top's SPEF is not built.
+     - The partition constraints give 535 ps. Flat timing of every ring hop
+       at SS with OCV: the project's flat timing script.
    * - R2-8
      - A report registered in the cycle ``wr_ready`` rises, at the end of a
        replay, was not specified, and it meets a write accepted at the same

@@ -57,33 +57,34 @@ PHY and controller
 
 N is the pseudo-channel (0 or 1). Every port in this table is clocked by
 ``core_clk``. The top's budgets are the specification's. The partition's add
-40 ps for the top's port buffer and wire and 30 ps for the offset of the top's
-mean clock arrival.
+40 ps for the top's wire and 70 ps for OCV between the top's clock branches
+(see :doc:`plan`, "Read-path budget"). The partition's inputs also take data
+70 ps before its mean clock arrival.
 
 ========================= ===== ===== ============== =====================================================
 port (partition name)     dir   width budget         meaning
                                       top / part.
 ========================= ===== ===== ============== =====================================================
-``phy_pN_wrdata_en``      out   1     350 / 420 ps   a write transfer is on the PHY port this cycle
-``phy_pN_wrdata``         out   256   350 / 420 ps   write data, valid with ``wrdata_en``
-``phy_pN_wrecc``          out   24    350 / 420 ps   check symbols, valid with ``wrdata_en``
-``phy_pN_wrptr``          out   6     350 / 420 ps   retry slot of this transfer
-``phy_pN_wrreplay``       out   1     350 / 420 ps   the transfer is a replay
-``phy_pN_wrerr``          in    1     350 / 420 ps   link check failure report, one cycle per report
-``phy_pN_wrerr_ptr``      in    6     350 / 420 ps   slot named by the report, valid with ``wrerr``
-``phy_pN_rddata_valid``   in    1     350 / 420 ps   a read burst is on the PHY port this cycle
-``phy_pN_rddata``         in    256   350 / 420 ps   read data, valid with ``rddata_valid``
-``phy_pN_rdecc``          in    24    350 / 420 ps   read check symbols, valid with ``rddata_valid``
-``phy_pN_rdsev``          in    2     350 / 420 ps   stack severity, valid with ``rddata_valid``
-``ctl_pN_wr_valid``       in    1     500 / 570 ps   a write is offered
-``ctl_pN_wr_ready``       out   1     500 / 570 ps   a write is taken at an edge with ``wr_valid`` high
-``ctl_pN_wr_data``        in    256   500 / 570 ps   write data
-``ctl_pN_wr_poison``      in    1     500 / 570 ps   send this write as the poison codeword
-``ctl_pN_wr_retry``       out   1     500 / 570 ps   a link recovery is pending or running
-``ctl_pN_rd_valid``       out   1     500 / 570 ps   a read is returned this cycle
-``ctl_pN_rd_ready``       in    1     500 / 570 ps   the controller takes the read
-``ctl_pN_rd_data``        out   256   500 / 570 ps   read data, valid with ``rd_valid``
-``ctl_pN_rd_status``      out   2     500 / 570 ps   00 data, 01 corrected, 10 poisoned
+``phy_pN_wrdata_en``      out   1     350 / 460 ps   a write transfer is on the PHY port this cycle
+``phy_pN_wrdata``         out   256   350 / 460 ps   write data, valid with ``wrdata_en``
+``phy_pN_wrecc``          out   24    350 / 460 ps   check symbols, valid with ``wrdata_en``
+``phy_pN_wrptr``          out   6     350 / 460 ps   retry slot of this transfer
+``phy_pN_wrreplay``       out   1     350 / 460 ps   the transfer is a replay
+``phy_pN_wrerr``          in    1     350 / 460 ps   link check failure report, one cycle per report
+``phy_pN_wrerr_ptr``      in    6     350 / 460 ps   slot named by the report, valid with ``wrerr``
+``phy_pN_rddata_valid``   in    1     350 / 460 ps   a read burst is on the PHY port this cycle
+``phy_pN_rddata``         in    256   350 / 460 ps   read data, valid with ``rddata_valid``
+``phy_pN_rdecc``          in    24    350 / 460 ps   read check symbols, valid with ``rddata_valid``
+``phy_pN_rdsev``          in    2     350 / 460 ps   stack severity, valid with ``rddata_valid``
+``ctl_pN_wr_valid``       in    1     500 / 610 ps   a write is offered
+``ctl_pN_wr_ready``       out   1     500 / 610 ps   a write is taken at an edge with ``wr_valid`` high
+``ctl_pN_wr_data``        in    256   500 / 610 ps   write data
+``ctl_pN_wr_poison``      in    1     500 / 610 ps   send this write as the poison codeword
+``ctl_pN_wr_retry``       out   1     500 / 610 ps   a link recovery is pending or running
+``ctl_pN_rd_valid``       out   1     500 / 610 ps   a read is returned this cycle
+``ctl_pN_rd_ready``       in    1     500 / 610 ps   the controller takes the read
+``ctl_pN_rd_data``        out   256   500 / 610 ps   read data, valid with ``rd_valid``
+``ctl_pN_rd_status``      out   2     500 / 610 ps   00 data, 01 corrected, 10 poisoned
 ========================= ===== ===== ============== =====================================================
 
 The bit order of the data and check buses follows the line-to-symbol map in

@@ -878,10 +878,20 @@ Read-path budget
 ~~~~~~~~~~~~~~~~
 
 Every stage has the 1.0 ns period less 30 ps of uncertainty, at SS with 5%
-OCV. The top adds no register on the PHY and controller paths, only its port
-buffer and a few um of wire, about 40 ps at SS. Another 30 ps covers the
-offset between the top's mean clock arrival and a partition's registers. The
-partition's port budgets are therefore the top's plus 70 ps.
+OCV. The top adds no register on the PHY and controller paths, only a few um
+of wire to its port, about 40 ps at SS. The top times these ports from its
+own register nearest the mean clock arrival, which hangs on another branch of
+the clock tree than the partition's clock pin. The two branches share only
+the root, and 5% OCV on about 0.6 ns of each costs about 70 ps, which the
+first top layout measured (63 ps of setup on ``rd_ready``). The partition's
+port budgets are therefore the top's plus 110 ps.
+
+The same OCV works against hold at the inputs. The first top layout missed
+hold by 70 ps at SS and 56 ps at FF on the PHY and controller inputs, with the
+partition taking data at its mean clock arrival. So the partition's inputs
+take data 70 ps before its mean clock arrival, and its hold repair pads them
+with delay cells. The outputs kept 25 ps or more at the top and need no such
+margin.
 
 A ring hop runs between registers in neighbouring partitions, over 10 um of
 wire with 30 ps of skew between neighbours. A hop from partition 2g + 1 to
@@ -897,9 +907,9 @@ so a ring port has 535 ps outside it.
 path                       outside the  inside the partition
                            partition
 ========================== ============ ==========================================
-PHY pin to input register  420 ps       1,000 - 420 - 30 = 550 ps
-output register to PHY pin 420 ps       550 ps
-controller pins            570 ps       400 ps each way
+PHY pin to input register  460 ps       1,000 - 460 - 30 = 510 ps
+output register to PHY pin 460 ps       510 ps
+controller pins            610 ps       360 ps each way
 ring pins                  535 ps       435 ps each way
 syndrome to corrected                   970 ps for the locator and correction
                                         across the full width
