@@ -46,7 +46,7 @@ endef
         check-flat-timing check-ir \
         check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
         check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
-        check-mbist-fault-stettler_ecc
+        check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault
 
 project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
                 check-utilization-ecc_channel check-channels-stettler_ecc \
@@ -55,7 +55,7 @@ project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_ch
 
 project-check-faults: check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
                       check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
-                      check-mbist-fault-stettler_ecc
+                      check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault
 
 # SLVT share
 check-slvt-ecc_channel:
@@ -159,19 +159,55 @@ check-mbist-fault-stettler_ecc:
 	    $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(MBIST_DIR)/obj/bench $(SIM_RANDOM) +stuck_sram,u_chan3: fail bits 00100)
 
 # Flat timing of the routed levels, with core skew and the shift stagger
+# Each mode and corner is timed in a session of its own, because one session
+# with several corners mixes the latencies of the generated clocks. The
+# parasitics are the final stage's, so an earlier latest stage fails.
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift capture mbist
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
-FLAT_PARTITION_NETLIST ?= $(ECC_DIR)/final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff/stettler_ecc_%s.spef
-FLAT_PARTITION_SPEF ?= $(ECC_DIR)/handoff/ecc_channel_%s.spef
-check-flat-timing:
-	$(call project_check,flat-timing,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ECC_MACRO_LIBS)" FLAT_THREADS=$(PROJECT_SIM_THREADS) \
-	  FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" FLAT_SDC_DIR=$(ROOT)/constraints/stettler_ecc \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-	  $(PNR_RUN) scripts/check_flat_timing.tcl)
+FLAT_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+FLAT_PARTITION_NETLIST ?= $(ECC_CHECK_NETLIST)
+FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff/stettler_ecc_%.spef
+FLAT_PARTITION_SPEF ?= $(ECC_DIR)/handoff/ecc_channel_%.spef
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ECC_MACRO_LIBS)" FLAT_THREADS=$(PROJECT_SIM_THREADS) \
+           FLAT_SDC_DIR=$(ROOT)/constraints/stettler_ecc
+
+# $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,TOP NETLIST)
+flat_session = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_TOP_NETLIST=$(or $(5),$(FLAT_TOP_NETLIST)) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF=$(or $(3),$(subst %,$(2),$(FLAT_TOP_SPEF))) \
+  FLAT_PARTITION_SPEF=$(or $(4),$(subst %,$(2),$(FLAT_PARTITION_SPEF))) \
+  $(PNR_RUN) scripts/check_flat_timing.tcl
+
+.PHONY: $(FLAT_RUNS)
+$(FLAT_RUNS): flat-%:
+	$(eval mode := $(word 1,$(subst -, ,$*)))
+	$(eval corner := $(word 2,$(subst -, ,$*)))
+	$(call project_check,flat-$*,$(call flat_session,$(mode),$(corner)),keep)
+
+check-flat-timing: $(FLAT_RUNS)
+	$(call project_check,flat-timing,$(PYTHON) scripts/check_parts.py --name "flat timing" \
+	  $(foreach run,$(FLAT_RUNS),$(PROJECT_CHECK_DIR)/$(run).txt))
+
+# The copy of the top's parasitics loads the ring hop from u_chan4 to u_chan5
+# with 400 times its capacitance, a path that only the flat timing sees whole.
+FLAT_FAULT_DIR = $(PROJECT_CHECK_DIR)/faults
+check-flat-timing-fault:
+	@mkdir -p $(FLAT_FAULT_DIR)
+	$(call planted_check,flat-timing-fault,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(subst %,SS,$(FLAT_TOP_SPEF)) $(FLAT_FAULT_DIR)/flat_SS.spef \
+	    spef --net-of u_chan4/cmd_out_valid --netlist $(FLAT_TOP_NETLIST) --factor 400 && \
+	  $(call flat_session,func,SS,$(FLAT_FAULT_DIR)/flat_SS.spef),flat setup func SS)
+
+# The copy of the top's netlist makes group 1's delay step three plain
+# buffers, so group 1's edge comes about 150 ps early.
+check-stagger-fault:
+	@mkdir -p $(FLAT_FAULT_DIR)
+	$(call planted_check,stagger-fault,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(FLAT_TOP_NETLIST) $(FLAT_FAULT_DIR)/stagger.v \
+	    netlist --instance 'u_stagger.u_delay_g1_s0.u_buffer_*' --master BUFx2_ASAP7_75t_R && \
+	  touch -r $(subst %,SS,$(FLAT_TOP_SPEF)) -d '-1 second' $(FLAT_FAULT_DIR)/stagger.v && \
+	  $(call flat_session,shift,SS,,,$(FLAT_FAULT_DIR)/stagger.v),stagger 0 to 1)
 
 # Static IR drop of both levels at 1.25 times workload power and in shift
 # The activity comes from the bench's sustained workload and from a shift

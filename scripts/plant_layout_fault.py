@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Plant a layout fault in a copy of a DEF file."""
+"""Plant a fault in a copy of a layout, netlist or parasitics file."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -42,6 +43,75 @@ def move_instance(body, args):
     return body[:match.start(2)] + str(x) + body[match.end(2):], 0
 
 
+# Find the net on a pin of an instance in a netlist, given as INSTANCE/PIN
+def net_of(netlist, pin_path):
+    instance, pin = pin_path.rsplit("/", 1)
+    with open(netlist) as handle:
+        text = handle.read()
+    head = re.search(rf"^\s*\S+\s+\\?{re.escape(instance)}\s*\(", text, re.M)
+    if not head:
+        sys.exit(f"plant: no instance {instance} in {netlist}")
+    end = text.index(");", head.end())
+    connection = re.search(rf"\.{re.escape(pin)}\s*\(\s*(\\\S+\s|[^\s)]+)\s*\)", text[head.end():end])
+    if not connection:
+        sys.exit(f"plant: no connection on {pin_path}")
+    return connection.group(1).strip().lstrip("\\")
+
+
+# Scale every capacitance of one net of a SPEF file
+def scale_net(text, args):
+    net = args.net or net_of(args.netlist, args.net_of)
+    spef_name = re.sub(r"([\[\]./$])", r"\\\1", net)
+    index = re.search(rf"^(\*\d+) {re.escape(spef_name)}$", text, re.M)
+    key = index.group(1) if index else spef_name
+    section = re.search(rf"^\*D_NET {re.escape(key)} (\S+)\n(.*?)^\*END$", text, re.M | re.S)
+    if not section:
+        sys.exit(f"plant: no net {net} in the parasitics")
+    body = section.group(2)
+    caps = re.search(r"^\*CAP\n(.*?)(?=^\*RES)", body, re.M | re.S)
+    lines = []
+    for line in caps.group(1).splitlines(keepends=True):
+        fields = line.split()
+        if fields:
+            fields[-1] = f"{float(fields[-1]) * args.factor:.6g}"
+            line = " ".join(fields) + "\n"
+        lines.append(line)
+    body = body[:caps.start(1)] + "".join(lines) + body[caps.end(1):]
+    total = float(section.group(1)) * args.factor
+    print(f"plant: net {net} ({key}) loaded with {args.factor:g} times its capacitance, {total:.4g} pF")
+    return text[:section.start()] + f"*D_NET {key} {total:.6g}\n" + body + text[section.end(2):]
+
+
+# Give instances of a netlist another master with the same pins
+def swap_masters(text, args):
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        if not fnmatch.fnmatchcase(match.group(3), args.instance):
+            return match.group(0)
+        count += 1
+        return f"{match.group(1)}{args.master}{match.group(2)}"
+
+    text = re.sub(r"^(\s*)\S+_ASAP7_75t_\w+(\s+\\?(\S+)\s+\()", swap, text, flags=re.M)
+    if count == 0:
+        sys.exit(f"plant: no instance matches {args.instance}")
+    print(f"plant: {count} instances matching {args.instance} made {args.master}")
+    return text
+
+
+# Drop the feed points of one rail east of a place from a bump list
+def drop_sources(text, args):
+    block = re.search(rf"^sources\.{args.rail} = \[\n(.*?)^\]", text, re.M | re.S)
+    if not block:
+        sys.exit(f"plant: no {args.rail} sources")
+    kept = [line for line in block.group(1).splitlines(keepends=True)
+            if float(re.search(r"\[\"\w+\", ([-0-9.]+),", line).group(1)) < args.below_x]
+    print(f"plant: {len(kept)} of {len(block.group(1).splitlines())} {args.rail} feed points kept, "
+          f"those west of x {args.below_x:g} um")
+    return text[:block.start(1)] + "".join(kept) + text[block.end(1):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -61,11 +131,31 @@ def main():
     move.add_argument("--instance", required=True)
     move.add_argument("--dx", type=int, required=True)
     move.set_defaults(plant=move_instance)
+    spef = commands.add_parser("spef")
+    spef.add_argument("--net")
+    spef.add_argument("--net-of", help="INSTANCE/PIN whose net is loaded, found in --netlist")
+    spef.add_argument("--netlist")
+    spef.add_argument("--factor", type=float, required=True)
+    spef.set_defaults(rewrite=scale_net)
+    netlist = commands.add_parser("netlist")
+    netlist.add_argument("--instance", required=True, help="instance name or pattern")
+    netlist.add_argument("--master", required=True)
+    netlist.set_defaults(rewrite=swap_masters)
+    sources = commands.add_parser("sources")
+    sources.add_argument("--rail", required=True)
+    sources.add_argument("--below-x", type=float, required=True)
+    sources.set_defaults(rewrite=drop_sources)
     args = parser.parse_args()
-
-    # Rewrite the components and their count
     with open(args.source) as handle:
         text = handle.read()
+
+    # Rewrite a netlist or parasitics file as a whole
+    if hasattr(args, "rewrite"):
+        with open(args.target, "w") as handle:
+            handle.write(args.rewrite(text, args))
+        return
+
+    # Rewrite the components and their count
     head, count, body, tail = split_components(text)
     body, added = args.plant(body, args)
     with open(args.target, "w") as handle:
