@@ -1,10 +1,14 @@
 include = "signoff/ecc_channel.limits.toml"
 design = "designs/ecc_channel.json"
 
+# The build folder can be named on the command line (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ecc_channel/synth.v"
-def = "build/ecc_channel/final.def"
-gds = "build/ecc_channel/final.gds"
+synth = "$build/ecc_channel/synth.v"
+def = "$build/ecc_channel/final.def"
+gds = "$build/ecc_channel/final.gds"
 
 # Modes, func first as the main one
 [[mode]]
@@ -24,20 +28,26 @@ name = "mbist"
 sdc = ["constraints/ecc_channel/mbist.sdc"]
 
 # Port budgets, derived from the top's in the constraints
+# The PHY data inputs and the controller's write data take data 70 ps early,
+# wr_valid and rd_ready 45 ps, for the top's OCV between clock branches.
+[[timing.port]]
+name = ["ctl_p*_wr_valid", "ctl_p*_rd_ready"]
+input_ns = [-0.045, 0.61]
+
 [[timing.port]]
 name = ["phy_*"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+input_ns = [-0.07, 0.46]
+output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = ["ctl_*"]
-input_ns = [0.0, 0.57]
-output_ns = [0.0, 0.57]
+input_ns = [-0.07, 0.61]
+output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = ["cmd_*", "rsp_*", "chan_id"]
-input_ns = [0.0, 0.51]
-output_ns = [0.0, 0.51]
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
 
 [[timing.port]]
 name = ["scan_*"]

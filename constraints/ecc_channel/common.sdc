@@ -46,9 +46,14 @@ set_output_delay {*}$outside -min 0 $controller_outputs
 # The same 70 ps of OCV works against hold at the inputs, because the top
 # times them from a register that is clocked over another branch. The first
 # top layout missed hold there by 70 ps at SS and 56 ps at FF, so the inputs
-# take data up to 70 ps before the mean clock arrival. The outputs kept
-# 25 ps or more at the top and need no such margin.
-set_input_delay {*}$outside -min -70 [concat $phy_inputs $controller_inputs]
+# take data up to 70 ps before the mean clock arrival. wr_valid and rd_ready
+# pass logic before their first register, and missed by 39 ps at most, so
+# they take 45 ps, which keeps the padding off their setup paths. The
+# outputs kept 25 ps or more at the top and need no such margin.
+set handshake_inputs [get_ports {ctl_p*_wr_valid ctl_p*_rd_ready}]
+set early_inputs [concat [get_ports -filter "direction == input" phy_*] [get_ports {ctl_p*_wr_data* ctl_p*_wr_poison}]]
+set_input_delay {*}$outside -min -70 $early_inputs
+set_input_delay {*}$outside -min -45 $handshake_inputs
 
 # Ring ports
 # A hop runs from a register in one partition to a register in its neighbour

@@ -171,12 +171,12 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin
-# Free scan_en so that the shift paths into SE and SI get hold repair too
-unset_case_analysis [get_ports scan_en]
+# Repair hold with the two largest delay cells alone
+set_dont_use $hold_barred_cells
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
 set_dont_use $hold_delay_cells
-set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $hold_barred_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,6 +39,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: [llength $buffered] ports buffered"
 
+# Put a delay cell behind scan_en
+# Its first flops sit near the port and missed shift hold by 2 ps at FF, and
+# func mode, where scan_en is held, gives repair no sight of those paths. The
+# 40 ps at FF costs nothing against the 2.8 ns shift budget.
+set scan_enable_buffer [insert_buffer -buffer_cell $scan_enable_buffer_cell -net scan_en \
+  -buffer_name scan_enable_delay -net_name scan_enable_delayed]
+set_dont_touch $scan_enable_buffer
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
 # Repair slew, load and fanout, then buffer long wires
 # Case analysis holds test_mode and scan_en, which hides their slew from
 # repair while sign-off checks it in every mode, so it is lifted for this step.

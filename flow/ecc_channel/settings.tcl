@@ -52,6 +52,7 @@ set scan_balance_limit 0.10
 # Placement
 set placement_density 0.60
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set scan_enable_buffer_cell HB4xp67_ASAP7_75t_R
 
 # Clock tree
 # The SRAMs are clocked about 50 ps ahead of the registers, which covers their
@@ -67,19 +68,24 @@ set sram_tap_delay_guess 40.0
 set sram_tap_tries 40
 
 # Repair after the tree
-# Hold repair may use the delay cells, which give about three times a small
-# buffer's delay for 1.4 times its area. Most hold cells sit on the PHY and
-# controller inputs, which take data 70 ps early.
+# Hold repair uses the delay cells and no buffers. At FF HB4 gives 42 ps for
+# 0.102 um2 and BUFx2 21 ps for 0.073 um2, and most hold cells sit on the PHY
+# and controller inputs, which take data 70 ps early. With buffers too, hold
+# cells took 8.8% of cell area. The margin after the tree is 5 ps, since
+# repair on the routes adds its own.
 set cts_setup_margin 10
-set cts_hold_margin 10
+set cts_hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred_cells {BUF*_ASAP7_75t_*}
 
 # Routing and repair on routes
 # The vertical layers keep a smaller reserve. Their only overflow was one to
 # three tracks at the p0 data SRAM's pin-side corner on the south band, where
 # the replay data leaves the macro for the PHY registers. Detailed routing
-# closed that corner with no marker, and 40% of each layer is in use.
-set global_route_adjustments {M2-M6 0.20 M3 0.10 M5 0.10}
+# closed that corner with no marker, and 40% of each layer is in use. M4
+# keeps 15%, because the hold cells of the early PHY inputs overflowed one
+# track of it at the north edge of the south band with 38% of M4 in use.
+set global_route_adjustments {M2-M6 0.20 M3 0.10 M4 0.15 M5 0.10}
 set route_setup_margin 5
 set route_hold_margin 5
 set detailed_route_iterations 64
