@@ -39,6 +39,9 @@ module stettler_tb;
   localparam int WRITE_LATENCY = 3;
   localparam int APB_HANG_LIMIT = 5000;
   localparam int WORKLOAD_CYCLES = 2000;
+  localparam int LOG_READ_WAIT_LIMIT = 32;
+  localparam int MBIST_OPERATIONS = 2560;
+  localparam int MBIST_COMPARE_WAIT = 16;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -256,6 +259,7 @@ module stettler_tb;
   typedef struct {
     data_t data;
     bit poison;
+    int address;
   } write_item_t;
 
   typedef struct {
@@ -339,9 +343,50 @@ module stettler_tb;
   int receiver_errors [PCS];
   codeword_t stack_store [PCS][$];
   int reports_sent [PCS];
+  longint upset_write [PCS];
+  codeword_t upset_word [PCS];
+  bit upset_poisoned [PCS];
+  int poisoned_replays [PCS];
   int reports_accepted [PCS];
   int reports_fatal [PCS];
   int replay_transfers [PCS];
+
+  // Read ordering model: the controller's reads by address, and the stack's memory
+
+  localparam int ORDER_ADDRESSES = 8;
+
+  // A read command reaches the stack behind every write accepted before the cycle
+  // it was issued in, and the stack answers it four cycles after it has read its memory.
+  localparam int COMMAND_DELAY = 2;
+  localparam int STACK_READ_DELAY = 4;
+
+  typedef struct {
+    int address;
+    codeword_t expected;
+  } order_read_t;
+
+  typedef struct {
+    int address;
+    longint arrival;
+    bit sampled;
+    longint sample_cycle;
+    codeword_t word;
+  } stack_read_t;
+
+  bit ordering_on [PCS];
+  int order_read_rate [PCS];
+  int slot_address [PCS][SLOTS];
+  codeword_t controller_view [PCS][ORDER_ADDRESSES];
+  codeword_t stack_memory [PCS][ORDER_ADDRESSES];
+  order_read_t outstanding [PCS][$];
+  int reissue [PCS][$];
+  stack_read_t stack_reads [PCS][$];
+  int discard_left [PCS];
+  bit retry_registered [PCS];
+  int reads_kept [PCS];
+  int reads_discarded [PCS];
+  int reads_held [PCS];
+  int reads_answered_in_recovery [PCS];
 
   // Observations of the current cycle
 
@@ -435,8 +480,10 @@ module stettler_tb;
         slot_valid[p][slot] = 1'b0;
         replay_count[p][slot] = 0;
         transmissions[p][slot] = 0;
+        slot_address[p][slot] = -1;
       end
       epoch_first[p] = write_count[p];
+      upset_write[p] = -1;
       phase[p] = RECOVERY_IDLE;
       registered_report[p] = 1'b0;
       receiver[p].restart(write_count[p]);
@@ -512,25 +559,33 @@ module stettler_tb;
   function automatic void check_write_port(int p, longint n);
     phy_slot_t slot;
     int expected_slot;
+    codeword_t expected_word;
     slot = phy_ring[p][n & 3];
     if (slot.present && slot.cycle == n) begin
       expected_slot = slot_of(p, slot.write_number);
+
+      // A replay sends what the retry SRAMs hold, or the poison codeword when its parity fails.
+      expected_word = slot_word[p][expected_slot];
+      if (slot.replay && slot.write_number == upset_write[p])
+        expected_word = upset_word[p];
       if (wrdata_en[p] !== 1'b1) begin
         fail($sformatf("%s no PHY transfer, expected slot %0d replay %0b", describe(p), expected_slot, slot.replay));
       end else begin
         if (wrreplay[p] !== slot.replay || wrptr[p] !== 6'(expected_slot))
           fail($sformatf("%s PHY transfer slot %0d replay %b, expected slot %0d replay %b", describe(p), wrptr[p],
                          wrreplay[p], expected_slot, slot.replay));
-        if ({wrdata[p], wrecc[p]} !== slot_word[p][expected_slot])
+        if ({wrdata[p], wrecc[p]} !== expected_word)
           fail($sformatf("%s PHY transfer of slot %0d carries %h / %h, expected %h / %h", describe(p), expected_slot,
-                         wrdata[p], wrecc[p], slot_word[p][expected_slot].data, slot_word[p][expected_slot].ecc));
+                         wrdata[p], wrecc[p], expected_word.data, expected_word.ecc));
+        else if (slot.replay && slot.write_number == upset_write[p] && upset_poisoned[p])
+          poisoned_replays[p]++;
         if (!slot.replay) begin
           write_latency_max = write_latency_max > int'(n - slot_accept_cycle[p][expected_slot]) ?
                               write_latency_max : int'(n - slot_accept_cycle[p][expected_slot]);
         end else begin
           replay_transfers[p]++;
         end
-        take_transfer(p, n, slot.write_number, slot.replay, expected_slot);
+        take_transfer(p, n, slot.write_number, slot.replay, expected_slot, expected_word);
       end
     end else begin
       if (wrdata_en[p] !== 1'b0)
@@ -602,7 +657,7 @@ module stettler_tb;
 
   // The stack's side of each PHY transfer
 
-  function automatic void take_transfer(int p, longint n, longint write_number, bit replay, int slot);
+  function automatic void take_transfer(int p, longint n, longint write_number, bit replay, int slot, codeword_t word);
     int transmission;
     bit corrupted;
     bit abandon;
@@ -622,12 +677,21 @@ module stettler_tb;
       end
     end
 
-    // Fail a random transfer that the stack would store, and report it within 40 cycles.
+    // Fail a random transfer that the stack would store, and report it within 40 cycles. Where reads
+    // are checked by address, no write is failed a third time, because the stack would drop it.
     if (!corrupted && link_failure_rate[p] > 0 && !receiver[p].discarding && write_number == receiver[p].expected &&
-        random_below(1000) < link_failure_rate[p]) begin
+        !(ordering_on[p] && replay_count[p][slot] >= REPLAY_LIMIT) && random_below(1000) < link_failure_rate[p]) begin
       corrupted = 1'b1;
       abandon = replay_count[p][slot] >= REPLAY_LIMIT;
       order_report(p, n + random_below(40), slot);
+    end
+
+    // The stack's link check fails a replay that is not a codeword, such as one with a flipped check bit.
+    if (!corrupted && replay && !receiver[p].discarding && write_number == receiver[p].expected &&
+        code::decode(word).decode_class != DECODE_CLEAN) begin
+      corrupted = 1'b1;
+      abandon = replay_count[p][slot] >= REPLAY_LIMIT;
+      order_report(p, n + 2, slot);
     end
     expected_before = receiver[p].expected;
     receiver[p].receive(write_number, replay, corrupted);
@@ -638,9 +702,11 @@ module stettler_tb;
       fail($sformatf("%s stack: %s", describe(p), receiver[p].last_error));
     end
     if (!receiver[p].discarding && expected_before == write_number && receiver[p].expected == write_number + 1 && !corrupted) begin
-      stack_store[p].push_back(slot_word[p][slot]);
+      stack_store[p].push_back(word);
       if (stack_store[p].size() > 32)
         void'(stack_store[p].pop_front());
+      if (slot_address[p][slot] >= 0)
+        stack_memory[p][slot_address[p][slot]] = word;
     end
   endfunction
 
@@ -731,6 +797,7 @@ module stettler_tb;
     write_item_t item;
     item.data = random_data();
     item.poison = poison_rate[p] > 0 && random_below(1000) < poison_rate[p];
+    item.address = ordering_on[p] ? random_below(ORDER_ADDRESSES) : -1;
     return item;
   endfunction
 
@@ -808,6 +875,76 @@ module stettler_tb;
     end
   endfunction
 
+  // Controller and stack sides of the read ordering rules, once a cycle
+  function automatic void step_ordering(int p, longint n);
+    order_read_t read;
+    stack_read_t command;
+    read_item_t answer;
+    int address;
+
+    // Keep the read returned this cycle, or discard it if it was outstanding when wr_retry was registered high.
+    if (read_returned[p]) begin
+      if (outstanding[p].size() == 0) begin
+        fail($sformatf("%s read returned with no read outstanding", describe(p)));
+      end else begin
+        read = outstanding[p].pop_front();
+        if (discard_left[p] > 0) begin
+          discard_left[p]--;
+          reads_discarded[p]++;
+          reissue[p].push_back(read.address);
+        end else begin
+          reads_kept[p]++;
+          if (rd_data[p] !== read.expected.data)
+            fail($sformatf("%s read of address %0d keeps stale data %h, expected %h", describe(p), read.address,
+                           rd_data[p], read.expected.data));
+        end
+      end
+    end
+
+    // Issue a read while wr_retry is registered low, a discarded one first.
+    if (!retry_registered[p] && (reissue[p].size() > 0 || random_below(100) < order_read_rate[p])) begin
+      address = reissue[p].size() > 0 ? reissue[p].pop_front() : random_below(ORDER_ADDRESSES);
+      read.address = address;
+      read.expected = controller_view[p][address];
+      outstanding[p].push_back(read);
+      command.address = address;
+      command.arrival = n + COMMAND_DELAY;
+      command.sampled = 1'b0;
+      command.sample_cycle = 0;
+      command.word = '0;
+      stack_reads[p].push_back(command);
+    end
+
+    // Mark every outstanding read for discarding when wr_retry is registered high.
+    if (wr_retry[p] === 1'b1 && !retry_registered[p])
+      discard_left[p] = outstanding[p].size();
+    retry_registered[p] = wr_retry[p] === 1'b1;
+
+    // The stack reads its memory as a command arrives, but holds every command that arrives after a failed
+    // write until it has stored the write's replay.
+    foreach (stack_reads[p][index]) begin
+      if (stack_reads[p][index].arrival == n && receiver[p].discarding)
+        reads_held[p]++;
+      if (!stack_reads[p][index].sampled && stack_reads[p][index].arrival <= n && !receiver[p].discarding) begin
+        stack_reads[p][index].sampled = 1'b1;
+        stack_reads[p][index].sample_cycle = n;
+        stack_reads[p][index].word = stack_memory[p][stack_reads[p][index].address];
+      end
+    end
+
+    // Answer the oldest command at the PHY port.
+    if (stack_reads[p].size() > 0 && stack_reads[p][0].sampled && n >= stack_reads[p][0].sample_cycle + STACK_READ_DELAY) begin
+      command = stack_reads[p].pop_front();
+      answer.valid = 1'b1;
+      answer.word = command.word;
+      answer.sev = 2'b00;
+      answer.ready_low = 1'b0;
+      read_queue[p].push_back(answer);
+      if (phase[p] != RECOVERY_IDLE)
+        reads_answered_in_recovery[p]++;
+    end
+  endfunction
+
   function automatic void drive_core(longint n);
     if (core_reset_request && core_rst_n) begin
       core_rst_n = 1'b0;
@@ -817,8 +954,11 @@ module stettler_tb;
       core_rst_n = 1'b1;
       reset_release_cycle = n;
     end
-    for (int p = 0; p < PCS; p++)
+    for (int p = 0; p < PCS; p++) begin
+      if (ordering_on[p] && !in_reset(n))
+        step_ordering(p, n);
       drive_pseudo_channel(p, n);
+    end
     if (!workload_on && (n & 63) == 0)
       scan_in = {random32()[1:0], random32()};
   endfunction
@@ -919,6 +1059,11 @@ module stettler_tb;
         transfers[p]++;
     end
     record = judge_report(p, n, record, linked);
+
+    // The replay loaded into the PHY output register at this edge failed parity.
+    if (phy_ring[p][(n + 1) & 3].present && phy_ring[p][(n + 1) & 3].cycle == n + 1 && phy_ring[p][(n + 1) & 3].replay &&
+        phy_ring[p][(n + 1) & 3].write_number == upset_write[p] && upset_poisoned[p])
+      record.replay_parity = 1'b1;
     has_record = code::record_needed(record, log_corrected_en);
 
     // End a recovery whose last replay transfer is out.
@@ -936,6 +1081,9 @@ module stettler_tb;
       slot_write[p][slot] = write_number;
       slot_word[p][slot] = item.poison ? POISON_CODEWORD : encoded(item.data);
       slot_valid[p][slot] = 1'b1;
+      slot_address[p][slot] = item.address;
+      if (item.address >= 0)
+        controller_view[p][item.address] = slot_word[p][slot];
       replay_count[p][slot] = 0;
       transmissions[p][slot] = 0;
       slot_accept_cycle[p][slot] = n;
@@ -1030,6 +1178,15 @@ module stettler_tb;
       reports_accepted[p] = 0;
       reports_fatal[p] = 0;
       replay_transfers[p] = 0;
+      poisoned_replays[p] = 0;
+      ordering_on[p] = 1'b0;
+      order_read_rate[p] = 0;
+      discard_left[p] = 0;
+      retry_registered[p] = 1'b0;
+      reads_kept[p] = 0;
+      reads_discarded[p] = 0;
+      reads_held[p] = 0;
+      reads_answered_in_recovery[p] = 0;
       wrerr_ptr[p] = '0;
       rddata[p] = '0;
       rdecc[p] = '0;
@@ -1062,7 +1219,8 @@ module stettler_tb;
 
   function automatic bit traffic_idle();
     for (int p = 0; p < PCS; p++)
-      if (read_queue[p].size() > 0 || write_queue[p].size() > 0 || report_orders[p].size() > 0 || phase[p] != RECOVERY_IDLE)
+      if (read_queue[p].size() > 0 || write_queue[p].size() > 0 || report_orders[p].size() > 0 || phase[p] != RECOVERY_IDLE ||
+          outstanding[p].size() > 0 || stack_reads[p].size() > 0)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1088,6 +1246,7 @@ module stettler_tb;
       write_rate[p] = 0;
       ready_drop_rate[p] = 0;
       link_failure_rate[p] = 0;
+      order_read_rate[p] = 0;
     end
   endfunction
 
@@ -1202,6 +1361,8 @@ module stettler_tb;
   // Register and log access
 
   logic [63:0] entry_value;
+  int entry_waits;
+  int parity_records_read = 0;
   logic [31:0] log_status_value;
 
   task automatic select_log(int channel, int index);
@@ -1212,6 +1373,7 @@ module stettler_tb;
     select_log(channel, index);
     apb_fetch(ADDRESS_LOG_DATA_LO, -1, "LOG_DATA_LO read");
     entry_value[31:0] = apb_read_data;
+    entry_waits = apb_waits;
     apb_fetch(ADDRESS_LOG_DATA_HI, 0, "LOG_DATA_HI read");
     entry_value[63:32] = apb_read_data;
   endtask
@@ -1230,6 +1392,8 @@ module stettler_tb;
                      expected, care, log_cycle[channel][index]));
       return;
     end
+    if (seen.replay_parity)
+      parity_records_read++;
 
     // Timestamps follow the cycle counter, so the offset to the bench's cycle is constant.
     offset = seen.timestamp - 16'(log_cycle[channel][index]);
@@ -1497,6 +1661,7 @@ module stettler_tb;
     write_item_t item;
     item.data = data;
     item.poison = poison;
+    item.address = -1;
     write_queue[p].push_back(item);
   endfunction
 
@@ -1706,15 +1871,31 @@ module stettler_tb;
     end
     drain_traffic(20);
 
+    test_upsets();
+
+    $display("retry: reads by address on four pseudo-channels, answered by a stack that holds them after a failed write");
+    drain_traffic(10);
+    start_ordering();
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PCS; p++)
+        if (ordering_on[p]) begin
+          repeat (2 + round)
+            write_queue[p].push_back(random_write(p));
+          order_corruption(p, write_count[p] + 1 + round, 0, round % 3, 1'b0);
+        end
+      wait_cycles(60);
+    end
+
     $display("retry: random link failures with reports up to 40 cycles late on every pseudo-channel");
     for (int p = 0; p < PCS; p++) begin
-      write_rate[p] = 80;
+      write_rate[p] = ordering_on[p] ? 50 : 80;
       link_failure_rate[p] = 15;
-      error_mix[p] = p % 2;
+      error_mix[p] = ordering_on[p] ? 0 : p % 2;
     end
     wait_cycles(1500);
     stop_random_traffic();
     drain_traffic(60);
+    finish_ordering();
 
     $display("retry: checking delivery, counters and logs");
     check_delivery();
@@ -1727,6 +1908,136 @@ module stettler_tb;
       if (reports_sent[p] > 0)
         $display("  %s: %0d reports, %0d accepted, %0d refused, %0d replayed transfers", describe(p), reports_sent[p],
                  reports_accepted[p], reports_fatal[p], replay_transfers[p]);
+  endtask
+
+  // A bit flipped in a stored retry word must never reach the stack as data. A data or parity bit is caught by the
+  // parity check and replaced by the poison codeword, and a check bit fails the link check until the third
+  // report is refused.
+  task automatic upset_and_replay(int p, int kind);
+    longint first;
+    longint target;
+    int slot;
+    data_t data;
+    logic [3:0] parity;
+    logic [27:0] check_word;
+    int bit_index;
+    int count_before;
+    string what;
+
+    first = write_count[p];
+    data = random_data();
+    queue_writes(p, 3);
+    queue_write(p, data, 1'b0);
+    queue_writes(p, 6);
+    target = first + 3;
+    slot = slot_of(p, target);
+    for (int quarter = 0; quarter < 4; quarter++)
+      parity[quarter] = ^data[64 * quarter +: 64];
+    check_word = {parity, code::encode(data)};
+    upset_write[p] = target;
+    upset_word[p] = POISON_CODEWORD;
+    upset_poisoned[p] = 1'b1;
+    case (kind)
+      0: begin
+        bit_index = random_below(256);
+        what = $sformatf("data bit %0d", bit_index);
+        count_before = fakeram7_64x256_upset::count;
+        fakeram7_64x256_upset::address = 6'(slot);
+        fakeram7_64x256_upset::expected = data;
+        fakeram7_64x256_upset::bit_index = bit_index;
+        fakeram7_64x256_upset::armed = 1'b1;
+      end
+      default: begin
+        bit_index = kind == 1 ? 24 + random_below(4) : random_below(24);
+        what = kind == 1 ? "parity" : "check";
+        what = $sformatf("%s bit %0d", what, bit_index);
+        count_before = fakeram7_64x28_upset::count;
+        fakeram7_64x28_upset::address = 6'(slot);
+        fakeram7_64x28_upset::expected = check_word;
+        fakeram7_64x28_upset::bit_index = bit_index;
+        fakeram7_64x28_upset::armed = 1'b1;
+        if (kind == 2) begin
+          upset_word[p] = encoded(data);
+          upset_word[p].ecc[bit_index] = !upset_word[p].ecc[bit_index];
+          upset_poisoned[p] = 1'b0;
+        end
+      end
+    endcase
+    $display("  %s: %s of slot %0d flipped, then the write is reported", describe(p), what, slot);
+    order_corruption(p, target, 0, 30, 1'b0);
+    drain_traffic(20);
+
+    // The flip lands only in the macro that holds the word at the slot's address.
+    if (kind == 0 ? fakeram7_64x256_upset::armed : fakeram7_64x28_upset::armed) begin
+      fail($sformatf("%s no retry SRAM holds the word of slot %0d at address %0d", describe(p), slot, slot));
+      fakeram7_64x256_upset::armed = 1'b0;
+      fakeram7_64x28_upset::armed = 1'b0;
+    end else if ((kind == 0 ? fakeram7_64x256_upset::count : fakeram7_64x28_upset::count) != count_before + 1) begin
+      fail($sformatf("%s the flip in slot %0d landed more than once", describe(p), slot));
+    end
+  endtask
+
+  task automatic test_upsets();
+    int reads_before;
+    $display("retry: soft errors in retry SRAM words, a data bit on c1_p1, a parity bit on c2_p1, a check bit on c3_p1");
+    drain_traffic(10);
+    for (int channel = 1; channel <= 3; channel++)
+      check_new_log_entries(channel, -1);
+    reads_before = parity_records_read;
+    fork
+      upset_and_replay(3, 0);
+      upset_and_replay(5, 1);
+    join
+    upset_and_replay(7, 2);
+    drain_traffic(10);
+    for (int p = 3; p <= 7; p += 2) begin
+      if (poisoned_replays[p] != (p == 7 ? 0 : 1))
+        fail($sformatf("%s sent %0d poison codewords for the flipped slot, expected %0d", describe(p),
+                       poisoned_replays[p], p == 7 ? 0 : 1));
+      upset_write[p] = -1;
+    end
+    for (int channel = 1; channel <= 3; channel++)
+      check_new_log_entries(channel, -1);
+    if (parity_records_read - reads_before != 2)
+      fail($sformatf("the logs hold %0d replay_parity records, expected 2", parity_records_read - reads_before));
+  endtask
+
+  // Start reads by address on four pseudo-channels, with the controller's and the stack's copies of each
+  // address alike.
+  task automatic start_ordering();
+    codeword_t word;
+    for (int p = 1; p < PCS; p += 4)
+      read_rate[p] = 0;
+    wait_cycles(READ_LATENCY + 2);
+    for (int p = 1; p < PCS; p += 4) begin
+      for (int address = 0; address < ORDER_ADDRESSES; address++) begin
+        word = encoded(random_data());
+        controller_view[p][address] = word;
+        stack_memory[p][address] = word;
+      end
+      discard_left[p] = 0;
+      retry_registered[p] = wr_retry[p] === 1'b1;
+      order_read_rate[p] = 60;
+      ordering_on[p] = 1'b1;
+    end
+  endtask
+
+  task automatic finish_ordering();
+    int held;
+    int discarded;
+    held = 0;
+    discarded = 0;
+    for (int p = 0; p < PCS; p++) begin
+      if (!ordering_on[p])
+        continue;
+      $display("  %s: %0d reads kept, %0d discarded, %0d held by the stack, %0d answered during a recovery",
+               describe(p), reads_kept[p], reads_discarded[p], reads_held[p], reads_answered_in_recovery[p]);
+      held += reads_held[p];
+      discarded += reads_discarded[p];
+      ordering_on[p] = 1'b0;
+    end
+    if (held == 0 || discarded == 0)
+      fail("no read was held by the stack or discarded by the controller");
   endtask
 
   // Back-to-back error reads on both pseudo-channels of one channel, one record each per cycle.
@@ -1752,6 +2063,7 @@ module stettler_tb;
     longint stream_end;
     logic [63:0] expected_entry;
     int expected_index;
+    int idle_waits;
 
     $display("capture: %0d cycles of back-to-back records on both pseudo-channels of c3, no record lost", CAPTURE_DEPTH);
     for (int p = 0; p < PCS; p++)
@@ -1801,6 +2113,8 @@ module stettler_tb;
     check_new_log_entries(5, -1);
     expected_index = (log_pointer[5] - 1) & 255;
     expected_entry = log_expect[5][expected_index];
+    check_log_entry(5, expected_index);
+    idle_waits = entry_waits;
     for (int count = 0; count < 240; count++)
       queue_read(10, code::flip(encoded(random_data()), 10, 8'hFF), 2'b00, 1'b0);
     stream_end = cycle + 240;
@@ -1810,6 +2124,14 @@ module stettler_tb;
       fail("log readout did not finish inside the error stream");
     else
       $display("  readout finished %0d cycles before the stream ended", stream_end - cycle);
+
+    // With a record arriving every cycle the readout waits exactly its limit, which is 31 core cycles
+    // or 7.75 pclk cycles more than with none, give or take one pclk cycle for the handshakes.
+    $display("  readout took %0d pclk wait states with no record arriving and %0d in the stream", idle_waits, entry_waits);
+    if (4 * (entry_waits - idle_waits) < LOG_READ_WAIT_LIMIT - 1 - 4 ||
+        4 * (entry_waits - idle_waits) > LOG_READ_WAIT_LIMIT - 1 + 4)
+      fail($sformatf("readout in the stream waited %0d pclk cycles longer than with no record, expected %0d core cycles",
+                     entry_waits - idle_waits, LOG_READ_WAIT_LIMIT - 1));
     drain_traffic(30);
     stop_random_traffic();
     drain_traffic(30);
@@ -2054,11 +2376,14 @@ module stettler_tb;
       clear_log_model(channel);
   endfunction
 
+  longint mbist_start_cycle = 0;
+
   task automatic start_mbist();
     tap_instruction(IR_MBIST_START);
     tap_data_register(1, 64'h1, 1'b1);
     mbist_window = 1'b1;
     tap_cycle(1'b1, 1'b0);
+    mbist_start_cycle = cycle;
     tap_cycle(1'b0, 1'b0);
   endtask
 
@@ -2083,6 +2408,11 @@ module stettler_tb;
     if (apb_read_data[2:1] !== 2'b10)
       fail($sformatf("MBIST did not finish: STATUS %h", apb_read_data));
     $display("  MBIST done at core cycle %0d", cycle);
+
+    // March C- takes one core cycle for each of its operations, and the compares 16 more.
+    if (cycle - mbist_start_cycle < MBIST_OPERATIONS + MBIST_COMPARE_WAIT)
+      fail($sformatf("MBIST done %0d core cycles after its start, in fewer than its %0d operations", cycle - mbist_start_cycle,
+                     MBIST_OPERATIONS));
   endtask
 
   task automatic check_mbist_status(bit done);
@@ -2126,6 +2456,7 @@ module stettler_tb;
     tap_data_register(1, 64'h1, 1'b1);
     mbist_window = 1'b1;
     tap_cycle(1'b1, 1'b0);
+    mbist_start_cycle = cycle;
     $display("  MBIST started at core cycle %0d, c4_p0 recovery phase %s", cycle, phase[8].name());
     tap_cycle(1'b0, 1'b0);
     tap_instruction(IR_MBIST_START);

@@ -1,5 +1,15 @@
 // Behavioural model of fakeram7_64x28
 
+// Soft error for the testbench: the bench names an address, the word it
+// expects there and a bit, and the macro that holds that word flips the bit.
+package fakeram7_64x28_upset;
+  bit armed = 1'b0;
+  logic [5:0] address;
+  logic [27:0] expected;
+  int bit_index;
+  int count = 0;
+endpackage
+
 module fakeram7_64x28 (
   input  logic clk,
   input  logic ce_in,
@@ -12,13 +22,22 @@ module fakeram7_64x28 (
   logic [27:0] memory [64];
 
   // write or read one word per enabled edge
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin
         rd_out <= memory[addr_in];
       end
+    end
+
+    // flip the requested bit, unless the word is being rewritten
+    if (fakeram7_64x28_upset::armed && (memory[fakeram7_64x28_upset::address] === fakeram7_64x28_upset::expected)
+        && !(ce_in && we_in && (addr_in == fakeram7_64x28_upset::address))) begin
+      memory[fakeram7_64x28_upset::address][fakeram7_64x28_upset::bit_index] <=
+        !memory[fakeram7_64x28_upset::address][fakeram7_64x28_upset::bit_index];
+      fakeram7_64x28_upset::armed = 1'b0;
+      fakeram7_64x28_upset::count++;
     end
   end
 
