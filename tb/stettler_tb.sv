@@ -922,7 +922,7 @@ module stettler_tb;
 
     // The stack reads its memory as a command arrives, but holds every command that arrives after a failed
     // write until it has stored the write's replay.
-    foreach (stack_reads[p][index]) begin
+    for (int index = 0; index < stack_reads[p].size(); index++) begin
       if (stack_reads[p][index].arrival == n && receiver[p].discarding)
         reads_held[p]++;
       if (!stack_reads[p][index].sampled && stack_reads[p][index].arrival <= n && !receiver[p].discarding) begin
@@ -1872,6 +1872,7 @@ module stettler_tb;
     drain_traffic(20);
 
     test_upsets();
+    test_replay_limits();
 
     $display("retry: reads by address on four pseudo-channels, answered by a stack that holds them after a failed write");
     drain_traffic(10);
@@ -2000,6 +2001,62 @@ module stettler_tb;
       check_new_log_entries(channel, -1);
     if (parity_records_read - reads_before != 2)
       fail($sformatf("the logs hold %0d replay_parity records, expected 2", parity_records_read - reads_before));
+  endtask
+
+  // Wait for a number of transmissions of a slot, at most a given number of cycles.
+  task automatic wait_transmissions(int p, int slot, int count, int limit);
+    int waited;
+    waited = 0;
+    while (transmissions[p][slot] < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (transmissions[p][slot] < count)
+      fail($sformatf("%s slot %0d sent %0d times, expected %0d", describe(p), slot, transmissions[p][slot], count));
+  endtask
+
+  task automatic test_replay_limits();
+    longint first;
+    int older_slot;
+    int twice_slot;
+    int last_slot;
+    longint rise_cycle;
+
+    $display("retry: an older report during the second replay of a slot resends that slot a third time");
+    first = write_count[10];
+    queue_writes(10, 10);
+    older_slot = slot_of(10, first + 2);
+    twice_slot = slot_of(10, first + 5);
+    order_corruption(10, first + 5, 0, 0, 1'b0);
+    order_corruption(10, first + 5, 1, 0, 1'b0);
+    wait_transmissions(10, twice_slot, 3, 200);
+    order_report(10, cycle, older_slot);
+    drain_traffic(10);
+    if (transmissions[10][twice_slot] != 4)
+      fail($sformatf("%s slot %0d sent %0d times, expected 4", describe(10), twice_slot, transmissions[10][twice_slot]));
+
+    $display("retry: a report registered in the cycle wr_ready rises, with a write offered");
+    first = write_count[15];
+    queue_writes(15, 6);
+    last_slot = slot_of(15, first + 5);
+    order_corruption(15, first + 3, 0, 0, 1'b0);
+    wait_transmissions(15, last_slot, 1, 200);
+    queue_writes(15, 20);
+    for (int waited = 0; waited < 200 && phase[15] != RECOVERY_ENDING; waited++)
+      wait_cycles(1);
+    if (phase[15] != RECOVERY_ENDING) begin
+      fail("c7_p1 replay did not end");
+      return;
+    end
+
+    // The report reaches the PHY port with the last replay, so that it is registered as wr_ready rises.
+    rise_cycle = replay_end_cycle[15] + 1;
+    order_report(15, replay_end_cycle[15], slot_of(15, first + 3));
+    while (cycle <= rise_cycle + 1)
+      wait_cycles(1);
+    if (!accepted_at[15][rise_cycle & 3])
+      fail($sformatf("c7_p1 took no write in cycle %0d, when wr_ready rose with the report registered", rise_cycle));
+    drain_traffic(10);
   endtask
 
   // Start reads by address on four pseudo-channels, with the controller's and the stack's copies of each
