@@ -1107,6 +1107,9 @@ module stettler_tb;
     end
   endfunction
 
+  int parity_log_channel [$];
+  int parity_log_index [$];
+
   function automatic void log_record(int channel, record_t record, record_t care, longint n);
     int index;
     index = log_pointer[channel];
@@ -1116,6 +1119,10 @@ module stettler_tb;
     log_care[channel][index] = care;
     log_cycle[channel][index] = n;
     log_known[channel][index] = 1'b1;
+    if (record.replay_parity) begin
+      parity_log_channel.push_back(channel);
+      parity_log_index.push_back(index);
+    end
     log_pointer[channel] = (index + 1) & 255;
     if (log_pointer[channel] == 0)
       log_wrapped[channel] = 1'b1;
@@ -1914,112 +1921,121 @@ module stettler_tb;
   // A bit flipped in a stored retry word must never reach the stack as data. A data or parity bit is caught by the
   // parity check and replaced by the poison codeword, and a check bit fails the link check until the third
   // report is refused.
-  task automatic upset_and_replay(int p, int kind);
-    longint first;
+  localparam int UPSET_DATA = 0;
+  localparam int UPSET_PARITY = 1;
+  localparam int UPSET_CHECK = 2;
+
+  int upset_count_before [PCS];
+
+  // Queue ten writes, flip a bit of the fourth through its SRAM model, and report that write 30 cycles after it left.
+  function automatic void arm_upset(int p, int kind);
     longint target;
     int slot;
     data_t data;
     logic [3:0] parity;
-    logic [27:0] check_word;
     int bit_index;
-    int count_before;
-    string what;
 
-    first = write_count[p];
+    target = write_count[p] + 3;
+    slot = slot_of(p, target);
     data = random_data();
     queue_writes(p, 3);
     queue_write(p, data, 1'b0);
     queue_writes(p, 6);
-    target = first + 3;
-    slot = slot_of(p, target);
     for (int quarter = 0; quarter < 4; quarter++)
       parity[quarter] = ^data[64 * quarter +: 64];
-    check_word = {parity, code::encode(data)};
     upset_write[p] = target;
     upset_word[p] = POISON_CODEWORD;
     upset_poisoned[p] = 1'b1;
-    case (kind)
-      0: begin
-        bit_index = random_below(256);
-        what = $sformatf("data bit %0d", bit_index);
-        count_before = fakeram7_64x256_upset::count;
-        fakeram7_64x256_upset::address = 6'(slot);
-        fakeram7_64x256_upset::expected = data;
-        fakeram7_64x256_upset::bit_index = bit_index;
-        fakeram7_64x256_upset::armed = 1'b1;
+    poisoned_replays[p] = 0;
+    if (kind == UPSET_DATA) begin
+      bit_index = random_below(256);
+      upset_count_before[p] = fakeram7_64x256_upset::count[p];
+      fakeram7_64x256_upset::address[p] = 6'(slot);
+      fakeram7_64x256_upset::expected[p] = data;
+      fakeram7_64x256_upset::bit_index[p] = bit_index;
+      fakeram7_64x256_upset::armed[p] = 1'b1;
+    end else begin
+      bit_index = kind == UPSET_PARITY ? 24 + random_below(4) : random_below(24);
+      upset_count_before[p] = fakeram7_64x28_upset::count[p];
+      fakeram7_64x28_upset::address[p] = 6'(slot);
+      fakeram7_64x28_upset::expected[p] = {parity, code::encode(data)};
+      fakeram7_64x28_upset::bit_index[p] = bit_index;
+      fakeram7_64x28_upset::armed[p] = 1'b1;
+      if (kind == UPSET_CHECK) begin
+        upset_word[p] = encoded(data);
+        upset_word[p].ecc[bit_index] = !upset_word[p].ecc[bit_index];
+        upset_poisoned[p] = 1'b0;
+        $display("  %s: check bit %0d of slot %0d flipped", describe(p), bit_index, slot);
       end
-      default: begin
-        bit_index = kind == 1 ? 24 + random_below(4) : random_below(24);
-        what = kind == 1 ? "parity" : "check";
-        what = $sformatf("%s bit %0d", what, bit_index);
-        count_before = fakeram7_64x28_upset::count;
-        fakeram7_64x28_upset::address = 6'(slot);
-        fakeram7_64x28_upset::expected = check_word;
-        fakeram7_64x28_upset::bit_index = bit_index;
-        fakeram7_64x28_upset::armed = 1'b1;
-        if (kind == 2) begin
-          upset_word[p] = encoded(data);
-          upset_word[p].ecc[bit_index] = !upset_word[p].ecc[bit_index];
-          upset_poisoned[p] = 1'b0;
-        end
-      end
-    endcase
-    $display("  %s: %s of slot %0d flipped, then the write is reported", describe(p), what, slot);
-    order_corruption(p, target, 0, 30, 1'b0);
-    drain_traffic(20);
-
-    // The flip lands only in the macro that holds the word at the slot's address.
-    if (kind == 0 ? fakeram7_64x256_upset::armed : fakeram7_64x28_upset::armed) begin
-      fail($sformatf("%s no retry SRAM holds the word of slot %0d at address %0d", describe(p), slot, slot));
-      fakeram7_64x256_upset::armed = 1'b0;
-      fakeram7_64x28_upset::armed = 1'b0;
-    end else if ((kind == 0 ? fakeram7_64x256_upset::count : fakeram7_64x28_upset::count) != count_before + 1) begin
-      fail($sformatf("%s the flip in slot %0d landed more than once", describe(p), slot));
     end
-  endtask
+    order_corruption(p, target, 0, 30, 1'b0);
+  endfunction
+
+  // The flip lands only in the macro that holds the word at the slot's address.
+  function automatic void check_upset(int p, int kind);
+    bit armed;
+    int count;
+    armed = kind == UPSET_DATA ? fakeram7_64x256_upset::armed[p] : fakeram7_64x28_upset::armed[p];
+    count = kind == UPSET_DATA ? fakeram7_64x256_upset::count[p] : fakeram7_64x28_upset::count[p];
+    if (armed)
+      fail($sformatf("%s no retry SRAM holds the word of slot %0d at that address", describe(p), slot_of(p, upset_write[p])));
+    else if (count != upset_count_before[p] + 1)
+      fail($sformatf("%s the flip in slot %0d landed %0d times", describe(p), slot_of(p, upset_write[p]),
+                     count - upset_count_before[p]));
+    if (poisoned_replays[p] != (kind == UPSET_CHECK ? 0 : 1))
+      fail($sformatf("%s sent %0d poison codewords for the flipped slot, expected %0d", describe(p), poisoned_replays[p],
+                     kind == UPSET_CHECK ? 0 : 1));
+    fakeram7_64x256_upset::armed[p] = 1'b0;
+    fakeram7_64x28_upset::armed[p] = 1'b0;
+    upset_write[p] = -1;
+  endfunction
 
   task automatic test_upsets();
-    int reads_before;
-    $display("retry: soft errors in retry SRAM words, a data bit on c1_p1, a parity bit on c2_p1, a check bit on c3_p1");
+    int expected_records;
+    $display("retry: soft errors in retry SRAM words, a data bit and then a parity bit on every pseudo-channel");
     drain_traffic(10);
-    for (int channel = 1; channel <= 3; channel++)
-      check_new_log_entries(channel, -1);
-    reads_before = parity_records_read;
-    fork
-      upset_and_replay(3, 0);
-      upset_and_replay(5, 1);
-    join
-    upset_and_replay(7, 2);
-    drain_traffic(10);
-    for (int p = 3; p <= 7; p += 2) begin
-      if (poisoned_replays[p] != (p == 7 ? 0 : 1))
-        fail($sformatf("%s sent %0d poison codewords for the flipped slot, expected %0d", describe(p),
-                       poisoned_replays[p], p == 7 ? 0 : 1));
-      upset_write[p] = -1;
+    parity_log_channel.delete();
+    parity_log_index.delete();
+    for (int kind = UPSET_DATA; kind <= UPSET_PARITY; kind++) begin
+      for (int p = 0; p < PCS; p++)
+        arm_upset(p, kind);
+      drain_traffic(20);
+      for (int p = 0; p < PCS; p++)
+        check_upset(p, kind);
     end
-    for (int channel = 1; channel <= 3; channel++)
-      check_new_log_entries(channel, -1);
-    if (parity_records_read - reads_before != 2)
-      fail($sformatf("the logs hold %0d replay_parity records, expected 2", parity_records_read - reads_before));
+
+    $display("retry: a check bit flipped on c3_p0, refused at its third report");
+    arm_upset(6, UPSET_CHECK);
+    drain_traffic(20);
+    check_upset(6, UPSET_CHECK);
+
+    // Read back the records of the poisoned replays.
+    expected_records = parity_log_index.size();
+    $display("  reading the %0d replay_parity records", expected_records);
+    parity_records_read = 0;
+    foreach (parity_log_index[index])
+      check_log_entry(parity_log_channel[index], parity_log_index[index]);
+    if (expected_records != 2 * PCS || parity_records_read != expected_records)
+      fail($sformatf("the logs hold %0d replay_parity records, and %0d were read, expected %0d", expected_records,
+                     parity_records_read, 2 * PCS));
   endtask
 
-  // Wait for a number of transmissions of a slot, at most a given number of cycles.
-  task automatic wait_transmissions(int p, int slot, int count, int limit);
-    int waited;
-    waited = 0;
-    while (transmissions[p][slot] < count && waited < limit) begin
+  // Wait for a number of transmissions of a write, at most a given number of cycles.
+  function automatic int sent(int p, longint write_number);
+    return write_number < write_count[p] ? transmissions[p][slot_of(p, write_number)] : 0;
+  endfunction
+
+  task automatic wait_transmissions(int p, longint write_number, int count, int limit);
+    for (int waited = 0; waited < limit && sent(p, write_number) < count; waited++)
       wait_cycles(1);
-      waited++;
-    end
-    if (transmissions[p][slot] < count)
-      fail($sformatf("%s slot %0d sent %0d times, expected %0d", describe(p), slot, transmissions[p][slot], count));
+    if (sent(p, write_number) < count)
+      fail($sformatf("%s write %0d sent %0d times, expected %0d", describe(p), write_number, sent(p, write_number), count));
   endtask
 
   task automatic test_replay_limits();
     longint first;
     int older_slot;
     int twice_slot;
-    int last_slot;
     longint rise_cycle;
 
     $display("retry: an older report during the second replay of a slot resends that slot a third time");
@@ -2029,18 +2045,17 @@ module stettler_tb;
     twice_slot = slot_of(10, first + 5);
     order_corruption(10, first + 5, 0, 0, 1'b0);
     order_corruption(10, first + 5, 1, 0, 1'b0);
-    wait_transmissions(10, twice_slot, 3, 200);
+    wait_transmissions(10, first + 5, 3, 200);
     order_report(10, cycle, older_slot);
     drain_traffic(10);
-    if (transmissions[10][twice_slot] != 4)
-      fail($sformatf("%s slot %0d sent %0d times, expected 4", describe(10), twice_slot, transmissions[10][twice_slot]));
+    if (sent(10, first + 5) != 4)
+      fail($sformatf("%s slot %0d sent %0d times, expected 4", describe(10), twice_slot, sent(10, first + 5)));
 
     $display("retry: a report registered in the cycle wr_ready rises, with a write offered");
     first = write_count[15];
     queue_writes(15, 6);
-    last_slot = slot_of(15, first + 5);
     order_corruption(15, first + 3, 0, 0, 1'b0);
-    wait_transmissions(15, last_slot, 1, 200);
+    wait_transmissions(15, first + 5, 1, 200);
     queue_writes(15, 20);
     for (int waited = 0; waited < 200 && phase[15] != RECOVERY_ENDING; waited++)
       wait_cycles(1);

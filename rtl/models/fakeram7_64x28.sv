@@ -1,13 +1,15 @@
 // Behavioural model of fakeram7_64x28
 
-// Soft error for the testbench: the bench names an address, the word it
-// expects there and a bit, and the macro that holds that word flips the bit.
+// Soft errors for the testbench: for each request the bench names an address,
+// the word it expects there and a bit, and the macro that holds that word
+// flips the bit.
 package fakeram7_64x28_upset;
-  bit armed = 1'b0;
-  logic [5:0] address;
-  logic [27:0] expected;
-  int bit_index;
-  int count = 0;
+  localparam int REQUESTS = 16;
+  bit armed [REQUESTS] = '{default: 1'b0};
+  logic [5:0] address [REQUESTS];
+  logic [27:0] expected [REQUESTS];
+  int bit_index [REQUESTS];
+  int count [REQUESTS] = '{default: 0};
 endpackage
 
 module fakeram7_64x28 (
@@ -21,6 +23,8 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [64];
 
+  import fakeram7_64x28_upset::*;
+
   // write or read one word per enabled edge
   always @(posedge clk) begin
     if (ce_in) begin
@@ -31,13 +35,15 @@ module fakeram7_64x28 (
       end
     end
 
-    // flip the requested bit, unless the word is being rewritten
-    if (fakeram7_64x28_upset::armed && (memory[fakeram7_64x28_upset::address] === fakeram7_64x28_upset::expected)
-        && !(ce_in && we_in && (addr_in == fakeram7_64x28_upset::address))) begin
-      memory[fakeram7_64x28_upset::address][fakeram7_64x28_upset::bit_index] <=
-        !memory[fakeram7_64x28_upset::address][fakeram7_64x28_upset::bit_index];
-      fakeram7_64x28_upset::armed = 1'b0;
-      fakeram7_64x28_upset::count++;
+    // flip each requested bit, unless its word is being rewritten
+    for (int request = 0; request < REQUESTS; request++) begin
+      if (armed[request] && (memory[address[request]] === expected[request])
+          && !(ce_in && we_in && (addr_in == address[request]))) begin
+        memory[address[request]][bit_index[request]] <=
+          !memory[address[request]][bit_index[request]];
+        armed[request] = 1'b0;
+        count[request]++;
+      end
     end
   end
 
