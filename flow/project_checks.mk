@@ -46,7 +46,7 @@ endef
         check-flat-timing check-ir \
         check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
         check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
-        check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault
+        check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault check-ir-fault
 
 project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
                 check-utilization-ecc_channel check-channels-stettler_ecc \
@@ -55,7 +55,7 @@ project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_ch
 
 project-check-faults: check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
                       check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
-                      check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault
+                      check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault check-ir-fault
 
 # SLVT share
 check-slvt-ecc_channel:
@@ -115,6 +115,9 @@ NETLIST_BENCH = PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) VERILATOR=$(VERILA
                 SIM_THREADS=$(PROJECT_SIM_THREADS) scripts/netlist_bench
 SIM_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(or $(SIM_SEED),1)
 
+# The scan benches also dump the nets of their netlist's top, for shift power
+SCAN_BENCH = BENCH_TRACE=1 $(NETLIST_BENCH)
+
 ECC_SCAN_DIR = $(PROJECT_CHECK_DIR)/scan-ecc_channel
 ECC_SCAN_DRIVEN = core_clk core_rst_n test_mode scan_en scan_in
 TOP_SCAN_DIR = $(PROJECT_CHECK_DIR)/scan-stettler_ecc
@@ -122,29 +125,29 @@ TOP_SCAN_DRIVEN = core_clk core_rst_n presetn trst_n test_mode scan_en scan_in
 MBIST_DIR = $(PROJECT_CHECK_DIR)/mbist-stettler_ecc
 MBIST_DRIVEN = core_clk core_rst_n pclk presetn tck trst_n test_mode scan_en tap_tms tap_tdi
 
+# Build each level's scan bench once for the check, its fault and the dump
+ECC_SCAN_BUILD = PLANTED_CHAIN=2 $(SCAN_BENCH) $(ECC_SCAN_DIR) ecc_channel 0-3 "$(ECC_SCAN_DRIVEN)" chains.svh \
+                 scan_shift_tb "" $(ECC_CHECK_NETLIST)
+TOP_SCAN_BUILD = PLANTED_CHAIN=32 $(SCAN_BENCH) $(TOP_SCAN_DIR) stettler_ecc 0-33 "$(TOP_SCAN_DRIVEN)" chains.svh \
+                 scan_shift_tb -DSTAGGERED $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST)
+
 # Scan shift through the partition's four chains
 check-scan-ecc_channel:
-	$(call project_check,scan-ecc_channel,\
-	  PLANTED_CHAIN=2 $(NETLIST_BENCH) $(ECC_SCAN_DIR) ecc_channel 0-3 "$(ECC_SCAN_DRIVEN)" chains.svh scan_shift_tb "" \
-	    $(ECC_CHECK_NETLIST) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM))
+	$(call project_check,scan-ecc_channel,$(ECC_SCAN_BUILD) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM))
 
 # The same build, with the last flop of chain 2 held at 0
 check-scan-fault-ecc_channel:
 	$(call planted_check,scan-fault-ecc_channel,\
-	  PLANTED_CHAIN=2 $(NETLIST_BENCH) $(ECC_SCAN_DIR) ecc_channel 0-3 "$(ECC_SCAN_DRIVEN)" chains.svh scan_shift_tb "" \
-	    $(ECC_CHECK_NETLIST) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 2:)
+	  $(ECC_SCAN_BUILD) && $(ECC_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 2:)
 
 # Scan shift through all 34 chains of the top, with the partitions' netlists
 check-scan-stettler_ecc:
-	$(call project_check,scan-stettler_ecc,\
-	  PLANTED_CHAIN=32 $(NETLIST_BENCH) $(TOP_SCAN_DIR) stettler_ecc 0-33 "$(TOP_SCAN_DRIVEN)" chains.svh scan_shift_tb \
-	    -DSTAGGERED $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM))
+	$(call project_check,scan-stettler_ecc,$(TOP_SCAN_BUILD) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM))
 
 # The same build, with the last flop of the top's chain 32 held at 0
 check-scan-fault-stettler_ecc:
 	$(call planted_check,scan-fault-stettler_ecc,\
-	  PLANTED_CHAIN=32 $(NETLIST_BENCH) $(TOP_SCAN_DIR) stettler_ecc 0-33 "$(TOP_SCAN_DRIVEN)" chains.svh scan_shift_tb \
-	    -DSTAGGERED $(TOP_CHECK_NETLIST) $(ECC_CHECK_NETLIST) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 32:)
+	  $(TOP_SCAN_BUILD) && $(TOP_SCAN_DIR)/obj/bench $(SIM_RANDOM) +stuck_flop,chain 32:)
 
 # MBIST from the TAP on the top's netlist with the partitions' netlists
 check-mbist-stettler_ecc:
@@ -169,8 +172,9 @@ FLAT_PARTITION_NETLIST ?= $(ECC_CHECK_NETLIST)
 FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff/stettler_ecc_%.spef
 FLAT_PARTITION_SPEF ?= $(ECC_DIR)/handoff/ecc_channel_%.spef
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+FLAT_SDC_DIR ?= $(ROOT)/constraints/stettler_ecc
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ECC_MACRO_LIBS)" FLAT_THREADS=$(PROJECT_SIM_THREADS) \
-           FLAT_SDC_DIR=$(ROOT)/constraints/stettler_ecc
+           FLAT_SDC_DIR=$(FLAT_SDC_DIR)
 
 # $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,TOP NETLIST)
 flat_session = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
@@ -210,37 +214,76 @@ check-stagger-fault:
 	  $(call flat_session,shift,SS,,,$(FLAT_FAULT_DIR)/stagger.v),stagger 0 to 1)
 
 # Static IR drop of both levels at 1.25 times workload power and in shift
-# The activity comes from the bench's sustained workload and from a shift
-# run with random patterns, each dumped for its level.
-IR_ACTIVITY_DIR ?= $(BUILD)/activity
+# The workload's power is the sign-off power report of each level's final
+# netlist, and the shift's comes from a dump of the scan bench with random
+# scan data at the real shift rate. The SRAMs take the specification's
+# estimates, at a fifth of their rate in shift. The top takes each
+# partition's power from the partition's run, so that the drops add.
 IR_DIR = $(PROJECT_CHECK_DIR)/ir
+IR_SUPPLY = 0.7
+IR_SRAM_MW = fakeram7_64x256=2.5 fakeram7_64x28=0.5 fakeram_256x64=2.0
 IR_SCALE_workload = 1.25
 IR_SCALE_shift = 1.0
-IR_SDC_workload = func.sdc
-IR_SDC_shift = shift.sdc
-IR_SCOPE_ecc_channel ?= stettler_tb.dut.u_chan0
-IR_SCOPE_stettler_ecc ?= stettler_tb.dut
-IR_SOURCES_ecc_channel = STRAPS
-IR_SOURCES_stettler_ecc = BUMPS
-IR_DEF_ecc_channel = $(ECC_DIR)/final.def
-IR_DEF_stettler_ecc = $(TOP_DIR)/final.def
+IR_SRAM_RATE_workload = 1.0
+IR_SRAM_RATE_shift = 0.2
+IR_DEF_ecc_channel ?= $(ECC_CHECK_DEF)
+IR_DEF_stettler_ecc ?= $(TOP_CHECK_DEF)
+IR_POWER_TABLE_ecc_channel ?= $(BUILD)/signoff/ecc_channel/power/instances.tsv
+IR_POWER_TABLE_stettler_ecc ?= $(BUILD)/signoff/stettler_ecc/power/instances.tsv
+IR_SOURCES_ecc_channel = pins
+IR_SOURCES_stettler_ecc ?= $(TOP_DIR)/power_sources.toml
 IR_LEFS_ecc_channel = $(ECC_MACRO_LEFS)
 IR_LEFS_stettler_ecc = $(abspath $(CHANNEL_LEF))
 IR_LIBS_ecc_channel = $(ECC_MACRO_LIBS)
-IR_LIBS_stettler_ecc = $(abspath $(CHANNEL_LIB))
+IR_LIBS_stettler_ecc = $(abspath $(CHANNEL_VIEWS)/ecc_channel_TT.lib)
+IR_SDC_ecc_channel = $(ROOT)/constraints/ecc_channel/shift.sdc
+IR_SDC_stettler_ecc = $(ROOT)/constraints/stettler_ecc/shift.sdc
+IR_ACTIVITY_ecc_channel = $(abspath $(IR_DIR))/ecc_channel_shift.vcd
+IR_ACTIVITY_stettler_ecc = $(abspath $(IR_DIR))/stettler_ecc_shift.vcd
+IR_PARTITION_RESULT_stettler_ecc = $(PROJECT_CHECK_DIR)/ir-ecc_channel-%.txt
 IR_RUNS = $(foreach level,ecc_channel stettler_ecc,$(foreach scenario,workload shift,ir-$(level)-$(scenario)))
+
+# Dump the shift activity of each level from its scan bench
+# The partition's clock pin carries its group's 200 MHz clock, and the top
+# runs the core clock at 1 GHz, so both shift at the real rate.
+# $(call dump_shift,BENCH FOLDER,HALF PERIOD,DUMP)
+dump_shift = $(1)/obj/bench $(SIM_RANDOM) +half_period=$(2) +dump=$(3) > $(3).log && grep "^scan" $(3).log && \
+  grep -q "^scan: dump of .* written" $(3).log
+ir_activity_ecc_channel = $(ECC_SCAN_BUILD) && $(call dump_shift,$(ECC_SCAN_DIR),2.5,$(IR_ACTIVITY_ecc_channel))
+ir_activity_stettler_ecc = $(TOP_SCAN_BUILD) && $(call dump_shift,$(TOP_SCAN_DIR),0.5,$(IR_ACTIVITY_stettler_ecc))
+
+# $(call ir_session,LEVEL,SCENARIO[,SOURCES])
+ir_session = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IR_LEFS_$(1))" MACRO_LIBS="$(IR_LIBS_$(1))" \
+  CHECK_DEF=$(IR_DEF_$(1)) IR_SCENARIO=$(2) IR_SCALE=$(IR_SCALE_$(2)) IR_SUPPLY=$(IR_SUPPLY) \
+  IR_SOURCES=$(or $(3),$(IR_SOURCES_$(1))) IR_SRAM_MW="$(IR_SRAM_MW)" IR_SRAM_RATE=$(IR_SRAM_RATE_$(2)) \
+  IR_REPORT_DIR=$(abspath $(IR_DIR)) $(if $(filter workload,$(2)),IR_POWER_TABLE=$(IR_POWER_TABLE_$(1)),\
+  IR_ACTIVITY=$(IR_ACTIVITY_$(1)) IR_SCOPE=scan_shift_tb/dut IR_SDC=$(IR_SDC_$(1))) \
+  $(if $(IR_PARTITION_RESULT_$(1)),IR_PARTITION_RESULT=$(subst %,$(2),$(IR_PARTITION_RESULT_$(1)))) \
+  $(PNR_RUN) scripts/check_ir.tcl
 
 .PHONY: $(IR_RUNS)
 $(IR_RUNS): ir-%:
 	@mkdir -p $(IR_DIR)
 	$(eval level := $(word 1,$(subst -, ,$*)))
 	$(eval scenario := $(word 2,$(subst -, ,$*)))
-	$(call project_check,ir-$*,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IR_LEFS_$(level))" MACRO_LIBS="$(IR_LIBS_$(level))" \
-	  CHECK_DEF=$(IR_DEF_$(level)) IR_SDC=$(ROOT)/constraints/$(level)/$(IR_SDC_$(scenario)) \
-	  IR_ACTIVITY=$(IR_ACTIVITY_DIR)/$(level)_$(scenario).vcd IR_SCOPE=$(IR_SCOPE_$(level)) \
-	  IR_SCALE=$(IR_SCALE_$(scenario)) IR_SOURCE_TYPE=$(IR_SOURCES_$(level)) IR_SCENARIO=$(scenario) \
-	  IR_REPORT_DIR=$(abspath $(IR_DIR)) $(CHECK_RUN) scripts/check_ir.tcl,keep)
+	@rm -f $(IR_ACTIVITY_$(level)) $(IR_ACTIVITY_$(level)).log
+	$(call project_check,ir-$*,$(if $(filter shift,$(scenario)),$(ir_activity_$(level)) && )\
+	  $(call ir_session,$(level),$(scenario)),keep)
+
+ir-stettler_ecc-workload: ir-ecc_channel-workload
+ir-stettler_ecc-shift: ir-ecc_channel-shift
 
 check-ir: $(IR_RUNS)
 	$(call project_check,ir,$(PYTHON) scripts/check_ir_sum.py $(foreach run,$(IR_RUNS),$(PROJECT_CHECK_DIR)/$(run).txt))
+
+# The copy of the top's bump list loses the VDD feed points east of 1,000 um,
+# so u_chan7 is fed along the mesh from its neighbours' bumps.
+check-ir-fault: ir-ecc_channel-workload
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,ir-fault,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(IR_SOURCES_stettler_ecc) $(PROJECT_CHECK_DIR)/faults/power_sources.toml \
+	    sources --rail VDD --below-x 1000 && \
+	  { $(call ir_session,stettler_ecc,workload,$(abspath $(PROJECT_CHECK_DIR))/faults/power_sources.toml) \
+	    > $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt ; true ; } && \
+	  $(PYTHON) scripts/check_ir_sum.py --scenario workload $(PROJECT_CHECK_DIR)/ir-ecc_channel-workload.txt \
+	    $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt,workload VDD)

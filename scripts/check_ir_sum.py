@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Add the levels' static IR drops per scenario and rail."""
 
+import argparse
 import re
 import sys
 
@@ -11,24 +12,28 @@ RAILS = ("VDD", "VSS")
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--scenario", action="append", choices=SCENARIOS, help="judge this scenario alone")
+    parser.add_argument("results", nargs="+")
+    args = parser.parse_args()
     figures = {}
     failures = 0
-    for path in sys.argv[1:]:
+    for path in args.results:
         try:
             with open(path) as handle:
                 text = handle.read()
         except OSError:
-            print(f"ir: no result at {path}")
+            print(f"FAIL {path}: no result")
             failures += 1
             continue
         if not text.rstrip().endswith("CHECK PASS"):
-            print(f"ir: {path} did not pass")
+            print(f"FAIL {path}: the level's run did not pass")
             failures += 1
         for level, scenario, rail, value in re.findall(r"^FIGURE ir_(\w+?)_(workload|shift)_(VDD|VSS)_pct (\S+)$", text, re.M):
             figures[(level, scenario, rail)] = float(value)
 
     # Add the levels' drops and judge each sum
-    for scenario in SCENARIOS:
+    for scenario in args.scenario or SCENARIOS:
         for rail in RAILS:
             parts = [figures.get((level, scenario, rail)) for level in LEVELS]
             if None in parts:

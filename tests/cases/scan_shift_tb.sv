@@ -17,7 +17,12 @@ module scan_shift_tb;
   logic [WIDTH-1:0] scan_in = '0;
   logic [WIDTH-1:0] scan_out;
 
-  always #5 core_clk = !core_clk;
+  // Run at the bench's own rate unless the run gives the real one
+  // A dump for power needs the shift at its real rate (half_period=2.5 for a
+  // partition, whose core_clk pin is its group's clock, and 0.5 for the top).
+  realtime half_period = 5.0;
+  initial void'($value$plusargs("half_period=%f", half_period));
+  always #(half_period) core_clk = !core_clk;
 
 `ifdef STAGGERED
   logic scan_phase;
@@ -111,10 +116,37 @@ module scan_shift_tb;
   logic [WIDTH-1:0] seen [2][SHIFTS];
   int failures = 0;
 
+  // Dump the netlist's nets over a window of the first load, then stop
+  string dump_file;
+  int    dump_start = 64;
+  int    dump_shifts = 200;
+
+  task automatic dump_window(input int pass, input int shift);
+    if (pass != 0 || dump_file.len() == 0) begin
+      return;
+    end
+    if (shift == dump_start) begin
+      $display("scan: dumping %0d shifts to %s", dump_shifts, dump_file);
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+    end else if (shift == dump_start + dump_shifts) begin
+      $dumpflush;
+      $display("scan: dump of %0d shifts written", dump_shifts);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("dump=%s", dump_file));
+    void'($value$plusargs("dump_start=%d", dump_start));
+    void'($value$plusargs("dump_shifts=%d", dump_shifts));
+  end
+
   // Shift one pattern through every chain, keeping what leaves
   task automatic load(input int pass);
     for (int shift = 0; shift < SHIFTS; shift++) begin
       next_shift();
+      dump_window(pass, shift);
       seen[pass][shift] = scan_out;
       sent[pass][shift] = WIDTH'({$urandom, $urandom});
       scan_in = sent[pass][shift];
