@@ -4,19 +4,21 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/ecc_channel/settings.tcl
 
 # Buffer each port that meets logic
-# A port may drive or be driven by a register, a buffer or an inverter, never
-# a gate straight away, so each input that feeds a gate and each output that a
-# gate drives gets a buffer of its own. The buffers are kept from later
-# repair, which otherwise removed half of them.
-proc is_register_or_buffer {inst} {
+# A port may drive or be driven by a register, never a gate straight away, so
+# each input that feeds anything else and each output that anything else
+# drives gets a buffer of its own. Inverters and buffers count as logic here,
+# because repair later rebuilds them into gates (rsp_in_event[83] met an
+# AO32 so). The buffers and the wires to their ports are kept from repair,
+# which otherwise removed half of them or put a gate between port and buffer.
+proc is_register {inst} {
   set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match SDFH* $name] || [string match DFF* $name]}]
+  return [expr {[string match SDFH* $name] || [string match DFF* $name]}]
 }
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] eq "core_clk"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk scan_en}} {
     continue
   }
   set meets_logic 0
@@ -26,7 +28,7 @@ foreach bterm [$block getBTerms] {
       set meets_logic 0
       break
     }
-    if {![is_register_or_buffer $inst]} {
+    if {![is_register $inst]} {
       set meets_logic 1
     }
   }
