@@ -27,21 +27,19 @@ name = "mbist"
 sdc = ["constraints/stettler_ecc/mbist.sdc"]
 
 # Port budgets in the modes that the specification leaves open
-# In shift the PHY and controller ports keep their functional budgets against
-# the core clock, and the APB registers run on group 0's clock. In capture the
-# APB registers run on the core clock, and the tester drives the APB pins like
-# the controller pins.
+# In shift every input register of a partition shifts its scan input, so no
+# register reads the PHY and controller inputs. The tester drives them with
+# the scan inputs against the group's edge, no sooner than 0.5 ns after it,
+# and the outputs have the scan budget. The APB registers run on group 0's
+# clock in shift and keep their functional budget. In capture the tester sets
+# the APB pins with the scan inputs of the last shift frame and holds them
+# through the capture window, which opens ten core edges later, and compares
+# the APB outputs with the scan outputs of the unload that follows.
 [[timing.port]]
-name = ["phy_*"]
+name = ["phy_*", "ctl_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = ["ctl_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["apb_*"]
@@ -52,8 +50,8 @@ output_ns = [0.0, 1.8]
 [[timing.port]]
 name = ["apb_*"]
 modes = ["capture"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -152,6 +150,12 @@ reason = "MBIST running and done levels, synchronized separately in the APB regi
 scheme = "synchroniser"
 from = ["u_tap.mbist_start_request$*"]
 reason = "four-phase MBIST start request from the TAP, synchronized in the MBIST controller's handshake receiver"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.mbist_start_request$*"]
+modes = ["shift"]
+reason = "in shift the second stage of the start request's synchronizer is a link of a scan chain, whose scan mux passes the chain instead of the first stage, and the TAP, which is not scanned, holds the request low while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -34,15 +34,48 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# PHY ports
+# The top adds no register here, so these pass straight to the partitions.
+set phy_inputs [get_ports -filter "direction == input" phy_*]
+set phy_outputs [get_ports -filter "direction == output" phy_*]
+set_input_delay {*}$core_outside -max 350 $phy_inputs
+set_input_delay {*}$core_outside -min 0 $phy_inputs
+set_output_delay {*}$core_outside -max 350 $phy_outputs
+set_output_delay {*}$core_outside -min 0 $phy_outputs
+
+# Controller ports
+set controller_inputs [get_ports -filter "direction == input" ctl_*]
+set controller_outputs [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$core_outside -max 500 $controller_inputs
+set_input_delay {*}$core_outside -min 0 $controller_inputs
+set_output_delay {*}$core_outside -max 500 $controller_outputs
+set_output_delay {*}$core_outside -min 0 $controller_outputs
+
 # APB ports
-# In capture the APB registers run on group 0's clock, and the tester drives
-# the APB pins in step with it like the controller pins.
+# In capture the APB registers run on group 0's clock. The tester sets the APB
+# pins with the scan inputs of the last shift frame and compares the outputs
+# with the scan outputs of the unload that follows, against group 0's edge and
+# within the scan budget, so the ports count from the core clock with that
+# budget.
 set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
-set_input_delay {*}$core_outside -max 500 $apb_inputs
+set_input_delay {*}$core_outside -max 2000 $apb_inputs
 set_input_delay {*}$core_outside -min 0 $apb_inputs
-set_output_delay {*}$core_outside -max 500 $apb_outputs
+set_output_delay {*}$core_outside -max 2000 $apb_outputs
 set_output_delay {*}$core_outside -min 0 $apb_outputs
+
+# Give the APB ports five core periods. The first capture edge comes ten core
+# edges after group 0's last shift edge, and the first unload edge eight core
+# edges after the last capture edge. The testbench assertion
+# apb_steady_in_capture checks that the APB pins stay put and the outputs go
+# uncompared from group 0's last shift edge to five core edges after the
+# window.
+set_multicycle_path -setup -end 5 -from $apb_inputs
+set_multicycle_path -setup -end 5 -to $apb_outputs
+
+# Keep the hold checks of the APB ports at the launch edge.
+set_multicycle_path -hold -end 4 -from $apb_inputs
+set_multicycle_path -hold -end 4 -to $apb_outputs
 
 # Scan ports
 # The top gates every scan output with test_mode and scan_en, so case

@@ -20,23 +20,6 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set tap_outside [at_mean_arrival tck]
 
-# PHY ports
-# The top adds no register here, so these pass straight to the partitions.
-set phy_inputs [get_ports -filter "direction == input" phy_*]
-set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$core_outside -max 350 $phy_inputs
-set_input_delay {*}$core_outside -min 0 $phy_inputs
-set_output_delay {*}$core_outside -max 350 $phy_outputs
-set_output_delay {*}$core_outside -min 0 $phy_outputs
-
-# Controller ports
-set controller_inputs [get_ports -filter "direction == input" ctl_*]
-set controller_outputs [get_ports -filter "direction == output" ctl_*]
-set_input_delay {*}$core_outside -max 500 $controller_inputs
-set_input_delay {*}$core_outside -min 0 $controller_inputs
-set_output_delay {*}$core_outside -max 500 $controller_outputs
-set_output_delay {*}$core_outside -min 0 $controller_outputs
-
 # TAP ports
 # tap_tdo leaves a falling-edge register and is taken at the next rising edge.
 set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]
@@ -102,6 +85,8 @@ if {[llength $scan_flops] > 0} {
   # quiet_switch and quiet_settle in shift_stagger check in every bench run.
   set_multicycle_path -setup -start 5 -from $group_enables -to $enable_loads
 
-  # Keep the hold check of the group scan enables at the launch edge.
-  set_multicycle_path -hold -start 4 -from $group_enables -to $enable_loads
+  # Check hold against the group edge two core periods before the switch,
+  # the last one that can pass before the closed edges.
+  set_multicycle_path -hold -start 6 -from $group_enables -to $enable_loads
 }
+

@@ -33,6 +33,23 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# PHY ports
+# The top adds no register here, so these pass straight to the partitions.
+set phy_inputs [get_ports -filter "direction == input" phy_*]
+set phy_outputs [get_ports -filter "direction == output" phy_*]
+set_input_delay {*}$core_outside -max 350 $phy_inputs
+set_input_delay {*}$core_outside -min 0 $phy_inputs
+set_output_delay {*}$core_outside -max 350 $phy_outputs
+set_output_delay {*}$core_outside -min 0 $phy_outputs
+
+# Controller ports
+set controller_inputs [get_ports -filter "direction == input" ctl_*]
+set controller_outputs [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$core_outside -max 500 $controller_inputs
+set_input_delay {*}$core_outside -min 0 $controller_inputs
+set_output_delay {*}$core_outside -max 500 $controller_outputs
+set_output_delay {*}$core_outside -min 0 $controller_outputs
+
 # APB ports
 set apb_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports -filter "direction == input" apb_*]
