@@ -42,18 +42,10 @@ foreach corner {SS FF} {
     continue
   }
 
-  # Shift gaps from the latest edge of a group to the earliest of the next
-  # The wrap from group 3 runs to group 0 of the next 5 ns frame. The first
-  # figure counts registers, the second the partitions' SRAM taps too, which
-  # take no shift edge but still draw current on it.
-  foreach group {0 1 2 3} {
-    set next [expr {($group + 1) % 4}]
-    set frame [expr {$next == 0 ? 5000.0 : 0.0}]
-    set latest [lindex [dict get $spans $group] 1]
-    set gap [expr {[lindex [dict get $spans $next] 5] + $frame - $latest}]
-    set tap_gap [expr {[lindex [dict get $spans $next] 0] + $frame - $latest}]
+  # shift gaps from the latest edge of a group to the earliest of the next
+  dict for {group gap} [shift_gaps $spans] {
     puts $report [format "shift %s gap from group %d to group %d: %.1f ps at registers, %.1f ps with SRAM taps" \
-                    $corner $group $next $gap $tap_gap]
+                    $corner $group [expr {($group + 1) % 4}] {*}$gap]
   }
 }
 close $report

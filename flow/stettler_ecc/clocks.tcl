@@ -264,16 +264,6 @@ proc delay_string {name from_net loads count master location} {
   return $net
 }
 
-# Return the cells of a delay string, in order
-proc string_cells {name} {
-  set block [ord::get_db_block]
-  set cells {}
-  for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
-    lappend cells $inst
-  }
-  return $cells
-}
-
 # Correct the delay strings once on the present wires
 # Each group and the stagger registers aim at the mean of them, so that the
 # latency does not grow, as far as the strings can shorten. A string's step is
@@ -406,4 +396,107 @@ proc align_partitions {group inside master step} {
   puts "clock align: group $group, $index strings of $count cells"
   clock_data_arcs restore
   global_connect
+}
+
+# Return the shift gaps at a corner, as {group {registers taps}}
+# A gap runs from the latest edge of a group to the earliest of the next, and
+# the wrap from group 3 to group 0 of the next 5 ns frame. The first figure
+# counts registers, the second the partitions' SRAM taps too, which take no
+# shift edge but still draw current on it. Spans come from
+# report_group_arrivals.
+proc shift_gaps {spans} {
+  set gaps {}
+  foreach group {0 1 2 3} {
+    set next [expr {($group + 1) % 4}]
+    set frame [expr {$next == 0 ? 5000.0 : 0.0}]
+    set latest [lindex [dict get $spans $group] 1]
+    dict set gaps $group [list [expr {[lindex [dict get $spans $next] 5] + $frame - $latest}] \
+                            [expr {[lindex [dict get $spans $next] 0] + $frame - $latest}]]
+  }
+  return $gaps
+}
+
+# Measure the shift gaps at SS in the shift mode's scene
+proc measure_shift_gaps {insertion label} {
+  set_mode shift
+  set spans [report_group_arrivals {shift_g0 shift_g1 shift_g2 shift_g3} shift_SS $insertion $label]
+  set_mode $::main_mode
+  set gaps [shift_gaps $spans]
+  dict for {group gap} $gaps {
+    puts [format "%s: gap from group %d %.1f ps at registers, %.1f ps with SRAM taps" $label $group {*}$gap]
+  }
+  return $gaps
+}
+
+# Set the length of each group's shift string for the widest smallest gap
+# A string sits between the last delay step of groups 1 to 3 and the mux leg
+# that only shift selects, so func and capture never see it. A cell more in
+# group g moves g's edges later, which widens the gap before g by its early
+# delay and narrows the gap after g by its late delay. The counts are chosen
+# on that model from the measured gaps, in a few rounds, with the wires
+# estimated again between rounds.
+proc tune_shift_strings {insertion master rounds parasitics} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set gaps [measure_shift_gaps $insertion "shift strings round $round"]
+    set taps [lmap group {0 1 2 3} {lindex [dict get $gaps $group] 1}]
+
+    # early and late delay of one string cell, from the longest string
+    set cells [string_cells u_stagger.shift_string_g3]
+    set_mode shift
+    set first [pin_arrival [[lindex $cells 0] getName]/A shift_g3 shift_SS]
+    set last [pin_arrival [[lindex $cells end] getName]/Y shift_g3 shift_SS]
+    set_mode $::main_mode
+    set early_step [expr {([lindex $last 0] - [lindex $first 0]) / [llength $cells]}]
+    set late_step [expr {([lindex $last 1] - [lindex $first 1]) / [llength $cells]}]
+
+    # search the changes to the three strings
+    set counts [lmap group {1 2 3} {llength [string_cells u_stagger.shift_string_g$group]}]
+    set best {}
+    for {set change1 -4} {$change1 <= 4} {incr change1} {
+      for {set change2 -4} {$change2 <= 4} {incr change2} {
+        for {set change3 -4} {$change3 <= 4} {incr change3} {
+          set changes [list 0 $change1 $change2 $change3]
+          if {[lindex $counts 0] + $change1 < 1 || [lindex $counts 1] + $change2 < 1 || [lindex $counts 2] + $change3 < 1} {
+            continue
+          }
+          set smallest 1e9
+          foreach group {0 1 2 3} {
+            set next [expr {($group + 1) % 4}]
+            set gap [expr {[lindex $taps $group] + $early_step * [lindex $changes $next] - $late_step * [lindex $changes $group]}]
+            set smallest [expr {min($smallest, $gap)}]
+          }
+          if {$best eq "" || $smallest > [lindex $best 0] + 0.01} {
+            set best [list $smallest $changes]
+          }
+        }
+      }
+    }
+    lassign $best smallest changes
+    puts [format "shift strings round %d: cells %.1f ps early, %.1f ps late, changes %s for a smallest gap of %.1f ps" \
+            $round $early_step $late_step [lrange $changes 1 end] $smallest]
+    if {[lrange $changes 1 end] eq {0 0 0}} {
+      break
+    }
+    foreach group {1 2 3} count $counts {
+      set new_count [expr {$count + [lindex $changes $group]}]
+      if {$new_count != $count} {
+        shift_string $group $new_count $master
+      }
+    }
+    global_connect
+    detailed_placement
+    if {$round < $rounds} {
+      estimate_parasitics $parasitics
+    }
+  }
+}
+
+# Put a string of buffers between a group's last delay step and its mux
+proc shift_string {group count master} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_stagger.u_mux_g$group]
+  set last_step [$block findInst u_stagger.u_delay_g${group}_s[expr {$group - 1}].u_buffer_2]
+  delay_string u_stagger.shift_string_g$group [[$last_step findITerm Y] getNet] [list [$mux findITerm B1]] \
+    $count $master [$mux getLocation]
 }

@@ -231,13 +231,30 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
+# time shift and capture as well from here on
+read_test_modes -placement
+
+# Build each group's shift leg from buffers
+# The delay steps' cells become BUFx4, and a string of the same cells behind
+# them makes up the step's delay, about four cells a step to start with. The
+# strings are then set for the widest smallest shift gap.
+stagger_resize_steps $clock_delay_buffer
+foreach group {1 2 3} {
+  shift_string $group [expr {4 * $group}] $string_master
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+tune_shift_strings $insertion $string_master 3 -placement
+stagger_check_cells
+
 # report the tree before repair
 report_group_arrivals {core_clk core_clk core_clk core_clk} SS $insertion "func tree"
 foreach corner {SS FF} {
   report_clock_skew -scenes $corner -digits 1
 }
 
-# Repair setup at SS, then hold at both corners
+# Repair setup at SS, then hold at both corners, in func, shift and capture
 repair_timing -setup -setup_margin $cts_setup_margin
 set before_hold {}
 foreach inst [$block getInsts] {
@@ -284,6 +301,10 @@ foreach corner {SS FF} {
   puts $summary [format "stettler_ecc cts %s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \
                    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
                    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+foreach scene {shift_SS shift_FF capture_SS capture_FF} {
+  puts $summary [format "stettler_ecc cts %s setup WNS %8.1f ps, hold WNS %8.1f ps" $scene \
+                   [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 puts $summary [format "stettler_ecc cts hold cells %d, %.1f um2, %.2f%% of %.0f um2" \
                  $hold_count $hold_area [expr {100.0 * $hold_share}] $cell_area]

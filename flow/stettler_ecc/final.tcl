@@ -1,7 +1,9 @@
 # Top final report
 
 source $::env(FLOW_DIR)/stettler_ecc/corners.tcl
+source $::env(FLOW_DIR)/stettler_ecc/settings.tcl
 source $::env(FLOW_DIR)/stettler_ecc/stagger.tcl
+source $::env(FLOW_DIR)/stettler_ecc/clocks.tcl
 source $::env(FLOW_DIR)/stettler_ecc/ports.tcl
 source $::env(FLOW_DIR)/common/stage_checks.tcl
 set block [ord::get_db_block]
@@ -27,6 +29,18 @@ foreach corner {SS FF} {
                    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
 puts $summary [join [port_slack_lines "stettler_ecc final ports"] \n]
+
+# Time shift and capture, and the shift gaps at SS
+read_test_modes -global_routing
+foreach scene {shift_SS shift_FF capture_SS capture_FF} {
+  puts $summary [format "stettler_ecc final %s setup WNS %8.1f ps, hold WNS %8.1f ps" $scene \
+                   [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+set insertion [partition_insertion $::env(CHANNEL_VIEW_SS) $partition_clock_slew]
+dict for {group gap} [measure_shift_gaps $insertion "final shift"] {
+  puts $summary [format "stettler_ecc final shift gap from group %d %.1f ps at registers, %.1f ps with SRAM taps" \
+                   $group {*}$gap]
+}
 report_checks -path_delay max -group_path_count 5 -format end -corner SS > $reports/final_setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded -corner SS >> $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end -corner FF > $reports/final_hold.rpt

@@ -25,12 +25,12 @@ proc route_markers {report} {
   return $count
 }
 
-# Report setup and hold at both corners under a label
+# Report setup and hold of every scene under a label
 proc report_corners {label} {
-  foreach corner {SS FF} {
-    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
-            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  foreach scene {SS FF shift_SS shift_FF capture_SS capture_FF} {
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
 }
 
@@ -38,7 +38,8 @@ proc report_corners {label} {
 # Signals stop at M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-tee -variable route_log [list global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose]
+tee -variable route_log [list global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $global_route_iterations]
 set overflow [global_route_overflow $route_log]
 puts "global route: overflow $overflow"
 if {$overflow > 0} {
@@ -52,6 +53,7 @@ if {$overflow > 0} {
 # between the groups would pay for. The partitions are aligned first, then the
 # groups.
 estimate_parasitics -global_routing
+read_test_modes -global_routing
 report_corners "global route before repair"
 set insertion [partition_insertion $::env(CHANNEL_VIEW_SS) $partition_clock_slew]
 set string_master [[ord::get_db] findMaster $clock_delay_buffer]
@@ -63,6 +65,15 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 rebalance_groups [lindex $insertion 1] $string_master $clock_delay_step
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+# Set the shift strings again on the global routes
+# The groups moved by the rebalance, and the routes shift the gaps by up to
+# 60 ps from what the placement wires gave.
+global_route -start_incremental
+tune_shift_strings $insertion $string_master 1 -global_routing
 detailed_placement
 
 # Repair on the global routes, the clock tree and the port wires kept
@@ -87,6 +98,20 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_rou
 
 # Repair on extracted wires, where the tool has a step for it
 flow_hook after_detailed_route
+
+# Set the shift strings once more on extracted wires
+# The stagger is judged on extracted wires, which moved the gaps by up to
+# 60 ps from the global routes, most of all the wrap from group 3 to group 0.
+# The changed strings are routed again in place.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+global_route -start_incremental
+tune_shift_strings $insertion $string_master 1 none
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter $detailed_route_iterations \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+measure_shift_gaps $insertion "shift strings routed"
 
 # Fill every free site, then join the fill to the supplies
 filler_placement $filler_cells

@@ -29,6 +29,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # Routing
 set signal_layers M2-M7
 set global_route_adjustment 0.25
+set global_route_iterations 100
 set route_setup_margin 5
 set route_hold_margin 5
 set detailed_route_iterations 64
