@@ -191,23 +191,34 @@ if {$mode eq "shift" && $corner eq "SS"} {
     lassign [clock_sinks shift_g$group] registers macros
     set count($group) [llength $registers]
     incr flop_total $count($group)
-    set earlies {}
-    set lates {}
+    set earliest($group) {}
+    set latest($group) {}
     foreach pin [concat $registers $macros] {
+      if {$pin eq [lindex $macros 0]} {
+        set register_earliest($group) $earliest($group)
+      }
       set arrival [clock_arrival $pin shift_g$group]
       if {$arrival eq ""} {
         check_abort "no shift_g$group arrival at [get_full_name $pin]"
       }
-      lappend earlies [lindex $arrival 0]
-      lappend lates [lindex $arrival 1]
+      lassign $arrival early late
+      if {$earliest($group) eq "" || $early < $earliest($group)} {
+        set earliest($group) $early
+        set earliest_pin [get_full_name $pin]
+      }
+      if {$latest($group) eq "" || $late > $latest($group)} {
+        set latest($group) $late
+        set latest_pin [get_full_name $pin]
+      }
     }
-    if {[llength $earlies] == 0} {
+    if {$earliest($group) eq ""} {
       check_abort "shift_g$group reaches no register"
     }
-    set earliest($group) [tcl::mathfunc::min {*}$earlies]
-    set latest($group) [tcl::mathfunc::max {*}$lates]
-    puts [format "timing: shift_g%d at %d registers and %d SRAMs, early %.1f ps, late %.1f ps" \
-            $group $count($group) [llength $macros] $earliest($group) $latest($group)]
+    if {![info exists register_earliest($group)]} {
+      set register_earliest($group) $earliest($group)
+    }
+    puts [format "timing: shift_g%d at %d registers and %d SRAMs, early %.1f ps at %s, late %.1f ps at %s" \
+            $group $count($group) [llength $macros] $earliest($group) $earliest_pin $latest($group) $latest_pin]
   }
   foreach group {0 1 2 3} {
     set share [expr {double($count($group)) / $flop_total}]
@@ -219,6 +230,8 @@ if {$mode eq "shift" && $corner eq "SS"} {
     set next [expr {($group + 1) % 4}]
     set frame [expr {$next == 0 ? $shift_period : 0.0}]
     set spacing [expr {$earliest($next) + $frame - $latest($group)}]
+    puts [format "timing: group %d to group %d %.1f ps at registers alone" $group $next \
+            [expr {$register_earliest($next) + $frame - $latest($group)}]]
     puts [format "FIGURE stagger_g%d_g%d_ps %.1f" $group $next $spacing]
     check_result "stagger $group to $next" [expr {$spacing >= $stagger_limit}] \
       [format "earliest edge of group %d %.1f ps after the latest of group %d, at least %.0f" \
