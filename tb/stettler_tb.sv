@@ -1355,7 +1355,7 @@ module stettler_tb;
       if (!presetn) begin
         @(posedge pclk);
         while (!presetn) begin
-          if (!scan_window && apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+          if (!scan_window && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
             fail($sformatf("APB outputs pready %b pslverr %b prdata %h in APB reset", apb_pready, apb_pslverr, apb_prdata));
           @(posedge pclk);
         end
