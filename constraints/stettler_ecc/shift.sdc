@@ -41,13 +41,14 @@ set_disable_timing -from A1 -to Y [get_cells {u_stagger.u_mux_g1 u_stagger.u_mux
 source [file join [file dirname [info script]] common.sdc]
 
 # Reference of each partition's ports
-# Groups 0 and 1 count from the top's register nearest their mean arrival,
-# like the core clock in func. No register of the top runs on groups 2 and 3,
-# so their partitions count from their own clock pin, ahead of their
-# registers by the insertion that the partition's timing view gives. The
-# setup budgets and the hold budgets of the outputs add that insertion, the
-# largest of the corners loaded. Before the tree there is none.
-foreach group {0 1} {
+# Each group counts from the register nearest its mean arrival, like the core
+# clock in func. Where the partitions are timed by their views, no register
+# of the top runs on groups 2 and 3, so their partitions count from their own
+# clock pin instead, ahead of their registers by the insertion that the view
+# gives. The setup budgets and the hold budgets of the outputs then add that
+# insertion, the largest of the corners loaded. Before the tree every group
+# counts from its ideal edge.
+foreach group {0 1 2 3} {
   set group_outside($group) [at_mean_arrival shift_g$group]
 }
 with_output_to_variable latency_report {report_clock_latency -include_internal_latency -clock shift_g2}
@@ -55,7 +56,7 @@ set register_insertions [lmap {line taps registers} [regexp -all -inline -line {
 set register_insertion [tcl::mathfunc::max 0 {*}$register_insertions]
 for {set channel 0} {$channel < 8} {incr channel} {
   set group [expr {$channel / 2}]
-  if {$group < 2} {
+  if {[lsearch -exact $group_outside($group) -reference_pin] >= 0 || ![info exists ::clock_tree_built]} {
     set channel_outside($channel) $group_outside($group)
     set channel_insertion($channel) 0
   } else {
