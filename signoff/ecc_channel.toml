@@ -32,17 +32,17 @@ sdc = ["constraints/ecc_channel/mbist.sdc"]
 # wr_valid and rd_ready 45 ps, for the top's OCV between clock branches.
 [[timing.port]]
 name = ["ctl_p*_wr_valid", "ctl_p*_rd_ready"]
-input_ns = [-0.045, 0.61]
+input_ns = [-0.045, 0.58]
 
 [[timing.port]]
 name = ["phy_*"]
-input_ns = [-0.07, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [-0.07, 0.43]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["ctl_*"]
-input_ns = [-0.07, 0.61]
-output_ns = [0.0, 0.61]
+input_ns = [-0.07, 0.58]
+output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = ["cmd_*", "rsp_*", "chan_id"]

@@ -23,23 +23,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # PHY ports
-# The top adds no register here, only a few um of wire and its port (35 to
-# 40 ps at SS with derate, rounded to 40). The top's clock reaches this
-# partition over about 0.6 ns of tree that shares nothing with the top
-# register the budgets count from, so 5% OCV on both sides costs about 70 ps.
-# 350 + 40 + 70 = 460 ps.
+# The top wires these ports straight to its own, over a few um of M5 (under
+# 10 ps at SS with derate). The top's clock reaches this partition over about
+# 0.6 ns of tree that shares nothing with the top register the budgets count
+# from, so 5% OCV on both sides costs about 70 ps. 350 + 10 + 70 = 430 ps.
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max 460 $phy_inputs
-set_output_delay {*}$outside -max 460 $phy_outputs
+set_input_delay {*}$outside -max 430 $phy_inputs
+set_output_delay {*}$outside -max 430 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
 
 # Controller ports
-# The same allowances on the top's 500 ps give 610 ps.
+# The same allowances on the top's 500 ps give 580 ps.
 set controller_inputs [get_ports -filter "direction == input" ctl_*]
 set controller_outputs [get_ports -filter "direction == output" ctl_*]
-set_input_delay {*}$outside -max 610 $controller_inputs
-set_output_delay {*}$outside -max 610 $controller_outputs
+set_input_delay {*}$outside -max 580 $controller_inputs
+set_output_delay {*}$outside -max 580 $controller_outputs
 set_output_delay {*}$outside -min 0 $controller_outputs
 
 # Early data at the PHY and controller inputs
@@ -85,10 +84,12 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # Reset
 set_input_delay {*}$outside 0 [get_ports core_rst_n]
 
-# Bound the raw reset to one core period, since it reaches only the reset
-# synchronizer in func and mbist and is held steady around the capture pulses
-# in test modes, where it bypasses the synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1000
+# Bound the raw reset to the top's 2 ns less the 800 ps of repeated wire
+# along the strip to the farthest partition. It reaches only the reset
+# synchronizer in func and mbist, and in test modes, where it bypasses the
+# synchronizer, the tester holds it steady from before shift to the end of
+# the capture window.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1200
 
 # Drop the hold check on the raw reset because it has no fixed timing against
 # the clock. Its release is resynchronized, or comes from the tester between

@@ -87,6 +87,9 @@ set hold_barred_cells {BUF*_ASAP7_75t_*}
 # track of it at the north edge of the south band with 38% of M4 in use.
 set global_route_adjustments {M2-M6 0.20 M3 0.10 M4 0.15 M5 0.10}
 set route_setup_margin 5
-set route_hold_margin 5
+# Repair on the global routes keeps 10 ps of hold. Detailed routing then took
+# up to 12 ps from the early PHY inputs at FF, which the repair on extracted
+# wires after detailed routing wins back.
+set route_hold_margin 10
 set detailed_route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
