@@ -13,7 +13,12 @@ set clock_layers M4-M7
 set partition_clock_slew 30.0
 
 # Delay strings that balance the groups ahead of their gates
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+# The strings are LVT like the tree below the gates, so that they shrink from
+# SS to FF as the trunks and the partitions' own trees do. With RVT strings
+# group 0's eleven cells made the groups that are balanced at SS drift apart
+# at FF, which put the partitions 60 ps behind the top's registers and
+# missed hold on their inputs by 18 ps at FF.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 20.0
 set clock_delay_step 30.0
 
