@@ -81,7 +81,9 @@ proc clock_data_arcs {action} {
 # Read the mode's constraints
 clock_data_arcs cut
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[catch {read_sdc $sdc} message]} {
+  check_abort "the constraints did not load: $message"
+}
 set_propagated_clock [all_clocks]
 clock_data_arcs restore
 
