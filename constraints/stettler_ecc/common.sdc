@@ -37,13 +37,13 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside 0 [get_ports presetn]
 set_input_delay {*}$tap_outside 0 [get_ports trst_n]
 
-# Bound the raw core reset to two core periods, enough to cross the strip to
-# u_chan7. It reaches only reset synchronizers in func and mbist, and in test
-# modes, where it bypasses them, the tester changes it only between captures.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 2000
-
-# Bound the APB and TAP resets to one APB period, for the same reasons.
-set_max_delay -ignore_clock_latency -from [get_ports {presetn trst_n}] 4000
+# Bound the raw resets to one APB period
+# They reach only reset synchronizers in func and mbist. In test modes
+# core_rst_n passes the synchronizers and reaches every register, across the
+# strip and through each partition's own reset fanout, but the tester holds
+# it still from the rise of scan_en to the end of the capture window, and the
+# scan load then sets every register.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n presetn trst_n}] 4000
 
 # Drop the hold checks of the raw resets because they have no fixed timing
 # against any clock.
