@@ -252,11 +252,11 @@ dump_shift = $(1)/obj/bench $(SIM_RANDOM) +half_period=$(2) +dump=$(3) > $(3).lo
 ir_activity_ecc_channel = $(ECC_SCAN_BUILD) && $(call dump_shift,$(ECC_SCAN_DIR),2.5,$(IR_ACTIVITY_ecc_channel))
 ir_activity_stettler_ecc = $(TOP_SCAN_BUILD) && $(call dump_shift,$(TOP_SCAN_DIR),0.5,$(IR_ACTIVITY_stettler_ecc))
 
-# $(call ir_session,LEVEL,SCENARIO[,SOURCES])
+# $(call ir_session,LEVEL,SCENARIO[,SOURCES,REPORT FOLDER])
 ir_session = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IR_LEFS_$(1))" MACRO_LIBS="$(IR_LIBS_$(1))" \
   CHECK_DEF=$(IR_DEF_$(1)) IR_SCENARIO=$(2) IR_SCALE=$(IR_SCALE_$(2)) IR_SUPPLY=$(IR_SUPPLY) \
   IR_SOURCES=$(or $(3),$(IR_SOURCES_$(1))) IR_SRAM_MW="$(IR_SRAM_MW)" IR_SRAM_RATE=$(IR_SRAM_RATE_$(2)) \
-  IR_REPORT_DIR=$(abspath $(IR_DIR)) $(if $(filter workload,$(2)),IR_POWER_TABLE=$(IR_POWER_TABLE_$(1)),\
+  IR_REPORT_DIR=$(abspath $(or $(4),$(IR_DIR))) $(if $(filter workload,$(2)),IR_POWER_TABLE=$(IR_POWER_TABLE_$(1)),\
   IR_ACTIVITY=$(IR_ACTIVITY_$(1)) IR_SCOPE=scan_shift_tb/dut IR_SDC=$(IR_SDC_$(1))) \
   $(if $(IR_PARTITION_RESULT_$(1)),IR_PARTITION_RESULT=$(subst %,$(2),$(IR_PARTITION_RESULT_$(1)))) \
   $(PNR_RUN) scripts/check_ir.tcl
@@ -266,7 +266,7 @@ $(IR_RUNS): ir-%:
 	@mkdir -p $(IR_DIR)
 	$(eval level := $(word 1,$(subst -, ,$*)))
 	$(eval scenario := $(word 2,$(subst -, ,$*)))
-	@rm -f $(IR_ACTIVITY_$(level)) $(IR_ACTIVITY_$(level)).log
+	@$(if $(filter shift,$(scenario)),rm -f $(IR_ACTIVITY_$(level)) $(IR_ACTIVITY_$(level)).log)
 	$(call project_check,ir-$*,$(if $(filter shift,$(scenario)),$(ir_activity_$(level)) && )\
 	  $(call ir_session,$(level),$(scenario)),keep)
 
@@ -283,7 +283,8 @@ check-ir-fault: ir-ecc_channel-workload
 	$(call planted_check,ir-fault,\
 	  $(PYTHON) scripts/plant_layout_fault.py $(IR_SOURCES_stettler_ecc) $(PROJECT_CHECK_DIR)/faults/power_sources.toml \
 	    sources --rail VDD --below-x 1000 && \
-	  { $(call ir_session,stettler_ecc,workload,$(abspath $(PROJECT_CHECK_DIR))/faults/power_sources.toml) \
+	  { $(call ir_session,stettler_ecc,workload,$(abspath $(PROJECT_CHECK_DIR))/faults/power_sources.toml,\
+	    $(PROJECT_CHECK_DIR)/faults/ir) \
 	    > $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt ; true ; } && \
 	  $(PYTHON) scripts/check_ir_sum.py --scenario workload $(PROJECT_CHECK_DIR)/ir-ecc_channel-workload.txt \
 	    $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt,workload VDD)

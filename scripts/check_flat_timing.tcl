@@ -107,13 +107,22 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 puts "timing: [llength $scan_enables] scan enables [expr {$mode eq "shift" ? "given five core periods" : "held low"}]"
 puts "timing: linked stettler_ecc with [llength $partitions] partitions"
 
+# Return the worst or total negative slack of setup (max) or hold (min)
+proc slack_figure {report kind} {
+  with_output_to_variable text [list $report -$kind -digits 1]
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value]} {
+    check_abort "$report -$kind gave no figure"
+  }
+  return $value
+}
+
 # Judge setup and hold
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+set setup [slack_figure report_worst_slack max]
+set hold [slack_figure report_worst_slack min]
 puts [format "FIGURE flat_%s_%s_setup_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_%s_%s_hold_ps %.1f" $mode $corner $hold]
-puts [format "FIGURE flat_%s_%s_setup_tns_ps %.1f" $mode $corner [total_negative_slack -max]]
-puts [format "FIGURE flat_%s_%s_hold_tns_ps %.1f" $mode $corner [total_negative_slack -min]]
+puts [format "FIGURE flat_%s_%s_setup_tns_ps %.1f" $mode $corner [slack_figure report_tns max]]
+puts [format "FIGURE flat_%s_%s_hold_tns_ps %.1f" $mode $corner [slack_figure report_tns min]]
 foreach kind {max min} {
   with_output_to_variable paths [list report_checks -path_delay $kind -group_path_count 1 -format end -digits 1]
   set group ""

@@ -147,10 +147,12 @@ if {$scenario eq "workload"} {
     dict set cell_power $name [expr {$power / $share}]
   }
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(IR_REPORT_DIR)/${level}_$scenario.spef
+  read_spef $::env(IR_REPORT_DIR)/${level}_$scenario.spef
   read_sdc $::env(IR_SDC)
   puts "ir: activity $::env(IR_ACTIVITY) under $::env(IR_SCOPE)"
-  read_vcd -scope $::env(IR_SCOPE) -nets $::env(IR_ACTIVITY)
+  read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
   with_output_to_variable annotation report_activity_annotation
   set counts [dict create]
   foreach {- source count} [regexp -all -inline -line {^(\w+)\s+(\d+)$} $annotation] {
