@@ -66,7 +66,13 @@ east          none
 ============= ================================================================
 
 Channel K sits at the K-th position from the west, so you route each
-channel's PHY and controller buses straight north and south. The block
+channel's PHY and controller buses straight north and south.
+
+The PHY and controller ports keep the specification's budgets (350 and
+500 ps, hold at 0) against the block's mean clock arrival. Behind each pin
+the partition has a buffer or a register, and its inputs are padded to take
+data up to 70 ps before its own mean arrival (45 ps on ``wr_valid`` and
+``rd_ready``), which covers the OCV between the block's clock branches. The block
 routes signals up to M7. Over the north third of each partition M6 is left to
 you for routes along the strip, and M8 and M9 carry the block's power mesh.
 
