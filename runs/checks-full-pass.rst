@@ -12,7 +12,7 @@ The run below read one copy of the layouts in ``build/``, taken so that a
 rebuild could not change them halfway: the partition's final stage of 09:55
 and the top's of 09:58, with their netlists, the partition's hand-off SPEF
 and the top's SPEF from ``make handoff-stettler_ecc`` (SS and FF, one thread
-each). Flat timing read the top's constraints of commit da5630e. The workload
+each). Flat timing read the top's constraints of commit 94fd135. The workload
 power came from ``signoff run ... --only power`` on the same two layouts,
 written to ``build/signoff/checks-ecc-power`` and ``checks-top-power``,
 because the power reports in ``build/signoff`` belonged to earlier layouts.
@@ -32,7 +32,7 @@ Check (make target)                        Input                         Figure 
 ``check-scan-ecc_channel``                 partition ``final.v``         4 x 1,490, 0.00%            pass     11 s
 ``check-scan-stettler_ecc``                both ``final.v``              1,490 to 1,557, 4.30%       pass     114 s
 ``check-mbist-stettler_ecc``               both ``final.v``              40 of 40                    pass     14 s
-``check-flat-timing``                      both ``final.v``, SPEF        see below                   fail     219 s
+``check-flat-timing``                      both ``final.v``, SPEF        see below                   fail     216 s
 ``check-ir``                               both ``final.def``, power     2.82% and 2.05% at most     pass     79 s
 =========================================  ============================  ==========================  =======  ======
 
@@ -62,18 +62,17 @@ stagger mux selects cut, because those arcs carry data into the clock paths.
 Worst slack by mode and corner, in ps, with the endpoint of the worst miss::
 
    mode     corner   setup     hold   worst miss
-   func     SS        +2.4    -85.2   hold, PHY input to u_chan0 read_path.input_data[192]
-   func     FF      +222.9   -142.0   hold, gating check at u_stagger.u_mux_g1/A2
-   shift    SS      -170.7   -743.4   setup, core_rst_n to u_chan7 (2 ns bound)
-                                      hold, gating check at u_stagger.u_mux_g3/B2
-   shift    FF      +516.9   -562.5   hold, gating check at u_stagger.u_mux_g3/B2
-   capture  SS      -105.8   -101.4   setup, core_rst_n to u_chan7 (2 ns bound)
-                                      hold, u_apb_regs.request_counter_pc[3]
-   capture  FF      +221.7   -142.0   hold, gating check at u_stagger.u_mux_g1/A2
+   func     SS        +2.4    -85.2   PHY input to u_chan0 read_path.input_data[192]
+   func     FF      +222.9   -142.0   gating check at u_stagger.u_mux_g1/A2
+   shift    SS       +82.5   -743.4   gating check at u_stagger.u_mux_g3/B2
+   shift    FF      +516.9   -562.5   gating check at u_stagger.u_mux_g3/B2
+   capture  SS        +2.0   -101.4   u_apb_regs.request_counter_pc[3]
+   capture  FF      +221.7   -142.0   gating check at u_stagger.u_mux_g1/A2
    mbist    SS        +2.4    -85.2   as func
    mbist    FF      +222.9   -142.0   as func
 
-The misses have four causes:
+Setup is met in every mode at both corners. The hold misses have four
+causes:
 
 * The PHY and controller inputs of the partitions miss hold by up to 85 ps at
   SS and 64 ps at FF. This is the port hold window that sign-off's timing of
@@ -82,13 +81,18 @@ The misses have four causes:
   the timer checks them as clock gates against the group clocks (-142 ps in
   func at FF, -743 ps in shift at SS). The selects change only while all four
   group gates are closed, but no constraint or assertion says so yet.
-* In shift and capture, test_mode bypasses the reset synchronizers, and the
-  raw core_rst_n reaches u_chan7's registers 106 ps (capture) and 171 ps
-  (shift) beyond its 2 ns bound at SS.
 * In shift, the SI pins of the top's own chains in groups 0 and 1 miss hold
   by up to 156 ps at SS (``u_apb_core_port.counter_pc[1]``,
   ``u_error_counters_low.count[2][1][6]``), and one SE pin in u_chan6 by
   64 ps.
+* In capture, ``u_apb_regs.request_counter_pc[3]`` misses hold by 101 ps at
+  SS.
+
+The same sessions with the constraints of commit da5630e also missed setup
+in shift and capture, where test_mode bypasses the reset synchronizers and
+the raw core_rst_n reached u_chan7's registers 171 ps (shift) and 106 ps
+(capture) beyond its 2 ns bound. Commit 94fd135 bounds it to one APB period,
+and both modes now meet setup.
 
 Core skew is the spread of the late clock arrival, with the derate, over
 every ``core_clk`` register of both levels in func mode (50,723 registers).
@@ -147,7 +151,8 @@ Static IR drop
 ``scripts/check_ir_sum.py`` adds the partition's and the top's worst drops
 for each scenario and rail against 3%. Adding the two worst drops, wherever
 each lies, bounds the drop at any cell from above. The drop is taken at the
-typical corner (0.7 V), where the workload's power was found. The grid's
+typical corner (0.7 V), where the workload's power was found, and the shift
+power counts the wires extracted from each layout in the session. The grid's
 layers take the platform's wire resistance per micron at their minimum
 width, because the technology LEF gives none.
 
@@ -248,8 +253,9 @@ to 1 spacing, which passes at 1,004.7 ps.
 Not run, or not checked
 -----------------------
 
-* Flat timing fails in every mode for the four causes above and the two
-  stagger spacings, which are for the layout and the constraints to close.
+* Flat timing fails on hold in every mode for the four causes above and on
+  two stagger spacings, which are for the layout and the constraints to
+  close.
 * Every figure rests on the layouts of 09:55 and 09:58. ``make signoff``
   runs the same checks on the layouts it builds, with the power reports of
   its own sign-off runs.
