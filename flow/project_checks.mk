@@ -203,15 +203,14 @@ check-flat-timing-fault:
 	    spef --net-of u_chan4/cmd_out_valid --netlist $(FLAT_TOP_NETLIST) --factor 400 && \
 	  $(call flat_session,func,SS,$(FLAT_FAULT_DIR)/flat_SS.spef),flat setup func SS)
 
-# The copy of the top's netlist makes group 1's delay step three plain
-# buffers, so group 1's edge comes about 150 ps early.
+# The copy of the top's parasitics loads group 0's clock net at its gate with
+# 40 times its capacitance, so group 0's edge comes late at every register.
 check-stagger-fault:
 	@mkdir -p $(FLAT_FAULT_DIR)
 	$(call planted_check,stagger-fault,\
-	  $(PYTHON) scripts/plant_layout_fault.py $(FLAT_TOP_NETLIST) $(FLAT_FAULT_DIR)/stagger.v \
-	    netlist --instance 'u_stagger.u_delay_g1_s0.u_buffer_*' --master BUFx2_ASAP7_75t_R && \
-	  touch -r $(subst %,SS,$(FLAT_TOP_SPEF)) -d '-1 second' $(FLAT_FAULT_DIR)/stagger.v && \
-	  $(call flat_session,shift,SS,,,$(FLAT_FAULT_DIR)/stagger.v),stagger 0 to 1)
+	  $(PYTHON) scripts/plant_layout_fault.py $(subst %,SS,$(FLAT_TOP_SPEF)) $(FLAT_FAULT_DIR)/stagger_SS.spef \
+	    spef --net-of u_stagger.u_gate_g0.u_icg/GCLK --netlist $(FLAT_TOP_NETLIST) --factor 40 && \
+	  $(call flat_session,shift,SS,$(FLAT_FAULT_DIR)/stagger_SS.spef),stagger 0 to 1)
 
 # Static IR drop of both levels at 1.25 times workload power and in shift
 # The workload's power is the sign-off power report of each level's final

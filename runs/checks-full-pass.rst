@@ -241,14 +241,18 @@ Target                                   Planted fault                          
 ``check-mbist-fault-stettler_ecc``       one output bit of a ``u_chan3`` SRAM held at 1   ``u_chan3`` bits 00100, 39 of 40  yes
 ``check-flat-timing-fault``              ring hop ``u_chan4`` to ``u_chan5`` loaded with  func SS setup -963.7 ps           yes
                                          400 times its capacitance in the top's SPEF
-``check-stagger-fault``                  group 1's delay step made three BUFx2            group 0 to 1 860.3 ps             yes
+``check-stagger-fault``                  group 0's clock net at its gate loaded with 40   group 0 to 1 919.8 ps             yes
+                                         times its capacitance in the top's SPEF
 ``check-ir-fault``                       the top's VDD feed points east of 1,000 um       top 6.139%, together 7.705%       yes
                                          removed
 =======================================  ===============================================  ================================  ======
 
 Note that the flat timing fault is caught on a line that passes on the
 layout itself (func SS setup +2.4 ps), and the stagger fault on the group 0
-to 1 spacing, which passes at 1,004.7 ps.
+to 1 spacing, which passes at 1,004.7 ps. The stagger fault first made
+group 1's delay step cells BUFx2, about 150 ps on these cells, but a top
+whose steps are BUFx4 strings would lose only about 25 ps that way, so the
+fault now loads group 0's clock instead, which moves its edge about 85 ps.
 
 Not run, or not checked
 -----------------------
