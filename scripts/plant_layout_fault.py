@@ -2,7 +2,6 @@
 """Plant a fault in a copy of a layout, netlist or parasitics file."""
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -82,24 +81,6 @@ def scale_net(text, args):
     return text[:section.start()] + f"*D_NET {key} {total:.6g}\n" + body + text[section.end(2):]
 
 
-# Give instances of a netlist another master with the same pins
-def swap_masters(text, args):
-    count = 0
-
-    def swap(match):
-        nonlocal count
-        if not fnmatch.fnmatchcase(match.group(3), args.instance):
-            return match.group(0)
-        count += 1
-        return f"{match.group(1)}{args.master}{match.group(2)}"
-
-    text = re.sub(r"^(\s*)\S+_ASAP7_75t_\w+(\s+\\?(\S+)\s+\()", swap, text, flags=re.M)
-    if count == 0:
-        sys.exit(f"plant: no instance matches {args.instance}")
-    print(f"plant: {count} instances matching {args.instance} made {args.master}")
-    return text
-
-
 # Drop the feed points of one rail east of a place from a bump list
 def drop_sources(text, args):
     block = re.search(rf"^sources\.{args.rail} = \[\n(.*?)^\]", text, re.M | re.S)
@@ -137,10 +118,6 @@ def main():
     spef.add_argument("--netlist")
     spef.add_argument("--factor", type=float, required=True)
     spef.set_defaults(rewrite=scale_net)
-    netlist = commands.add_parser("netlist")
-    netlist.add_argument("--instance", required=True, help="instance name or pattern")
-    netlist.add_argument("--master", required=True)
-    netlist.set_defaults(rewrite=swap_masters)
     sources = commands.add_parser("sources")
     sources.add_argument("--rail", required=True)
     sources.add_argument("--below-x", type=float, required=True)
