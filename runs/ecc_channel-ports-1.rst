@@ -74,9 +74,31 @@ handshake inputs took 45 ps. A 20 ps hold margin on the global routes passed
 the target's 8% again, so the last few picoseconds are won by the repair on
 extracted wires after detailed routing, which now keeps 5 ps.
 
-The clean run's IR figure (0.52%, at a clock buffer in the north third,
-against 0.5%) rests on the fakeram views' 2.69 mW for every SRAM, 13.5 mW of
-the partition's 17.5 mW; the specification's estimates give the five SRAMs
-8.0 mW. The north third has no M6 supply because of the band.
+Static drop
+-----------
 
-Not run here: the top on these views, which the next whole run builds.
+The 64x28 straps took the worst place away from the SRAMs. The whole run of
+``make signoff`` on commit 428ce8d (the last row's settings) passed every
+check but the drop, which is now worst at clock buffers in the north third::
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 0.511 % (at most 0.5), 3.58 mV at
+         clkbuf_4_7__f_core_clk (86.589, 116.91)
+         fail drop/VSS: 0.51743 % (at most 0.5), 3.62 mV at
+         clkbuf_leaf_44_core_clk (90.342, 115.56)
+
+M6 leaves that third to the strip, so its current runs down about 30 um of M5
+straps from the last M6 strap. Two more grids were built to shorten that
+path, and neither routed:
+
+==================================  ==========================================
+Grid                                Result
+==================================  ==========================================
+three M5 pairs every 5.4 um         global route overflow 1 (at 74.1, 84.4 um)
+two M5 pairs 0.216 um wide          global route overflow 3
+==================================  ==========================================
+
+The figure rests on the fakeram views' 2.69 mW for every SRAM, 13.5 mW of the
+partition's 17.5 mW, where the specification estimates 8.0 mW for the five.
+The sign-off command adds a macro's power to its view and can't lower it, so
+the drop stays listed with this figure.
