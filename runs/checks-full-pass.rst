@@ -37,7 +37,8 @@ Check (make target)                        Input                         Figure 
 =========================================  ============================  ==========================  =======  ======
 
 The times are wall times of this run on the machine's shared cores, with the
-scan and MBIST benches already built. A bench build from a new netlist adds
+scan and MBIST benches already built. The whole ``make -k project-checks``
+took 7 min 43 s and ``make -k project-check-faults`` 3 min 51 s. A bench build from a new netlist adds
 about 4 minutes for the partition's scan bench, 21 minutes for the top's and
 9 minutes for the MBIST bench, on two threads.
 
