@@ -27,6 +27,7 @@ stettler_ecc-signoff-1               sign-off    -3         n/a    -70        0 
 checks-full-pass                     flat        +2.4       0      -85        n/a       n/a    n/a
 stettler_ecc-modes-1                 sign-off    +7         0      -21        0         n/a    2,849
 stettler_ecc-stagger-1               routed      +7         0      -21        0         8      2,849
+function-checks-2                    RTL         n/a        n/a    n/a        n/a       n/a    n/a
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
