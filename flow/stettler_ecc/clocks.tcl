@@ -453,9 +453,9 @@ proc tune_shift_strings {insertion master rounds parasitics} {
     # search the changes to the three strings
     set counts [lmap group {1 2 3} {llength [string_cells u_stagger.shift_string_g$group]}]
     set best {}
-    for {set change1 -4} {$change1 <= 4} {incr change1} {
-      for {set change2 -4} {$change2 <= 4} {incr change2} {
-        for {set change3 -4} {$change3 <= 4} {incr change3} {
+    for {set change1 -8} {$change1 <= 8} {incr change1} {
+      for {set change2 -8} {$change2 <= 8} {incr change2} {
+        for {set change3 -8} {$change3 <= 8} {incr change3} {
           set changes [list 0 $change1 $change2 $change3]
           if {[lindex $counts 0] + $change1 < 1 || [lindex $counts 1] + $change2 < 1 || [lindex $counts 2] + $change3 < 1} {
             continue
