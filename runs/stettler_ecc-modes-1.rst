@@ -2,28 +2,33 @@ stettler_ecc: shift and capture timed as they run
 =================================================
 
 Sign-off's timing groups (``--only slack,clocks,electrical,sdc,constrained,
-exceptions``) were run three times: on the top of the previous session with
-its constraints, on the same layout with the new constraints, and on the top
-rebuilt with the new constraints and flow. The last build took the
+exceptions,crossings``) were run four times: on the top of the previous
+session with its constraints, on the same layout with the new constraints,
+and on two tops rebuilt with the new constraints and flow and the
 partition's new views, whose PHY and controller inputs hold about 150 ps less
-at SS. Worst slack in ps, setup / hold::
+at SS. The second rebuild has the group balancing strings in LVT. Worst slack
+in ps, setup / hold::
 
-   mode     corner  old layout       old layout,      rebuilt top,
-                    old constraints  new constraints  new flow and views
-   func     SS        +1.9 / -50.2     +1.9 / -50.2     +7.1 / +46.5
-   func     TT      +153.1 / -39.5   +153.1 / -39.5   +139.7 / +27.0
-   func     FF      +210.9 / -40.4   +210.9 / -40.4   +196.7 /  +3.3
-   shift    SS      -467.6 / -738.5   +85.5 / -110.8   +84.5 / +46.5
-   shift    TT      -208.7 / -519.4  +363.1 /  -81.3  +362.5 / +27.0
-   shift    FF       -68.9 / -413.4  +518.0 /  -67.0  +517.1 / +13.5
-   capture  SS      -344.4 / -72.4     +2.9 /  -72.4    +8.7 / +46.5
-   capture  TT       -93.1 / -39.5   +153.1 /  -39.5  +169.7 / +24.5
-   capture  FF       +52.5 / -61.5   +235.2 /  -61.5  +242.7 / -21.0
+   mode     corner  old layout,      old layout,      rebuilt,         rebuilt,
+                    old constraints  new constraints  RVT strings      LVT strings
+   func     SS        +1.9 / -50.2     +1.9 / -50.2     +7.1 / +46.5     +7.8 / +43.1
+   func     TT      +153.1 / -39.5   +153.1 / -39.5   +139.7 / +27.0  +150.3 / +26.6
+   func     FF      +210.9 / -40.4   +210.9 / -40.4   +196.7 /  +3.3  +225.1 /  +4.8
+   shift    SS      -467.6 / -738.5   +85.5 / -110.8   +84.5 / +46.5   +89.9 / +43.1
+   shift    TT      -208.7 / -519.4  +363.1 /  -81.3  +362.5 / +27.0  +332.8 / +26.8
+   shift    FF       -68.9 / -413.4  +518.0 /  -67.0  +517.1 / +13.5  +474.0 / +14.0
+   capture  SS      -344.4 / -72.4     +2.9 /  -72.4    +8.7 / +46.5    +7.8 / +43.1
+   capture  TT       -93.1 / -39.5   +153.1 /  -39.5  +169.7 / +24.5  +150.3 / +26.6
+   capture  FF       +52.5 / -61.5   +235.2 /  -61.5  +242.7 / -21.0  +225.1 /  +4.8
 
-MBIST mode times as func. The one miss left is a controller input at FF in
+MBIST mode times as func. On the last top every slack item passes, and so
+does every crossing. The RVT top had missed one controller input at FF in
 capture::
 
    fail hold/capture/FF: -0.021014 ns (at least 0), ctl_c7_p1_wr_data[91] to u_chan7/ctl_p1_wr_data[91]
+
+The RVT balancing strings shrank less from SS to FF than the partitions' own
+trees, which put the partitions 60 ps behind the top's registers at FF.
 
 Shift
 -----
@@ -81,13 +86,13 @@ delay cells onto the delay selects for them (``u_mux_g1/A2`` -137 ps at FF).
 The flow drops those checks, because the selects move only with every gate
 closed, which ``quiet_switch`` asserts.
 
-==================================  ==============  ==============
-Figure                              Before          After
-==================================  ==============  ==============
-Hold cells in the final top         929 (2.74%)     1,201 (3.21%)
-Func skew, mid arrivals, SS / FF    38.4 / 48.7 ps  38.0 / 60.5 ps
-Router markers                      0               8
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Figure                              Before          RVT strings     LVT strings
+==================================  ==============  ==============  ==============
+Hold cells in the final top         929 (2.74%)     1,201 (3.21%)   1,395 (3.66%)
+Func skew, mid arrivals, SS / FF    38.4 / 48.7 ps  38.0 / 60.5 ps  34.6 / 41.5 ps
+Router markers                      0               8               8
+==================================  ==============  ==============  ==============
 
 The eight router markers are M5 spacing at ``phy_p1_wrecc[1]`` of every
 partition, the same fault as in ``stettler_ecc-route-1.rst`` at another pin
@@ -100,26 +105,23 @@ of the new abstract::
 Open and unchecked
 ------------------
 
-The capture miss at FF is on a partition input that the top passes straight
-through. Func passes the same window at FF by 3.3 ps, and capture counts
-from another register near the mean, because the APB registers join the core
-clock there. The partition's input hold decides it.
-
-The project's flat timing of the rebuilt top, with the partition's routed
-netlist in place of its views, still fails in every mode, for causes that
-sign-off's timing does not share:
+The project's flat timing of the last top, with the partition's routed
+netlist in place of its views, fails for causes that sign-off's timing does
+not share:
 
 - The flat session's timer infers the clock gating checks on the group clock
-  muxes that the flow drops (``u_mux_g1/A2`` -261 ps hold at FF in func).
+  muxes that the flow drops (``u_mux_g1/A2`` -212 ps hold at FF in func).
 - It gives the scan enables of every scan flop a hold multiplier of 4, which
-  overrides the constraints' 6 on the top's own flops (-159 ps at SS in shift).
-- Partition outputs reach the controller ports 27 ps early for hold at SS
-  (``ctl_c7_p0_rd_data[149]``), which the partition's views do not show.
+  overrides the constraints' 6 on the top's own flops (-178 ps at SS in
+  shift).
+- Partition outputs reach the controller ports up to 39 ps early for hold at
+  SS (``ctl_c2_p0_rd_data[149]``), which the partition's views do not show.
+- Setup into ``u_apb_core_port.response_data[4]`` misses by 4.3 ps at SS,
+  where sign-off's timing with the views leaves 7.8 ps on the worst path.
 
-The flat check also found the raw core reset, which in test modes passes
-the synchronizers and reaches every register of ``u_chan7``, 2.2 ns away
-against its bound of 2 ns (-199 ps at SS in capture). The reset now has the
-APB period as its bound, like the other resets, and the flat capture setup
-at SS passes by 5.4 ps.
-
-Not run on the rebuilt top: the rest of sign-off.
+The flat check also found the raw core reset, which in test modes passes the
+synchronizers and reaches every register of ``u_chan7``, 2.2 ns away against
+its bound of 2 ns (-199 ps at SS in capture, on the RVT top). The reset now
+has the APB period as its bound, like the other resets, and the reset paths
+pass. Not run on the rebuilt tops: the rest of sign-off beyond equivalence,
+the RTL comparison and the structure check, which pass.

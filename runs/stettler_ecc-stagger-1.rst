@@ -17,58 +17,62 @@ timing session on the previous top's extraction::
 
    original                 early 598.6 late 715.5 span 116.9 ratio 1.195
    BUFx4_ASAP7_75t_R        early 270.1 late 303.9 span 33.8 ratio 1.125
+   BUFx4_ASAP7_75t_L        early 208.2 late 234.0 span 25.9 ratio 1.124
 
 Fix
 ---
 
-The clock tree stage resizes the delay steps' cells to BUFx4 and puts a
-string of the same buffers behind the last step of groups 1 to 3, ahead of
-the mux leg that only shift selects, so func and capture never see it. The
-steps keep their cells and names. The strings are set for the widest
-smallest gap on a linear model from the measured gaps (one cell moves a group
-about 30 ps early and 33.5 ps late), three rounds on placement wires, once
-more on the global routes, and once on the extracted wires after detailed
-routing, where the changed strings are routed again in place. The extracted
-wires widen the wrap from group 3 to group 0 by up to 60 ps over the global
-routes, which the earlier rounds cannot see. The routing stage's last rounds::
+The clock tree stage resizes the delay steps' cells to the buffer of the
+group balancing strings, BUFx4 in LVT on the last top, and puts a string of
+the same buffers behind the last step of groups 1 to 3, ahead of the mux leg
+that only shift selects, so func and capture never see it. The steps keep
+their cells and names. The strings are set for the widest smallest gap on a
+linear model from the measured gaps (one LVT cell moves a group about 23 ps
+early and 26 ps late), each string by up to eight cells a round, three rounds
+on placement wires, once more on the global routes, and once on the extracted
+wires after detailed routing, where the changed strings are routed again in
+place. The extracted wires widen the
+wrap from group 3 to group 0 by up to 60 ps over the global routes, which the
+earlier rounds cannot see. The routing stage's last rounds::
 
-   shift strings round 1: cells 29.8 ps early, 33.4 ps late, changes 0 0 1 for a smallest gap of 1006.4 ps
-   shift strings routed: gap from group 0 1056.7 ps at registers, 1006.4 ps with SRAM taps
-   shift strings routed: gap from group 1 1100.5 ps at registers, 1029.0 ps with SRAM taps
-   shift strings routed: gap from group 2 1106.0 ps at registers, 1034.4 ps with SRAM taps
-   shift strings routed: gap from group 3 1085.3 ps at registers, 1032.6 ps with SRAM taps
+   shift strings round 1: cells 22.9 ps early, 25.6 ps late, changes 0 1 2 for a smallest gap of 1017.7 ps
+   shift strings routed: gap from group 0 1069.4 ps at registers, 1017.4 ps with SRAM taps
+   shift strings routed: gap from group 1 1110.3 ps at registers, 1038.8 ps with SRAM taps
+   shift strings routed: gap from group 2 1096.2 ps at registers, 1024.7 ps with SRAM taps
+   shift strings routed: gap from group 3 1073.5 ps at registers, 1018.7 ps with SRAM taps
 
-The strings end at 4, 9 and 15 cells, 46 cells in the three shift legs with
-the steps'. Sign-off's extraction of the rebuilt top, timed with the shift
-constraints and the partitions' insertion from their views at a 30 ps clock
-slew, gives at SS:
+The strings end at 8, 15 and 24 cells, 65 cells in the three shift legs with
+the steps'. Sign-off's extraction, timed with the shift constraints and the
+partitions' insertion from their views at a 30 ps clock slew, gives at SS
+(the middle column is a first rebuild with RVT strings of 4, 9 and 15
+cells):
 
-==========================  ====================  ====================
-Gap, with SRAM taps         Previous top          Rebuilt top
-==========================  ====================  ====================
-group 0 to 1                1,020.7 ps            1,033.7 ps
-group 1 to 2                927.6 ps              1,012.2 ps
-group 2 to 3                944.4 ps              1,059.5 ps
-group 3 to group 0, next    1,112.0 ps            1,024.5 ps
-Sum of spreads              995.3 ps              870.0 ps
-==========================  ====================  ====================
+==========================  ==============  ==============  ==============
+Gap, with SRAM taps         Previous top    RVT strings     LVT strings
+==========================  ==============  ==============  ==============
+group 0 to 1                1,020.7 ps      1,033.7 ps      1,033.4 ps
+group 1 to 2                927.6 ps        1,012.2 ps      1,042.3 ps
+group 2 to 3                944.4 ps        1,059.5 ps      1,022.3 ps
+group 3 to group 0, next    1,112.0 ps      1,024.5 ps      1,014.8 ps
+Sum of spreads              995.3 ps        870.0 ps        887.2 ps
+==========================  ==============  ==============  ==============
 
 At the registers alone the gaps are 1,073.7, 1,012.4, 1,029.2 and 1,176.5 ps
-before and 1,094.2, 1,083.8, 1,131.1 and 1,070.5 ps after. The partition's
-new views put its SRAM taps 10 ps later and its registers 4 ps earlier behind
-the clock pin, which accounts for about 54 ps of the lower spread, and the
-buffers for the other 71 ps.
+before and 1,101.1, 1,113.9, 1,093.9 and 1,067.2 ps on the last top. The
+partition's new views put its SRAM taps 10 ps later and its registers 4 ps
+earlier behind the clock pin, which accounts for about 54 ps of the lower
+spread, and the buffers for the rest.
 
-The project's flat timing of the rebuilt top, with the partition's routed
+The project's flat timing of the last top, with the partition's routed
 netlist and parasitics in place of its views, passes all four gaps::
 
-   FIGURE stagger_g0_g1_ps 1007.1
-   FIGURE stagger_g1_g2_ps 1030.4
-   FIGURE stagger_g2_g3_ps 1033.5
-   FIGURE stagger_g3_g0_ps 1029.2
+   FIGURE stagger_g0_g1_ps 1015.7
+   FIGURE stagger_g1_g2_ps 1039.5
+   FIGURE stagger_g2_g3_ps 1024.9
+   FIGURE stagger_g3_g0_ps 1015.1
 
-Sign-off's equivalence and RTL checks pass on the rebuilt top with the
+Sign-off's equivalence and RTL checks pass on the rebuilt tops with the
 resized steps and the strings. The planted stagger fault of the flat check
-makes group 1's step cells BUFx2, which is now a change of about 25 ps rather
-than 150 ps. That still takes the gap from group 0 to 1 under 1 ns on this
-top, by about 18 ps, so the planted fault is seen by a far thinner margin.
+makes group 1's step cells BUFx2, which now moves group 1's edge by a few ps
+rather than 150 ps, so the fault no longer takes the gap from group 0 to 1
+under 1 ns and needs another change to be seen.
