@@ -25,8 +25,8 @@ stettler_ecc-cts-1                   clock tree  -57        n/a    -122       n/
 stettler_ecc-route-1                 routed      -32.0      n/a    -114.5     0         16     n/a
 stettler_ecc-signoff-1               sign-off    -3         n/a    -70        0         n/a    n/a
 checks-full-pass                     flat        +2.4       0      -85        n/a       n/a    n/a
-stettler_ecc-modes-1                 sign-off    +7         0      -21        0         n/a    2,849
-stettler_ecc-stagger-1               routed      +7         0      -21        0         8      2,849
+stettler_ecc-modes-1                 sign-off    +7.8       0      +4.8       0         n/a    2,899
+stettler_ecc-stagger-1               sign-off    +7.8       0      +4.8       0         n/a    2,899
 function-checks-2                    RTL         n/a        n/a    n/a        n/a       n/a    n/a
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
