@@ -84,6 +84,27 @@ foreach inst [$block getInsts] {
 }
 puts "port buffers: $port_buffers kept"
 
+# Buffer the scan outputs that buffer_ports passes over
+# buffer_ports skips ports under case analysis, and func mode holds every
+# scan_out bit and scan_phase low, so their AND gates drove the ports directly
+# (35 ports in sign-off's electrical check).
+set scan_port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] && [$bterm getName] ne "scan_phase"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -buffer_name scan_port_buffer -net_name scan_port_net]
+  set_dont_touch $buffer
+  incr scan_port_buffers
+}
+puts "port buffers: $scan_port_buffers scan outputs"
+
 # repair slew, load and fanout
 # The chain inputs and the mode pins stand under case analysis in this mode, so
 # no slew is seen on them, but in shift they carry the chains across the strip.
