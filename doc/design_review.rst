@@ -43,8 +43,11 @@ the constraints still need.
      - Both retry models, run without error, fail on the planted variants
        without the valid flops and the window. Bench run test=retry, with
        reports right after reset, on a never-written slot, at the window's
-       limit and beyond it: pass. A corrupted retry entry: pending, no bench
-       run injects one.
+       limit and beyond it: pass. Bench run test=retry, with a data bit and a
+       parity bit flipped in stored entries on all 16 pseudo-channels (the
+       replay leaves as the poison codeword and is logged) and a check bit
+       flipped on one (refused at the third report): pass
+       (``runs/function-checks-2.rst``).
    * - DR-3
      - With a stuck DQ line and reads every cycle the log is written every
        cycle, a readout never gets the log port and ``apb_pready`` stays low.
@@ -248,9 +251,10 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        that. The stack returns no data for a read received after a failed
        write until it has stored that write's replay.
      - Bench runs test=retry and test=mixed, with reads outstanding at
-       reports and ``wr_retry`` checked every cycle: pass. A stack that
-       answers during a short recovery: pending, the bench's stack does not
-       hold read data.
+       reports and ``wr_retry`` checked every cycle: pass. Bench run
+       test=retry, with a stack that holds reads after a failed write until
+       its replay is stored, on short recoveries and 1,500 cycles of random
+       failures: pass (``runs/function-checks-2.rst``).
    * - R2-2
      - A go-back-N stack that makes a third report for a slot waits for a
        replay that never comes, so the pseudo-channel stalls. The plan said
@@ -267,8 +271,9 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        leaving the running replay unchanged (L-2). They stop at the lost
        link and don't model the stack after a third report. Bench run
        test=retry, with a third report refused during a replay on every
-       pseudo-channel and the stack dropping that write: pass. The case with
-       x and z: pending, no bench run sends it.
+       pseudo-channel and the stack dropping that write: pass. Bench run
+       test=retry, with x reported during z's second replay, so that z is
+       resent a third time: pass (``runs/function-checks-2.rst``).
    * - R2-3
      - The per-group scan enables need about 2 ns to settle along the strip,
        but the gates were closed for only one edge after a switch, so the
@@ -348,8 +353,9 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        report in any cycle, run without error. Bench run test=retry, with a
        report after the last replay read and random late reports while
        writes are offered, ``wr_ready`` and ``wr_retry`` checked every
-       cycle: pass. No run places a report in the exact cycle ``wr_ready``
-       rises: pending.
+       cycle: pass. Bench run test=retry, with a report registered in the
+       exact cycle ``wr_ready`` rises and the write offered then taken: pass
+       (``runs/function-checks-2.rst``).
    * - R2-9
      - A channel of 9.9 um puts the partitions off the 0.432 um grid, and the
        stagger gates were bare ICG cells, built and checked unlike every
