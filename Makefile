@@ -51,5 +51,6 @@ signoff:
 	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(THREADS) \
 	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; tail -3 $(SIGNOFF_LOGS)/stettler_ecc.log
 	$(MAKE) -k project-checks || true
+	$(MAKE) test-descriptions || true
 	@grep -h '"verdict"' $(BUILD)/signoff/ecc_channel/report.json $(BUILD)/signoff/stettler_ecc/report.json
 	@grep -H "^CHECK" $(BUILD)/checks/*.txt

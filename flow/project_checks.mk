@@ -39,7 +39,7 @@ define planted_check
 	  echo "the check caught the planted fault"; else echo "the check missed the planted fault"; exit 1; fi
 endef
 
-.PHONY: project-checks project-check-faults \
+.PHONY: project-checks project-check-faults check-pass-through-stettler_ecc check-pass-through-fault-stettler_ecc \
         check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
         check-utilization-ecc_channel check-channels-stettler_ecc \
         check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
@@ -48,12 +48,12 @@ endef
         check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
         check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault check-ir-fault
 
-project-checks: check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
+project-checks: check-pass-through-stettler_ecc check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
                 check-utilization-ecc_channel check-channels-stettler_ecc \
                 check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
                 check-flat-timing check-ir
 
-project-check-faults: check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
+project-check-faults: check-pass-through-fault-stettler_ecc check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
                       check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
                       check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault check-ir-fault
 
@@ -287,3 +287,26 @@ check-ir-fault: ir-ecc_channel-workload
 	    > $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt ; true ; } && \
 	  $(PYTHON) scripts/check_ir_sum.py --scenario workload $(PROJECT_CHECK_DIR)/ir-ecc_channel-workload.txt \
 	    $(PROJECT_CHECK_DIR)/faults/ir-stettler_ecc-workload.txt,workload VDD)
+
+# Scan and MBIST descriptions for chip integration
+# The chain table comes from the scan check's trace of the routed netlists.
+TEST_DESCRIPTION_DIR = $(TOP_DIR)/handoff
+.PHONY: test-descriptions
+test-descriptions:
+	@mkdir -p $(TEST_DESCRIPTION_DIR)
+	@test -s $(TOP_SCAN_DIR)/chains.json || { echo "descriptions: no chain table, run make check-scan-stettler_ecc first"; exit 1; }
+	$(PYTHON) scripts/write_test_descriptions.py --chains $(TOP_SCAN_DIR)/chains.json \
+	  --partition-netlist $(ECC_CHECK_NETLIST) \
+	  --scan $(TEST_DESCRIPTION_DIR)/stettler_ecc_scan.txt --mbist $(TEST_DESCRIPTION_DIR)/stettler_ecc_mbist.txt
+
+# Pass-through ports of the top
+check-pass-through-stettler_ecc:
+	$(call project_check,pass-through-stettler_ecc,$(LAYOUT_CHECK_TOP) CHECK_DEF=$(TOP_CHECK_DEF) $(CHECK_RUN) scripts/check_pass_through.tcl)
+
+# The copy moves one port's wire onto another partition's pin
+check-pass-through-fault-stettler_ecc:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,pass-through-fault-stettler_ecc,\
+	  sed 's/( PIN phy_c3_p0_rddata\[5\] ) ( u_chan3 phy_p0_rddata\[5\] )/( PIN phy_c3_p0_rddata[5] ) ( u_chan4 phy_p0_rddata[5] )/' \
+	    $(TOP_CHECK_DEF) > $(PROJECT_CHECK_DIR)/faults/pass_through.def && \
+	  $(LAYOUT_CHECK_TOP) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/pass_through.def $(CHECK_RUN) scripts/check_pass_through.tcl,pass-through wiring)
