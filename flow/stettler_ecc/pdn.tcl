@@ -24,10 +24,12 @@ set bump_rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
 set bump_y0 [expr {($die_height - $bump_pitch * ($bump_rows - 1)) / 2.0}]
 
-# Each rail has an M9 strap 2.5 um on either side of every bump column, so two straps
-# of each net run under every pad and the feed points lie on them.
-set mesh_width 1.6
-set mesh_pitch 10.0
+# No signal routes above M7, so the mesh takes the widest straps the kit
+# allows, 2.0 um, with a strap of each net every 6 um. With 1.6 um straps every
+# 10 um the VDD drop came to 2.29% against 1.9%. At least two straps of each
+# net run under every 16 um pad, and the feed points lie on them.
+set mesh_width 2.0
+set mesh_pitch 6.0
 set mesh_offset [expr {fmod($bump_x0 - 2.5 - $core_left, $mesh_pitch)}]
 
 # rails and straps of the top logic, mesh over the die
@@ -78,10 +80,17 @@ foreach net {VDD VSS} parity {0 1} {
       }
       set x [expr {$bump_x0 + $column * $bump_pitch}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
+      # Feed each strap every 2 um along the pad, which touches the strap over its whole height
       foreach strap $straps {
         lassign $strap strap_x bottom top
-        if {abs($strap_x - $x) <= $bump_pad / 2 && $y >= $bottom && $y <= $top} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+        if {abs($strap_x - $x) > $bump_pad / 2} {
+          continue
+        }
+        for {set step -3} {$step <= 3} {incr step} {
+          set point_y [expr {$y + 2.0 * $step}]
+          if {$point_y >= $bottom && $point_y <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
         }
       }
     }
