@@ -2248,6 +2248,19 @@ module stettler_tb;
       fail($sformatf("%s: scan_phase toggled %0d times in %0d cycles", what, changes, cycles));
   endtask
 
+  // Check the APB pins around capture
+  // The capture constraints give the APB ports five core periods, which holds
+  // only while the tester keeps the APB pins steady from the last shift edge to
+  // five core edges after the capture window. The outputs are not compared then.
+  logic [4:0] capture_tail = '0;
+  always @(posedge core_clk)
+    capture_tail <= {capture_tail[3:0], test_mode && !scan_en};
+
+  apb_steady_in_capture: assert property (@(posedge core_clk)
+      (test_mode && !scan_en) || (|capture_tail) |->
+        $stable({apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb, apb_pprot}))
+    else fail("apb_steady_in_capture: an APB pin changed between the last shift edge and five core edges after capture");
+
   // Shift and capture with no traffic and the APB in reset, then reset the core back into func mode.
   task automatic shift_and_capture();
     drain_traffic(10);
@@ -2257,7 +2270,12 @@ module stettler_tb;
     scan_en = 1'b1;
     check_scan_phase(60, "shift");
     scan_en = 1'b0;
-    wait_cycles(20);
+    wait_cycles(10);
+
+    // Move an unread APB pin inside the window, to see the check fail
+    if ($test$plusargs("apb_moves_in_capture"))
+      apb_pprot = ~apb_pprot;
+    wait_cycles(10);
     scan_en = 1'b1;
     check_scan_phase(40, "shift after capture");
     scan_en = 1'b0;

@@ -36,6 +36,14 @@ bench: $(BENCH_BINARY)
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log 2>/dev/null || true; \
 	exit $$failed
 
+# Move an unread APB pin inside a capture window and require the bench to fail on it
+.PHONY: bench-fault-apb-capture
+bench-fault-apb-capture: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=resets +period_ns=1 +apb_moves_in_capture > $(BENCH_DIR)/apb-capture-fault.log 2>&1 || true
+	@if $(call bench_verdict,$(BENCH_DIR)/apb-capture-fault.log); then \
+	  echo "the bench passed with an APB pin moving in capture"; exit 1; fi
+	@grep -q "ERROR.*apb_steady_in_capture" $(BENCH_DIR)/apb-capture-fault.log && echo "apb_steady_in_capture caught the moving pin"
+
 bench-four-state: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/four-state
 	@failed=0; \
