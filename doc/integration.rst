@@ -80,9 +80,12 @@ Power
 ~~~~~
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
-mesh, which must be fed from bumps on a 50 um grid, centred on the die, with
-VDD and VSS alternating in a checkerboard. At this outline 66 sites of 16 um
-fit, 33 per rail. The sign-off configuration lists them as the power sources.
+mesh (2.0 um straps, one of each net every 6 um, on M8 and M9), which must be
+fed from bumps on a 50 um grid, centred on the die, with VDD and VSS
+alternating in a checkerboard. At this outline 72 sites of 16 um
+fit, 36 per rail. The floorplan writes the feed points under them, seven along
+each strap that a pad covers, and ``make signoff`` hands them to the sign-off
+command as its power sources.
 Inside, M7 ties the mesh to each partition's M6 supply pins, and the
 partitions carry the supply on M5 and M6 straps. The static drop budget of 3%
 per rail at 1.25 times the workload power is split 0.625% to the partition and
@@ -154,7 +157,10 @@ Outside shift (``test_mode`` or ``scan_en`` at 0) it is held low, like every
    fixes it exactly (step 8). Every later change of ``scan_phase`` follows
    the next frame's E0 in the same way, five core cycles apart.
 4. In each frame, present the next bit on the scan inputs of group g before
-   its edge E0 + g and take the bit on its scan outputs after it.
+   its edge E0 + g and take the bit on its scan outputs after it. Change a
+   partition's PHY and controller inputs no sooner than 0.5 ns after its
+   group's edge. No register reads them in shift, but the block's shift
+   constraints time them so.
 5. A frame is followed by another while ``scan_en`` is high at core edge
    E0 + 2 of that frame. Keep ``scan_en`` high until the frame that shifts the
    last bit.
@@ -171,6 +177,11 @@ Capture window
 8. The gates stay closed until ``scan_en`` rises again. Group 0's first shift
    edge comes eight core edges after the first edge at which ``scan_en`` is
    high, and the rise of ``scan_phase`` marks it. Unloading starts there.
+
+Keep every APB pin steady from group 0's last shift edge before the window to
+five core edges after it, and don't compare the APB outputs in that span. The
+capture constraints give the APB ports five core periods on that condition,
+and the testbench asserts it (``apb_steady_in_capture``).
 
 When ``test_mode`` falls, the running frame or capture window completes,
 the gates close while the enables and muxes return to func, and then all
