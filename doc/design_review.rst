@@ -161,12 +161,13 @@ the constraints still need.
      - Bumps on the shared 50 um grid in a checkerboard, IR split moved to
        0.625% partition and 2.375% top (0.5% and 1.9% at workload power),
        revisited after the first top-level IR run.
-     - The first top-level IR run stopped on a stale bump list, whose feed
-       points lie on no wire of the grown die
-       (``runs/stettler_ecc-signoff-1.rst``): to be rerun. Partition static
-       drop 0.63% against 0.5% at workload power
-       (``runs/ecc_channel-signoff-2.rst``): fail. The 1.25x IR script:
-       pending, the bench does not dump its activity files yet.
+     - Top static drop at workload power, with the feed points of its own
+       floorplan: 2.29% on VDD against 1.9% with a 1.6 um mesh, 1.20% with
+       the widened mesh (``runs/make-signoff-1.rst``): pass. Partition static
+       drop 0.511% against 0.5% (``runs/ecc_channel-ports-1.rst``): fail,
+       listed. The project's IR script at 1.25 times workload power and in
+       shift, the levels' drops added: see ``runs/checks-full-pass.rst``. The
+       split itself has not been revisited.
    * - L-1
      - A read to an address whose write is waiting for a replay returns old
        data. The block sees no address, so it can't hold the read itself.
