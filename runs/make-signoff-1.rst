@@ -66,10 +66,50 @@ constraints, the scan output buffers and the generated feed points::
    OPEN  electrical  fail port_buffers: 17568 ports meet logic with no buffer or pad between
 
 Func, shift and mbist timing pass at every corner, and so do structure,
-crossings, equivalence, bench, coverage and gate-level simulation. The
+crossings, equivalence, the RTL proof, bench, coverage, gate-level
+simulation, mutants, LVS, routing and DRC (81 minutes). The clocks, sdc,
+constrained and exceptions checks were still auditing shift and capture at SS
+after 90 minutes when this record was written, so the run has no verdict
+line yet. The
 electrical check now lists only the PHY and controller ports, which the plan
 wires straight to the partitions (a 'tool:' row, with
 ``scripts/check_pass_through.tcl`` beside it).
+
+Project checks
+--------------
+
+The third run's own checks, on its routed levels (``make -k project-checks``,
+then ``make test-descriptions``):
+
+==============================  ==========================================  =======
+Check                           Figure                                      Verdict
+==============================  ==========================================  =======
+pass-through ports              17,568 ports, each on its own pin only      pass
+SLVT share                      0% and 0%                                   pass
+hold cells, share of area       7.12% (partition), 3.06% (top)              pass
+partition utilization           53.03%                                      pass
+channels                        9.720 um                                    pass
+scan shift, partition           4 x 1,490, 12,048 bits compared             pass
+scan shift, top                 34 chains of 1,490 to 1,555 (4.18%)         pass
+MBIST, final netlists           40 of 40 in 4,220 core cycles               pass
+flat timing                     setup +5.0 ps SS (func), hold fails         fail
+core skew, flat                 86.4 ps SS, 39.1 ps FF                      pass
+stagger, SS with OCV            1,027.2 / 1,010.7 / 1,022.5 / 1,004.7 ps    pass
+group shares                    26.5 / 26.5 / 23.5 / 23.5%                  pass
+IR, 1.25x workload, summed      2.34% VDD, 2.60% VSS                        pass
+IR, shift, summed               1.85% VDD, 2.07% VSS                        pass
+==============================  ==========================================  =======
+
+Flat timing's hold misses have three causes. The timer infers clock gating
+checks on the stagger's clock muxes, -212.8 ps at FF in func and -801.4 ps
+at SS in shift, which the constraints leave to the ``quiet_switch``
+assertion because the selects change only with every gate closed. In shift
+the script allows group 1's scan enables four core periods where the
+constraints give six (-170.5 ps). And the partitions' ``rd_data`` outputs
+reach the controller ports 29.3 ps (SS) and 32.1 ps (FF) early for hold,
+which the partition's timing view hides from the sign-off command's top
+timing, where every output meets hold. The first two are faults of the
+script, the third a real one, and all stand in the pending list.
 
 The mesh
 --------
