@@ -131,4 +131,5 @@ VSS drop                    under 1.9%       1.15%
 Top power                   n/a              145.9 mW
 ==========================  ===============  ==============
 
-Not run on the widened mesh: a whole run of the top.
+The same layout passed ``--only drc,routing,lvs`` (DRC on 351 windows, 102
+minutes). Not run on the widened mesh: a whole run of the top.
