@@ -123,13 +123,13 @@ the 17.47 mW of its own run)::
    PASS  ir  drop/VDD 1.1996 % (at most 1.9), 8.4 mV at u_chan2 (386.1, 48.957)
              drop/VSS 1.1486 % (at most 1.9), 8.04 mV at u_chan4 (671.22, 48.573)
 
-==========================  ===============  ==============
+==========================  ================  ================
 Figure                      1.6 um, 2 points  2.0 um, 7 points
-==========================  ===============  ==============
-VDD drop at workload power  2.29%            1.20%
-VSS drop                    under 1.9%       1.15%
-Top power                   n/a              145.9 mW
-==========================  ===============  ==============
+==========================  ================  ================
+VDD drop at workload power  2.29%             1.20%
+VSS drop                    under 1.9%        1.15%
+Top power                   n/a               145.9 mW
+==========================  ================  ================
 
 The same layout passed ``--only drc,routing,lvs`` (DRC on 351 windows, 102
 minutes). Not run on the widened mesh: a whole run of the top.
