@@ -87,6 +87,14 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 clock_data_arcs restore
 
+# Drop the inferred gating checks on the stagger's clock muxes
+# The timer treats each delay select as a gate on the clock beside it. The
+# stagger switches a select only with every group gate closed at the edge
+# before, at the switch and at the four edges after it (the assertions
+# quiet_switch and quiet_settle in shift_stagger), so no clock pulse reaches
+# the mux while its select moves.
+set_disable_inferred_clock_gating [get_cells u_stagger.u_mux_g*]
+
 # Apply the partitions' own mode constraints inside the partitions
 # The top's files reach the top's cells alone, and their case analysis on
 # scan_en stops at the stagger's enable registers. Each partition's files hold
@@ -97,7 +105,7 @@ set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_nam
 if {$mode eq "shift"} {
   set group_enables [get_cells u_stagger.scan_enable_group*]
   set_multicycle_path -setup -start 5 -from $group_enables -to $scan_enables
-  set_multicycle_path -hold -start 4 -from $group_enables -to $scan_enables
+  set_multicycle_path -hold -start 6 -from $group_enables -to $scan_enables
 } else {
   set_case_analysis 0 $scan_enables
 }
