@@ -52,6 +52,15 @@ farthest partition. At the top, every ``scan_out`` bit and ``scan_phase`` pass
 an AND with ``test_mode`` and ``scan_en``, so they are held low unless both
 are 1. A partition's own ``scan_out`` bits come straight from its chain ends.
 
+In shift, the clock of group g (partitions 2g and 2g + 1) rises g core cycles
+and g delay steps after each group 0 edge, which ``scan_phase`` marks by
+toggling, so the outputs of these partitions change at no other time. In test mode every
+clock gate inside a partition passes every edge of its clock. In the RTL, where
+no register is in a chain yet, both pipelines then carry whatever is on their
+pins, valid or not. ``wrdata`` and ``wrecc`` show the codeword of ``wr_data``
+and ``wr_poison``, and ``rd_data`` the verdict on the PHY read pins, with the
+latencies in `Latencies`_ counted in edges of the partition's clock.
+
 PHY and controller
 ~~~~~~~~~~~~~~~~~~
 
@@ -89,9 +98,9 @@ port (partition name)     dir   width budget         meaning
 
 The bit order of the data and check buses follows the line-to-symbol map in
 :doc:`plan` (section "Lines and symbols"). When ``wrdata_en`` is low,
-``wrdata``, ``wrecc`` and ``wrptr`` hold their last values and ``wrreplay``
-is 0. When ``rd_valid`` is low, ``rd_data`` and ``rd_status`` hold their last
-values.
+``wrptr`` holds its last value and ``wrreplay`` is 0, and outside test mode
+``wrdata`` and ``wrecc`` hold theirs too. When ``rd_valid`` is low,
+``rd_status`` holds its last value, and outside test mode so does ``rd_data``.
 
 APB
 ~~~

@@ -428,6 +428,7 @@ module stettler_tb;
   longint reset_release_cycle = -100;
   bit mbist_window = 1'b0;
   bit scan_window = 1'b0;
+  bit test_pins_on = 1'b0;
   bit mbist_recovery_seen [PCS];
   longint mbist_ready_low_last [PCS];
 
@@ -959,6 +960,8 @@ module stettler_tb;
         step_ordering(p, n);
       drive_pseudo_channel(p, n);
     end
+    if (test_pins_on)
+      drive_test_pins();
     if (!workload_on && (n & 63) == 0)
       scan_in = {random32()[1:0], random32()};
   endfunction
@@ -2248,6 +2251,179 @@ module stettler_tb;
       fail($sformatf("%s: scan_phase toggled %0d times in %0d cycles", what, changes, cycles));
   endtask
 
+  // Partition outputs in shift
+  // With no cell delays, a group g partition changes its outputs only at the rising core edge g
+  // cycles after a group 0 edge. Channel 0 is left out of the value check, because the
+  // partition's gate-level simulation puts its routed netlist there, whose registers shift scan
+  // data in shift.
+  localparam int PC_OUTPUT_BITS = 1 + 256 + 24 + 6 + 1 + 1 + 1 + 1 + 256 + 2;
+  localparam int PIN_HISTORY = 32;
+  localparam int READ_EDGES = 5;
+  localparam int WRITE_EDGES = 3;
+  localparam int FRAME = 5;
+
+  bit stagger_check_on = 1'b0;
+  bit stagger_check_started = 1'b0;
+  longint shift_edge = 0;
+  int frame_position = -1;
+  logic last_scan_phase = 1'b0;
+  int group_edges [4];
+  logic [2*PC_OUTPUT_BITS-1:0] after_rise [CHANNELS];
+  logic [2*PC_OUTPUT_BITS-1:0] after_fall [CHANNELS];
+  data_t read_verdict_at [PIN_HISTORY][PCS];
+  codeword_t write_word_at [PIN_HISTORY][PCS];
+  int stagger_values_checked = 0;
+
+  function automatic logic [2*PC_OUTPUT_BITS-1:0] channel_outputs(int channel);
+    logic [2*PC_OUTPUT_BITS-1:0] outputs;
+    for (int pc = 0; pc < 2; pc++) begin
+      int p;
+      p = 2 * channel + pc;
+      outputs[pc*PC_OUTPUT_BITS +: PC_OUTPUT_BITS] = {wrdata_en[p], wrdata[p], wrecc[p], wrptr[p], wrreplay[p],
+                                                      wr_ready[p], wr_retry[p], rd_valid[p], rd_data[p], rd_status[p]};
+    end
+    return outputs;
+  endfunction
+
+  // Drive new read and write pins on every pseudo-channel, with both valids low
+  function automatic void drive_test_pins();
+    read_item_t item;
+    for (int p = 0; p < PCS; p++) begin
+      item = mixed_read();
+      rddata[p] = item.word.data;
+      rdecc[p] = item.word.ecc;
+      rdsev[p] = item.sev;
+      wr_data[p] = random_data();
+      wr_poison[p] = random_below(8) == 0;
+    end
+  endfunction
+
+  function automatic void start_stagger_check();
+    shift_edge = 0;
+    frame_position = -1;
+    last_scan_phase = scan_phase;
+    for (int group = 0; group < 4; group++)
+      group_edges[group] = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      after_rise[channel] = channel_outputs(channel);
+      after_fall[channel] = after_rise[channel];
+    end
+    stagger_check_started = 1'b1;
+  endfunction
+
+  // Compare the pipelines' outputs with the pins of earlier edges of the same group
+  function automatic void check_test_pipeline(int channel);
+    int p;
+    int read_index;
+    int write_index;
+    codeword_t expected_word;
+    for (int pc = 0; pc < 2; pc++) begin
+      p = 2 * channel + pc;
+      if (group_edges[channel / 2] >= READ_EDGES) begin
+        read_index = int'((shift_edge - (READ_EDGES - 1) * FRAME) % PIN_HISTORY);
+        if (rd_data[p] !== read_verdict_at[read_index][p])
+          fail($sformatf("%s rd_data %h in test mode, expected %h from the read pins %0d group edges earlier",
+                         describe(p), rd_data[p], read_verdict_at[read_index][p], READ_EDGES - 1));
+        stagger_values_checked++;
+      end
+      if (group_edges[channel / 2] >= WRITE_EDGES) begin
+        write_index = int'((shift_edge - (WRITE_EDGES - 1) * FRAME) % PIN_HISTORY);
+        expected_word = write_word_at[write_index][p];
+        if ({wrdata[p], wrecc[p]} !== expected_word)
+          fail($sformatf("%s wrdata / wrecc %h / %h in test mode, expected %h / %h from the write pins %0d group edges earlier",
+                         describe(p), wrdata[p], wrecc[p], expected_word.data, expected_word.ecc, WRITE_EDGES - 1));
+        stagger_values_checked++;
+      end
+    end
+  endfunction
+
+  // Judge the partitions' outputs after a rising core edge
+  function automatic void stagger_rising();
+    logic [2*PC_OUTPUT_BITS-1:0] outputs;
+    int group;
+    int index;
+    read_item_t item;
+    shift_edge++;
+    index = int'(shift_edge % PIN_HISTORY);
+    for (int p = 0; p < PCS; p++) begin
+      item.word = {rddata[p], rdecc[p]};
+      read_verdict_at[index][p] = code::arbitrate(code::decode(item.word), rdsev[p]).data;
+      write_word_at[index][p] = wr_poison[p] ? POISON_CODEWORD : encoded(wr_data[p]);
+    end
+
+    // Find the frame from scan_phase, which toggles at every group 0 edge.
+    if (scan_phase !== last_scan_phase)
+      frame_position = 0;
+    else if (frame_position >= 0)
+      frame_position = (frame_position + 1) % FRAME;
+    last_scan_phase = scan_phase;
+    if (frame_position >= 0 && frame_position < 4)
+      group_edges[frame_position]++;
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      group = channel / 2;
+      outputs = channel_outputs(channel);
+      if (outputs !== after_fall[channel]) begin
+        if (frame_position < 0)
+          fail($sformatf("c%0d outputs change at core edge %0d of shift, before the first group 0 edge", channel,
+                         shift_edge));
+        else if (frame_position != group)
+          fail($sformatf("c%0d outputs change %0d core edges after a group 0 edge, expected %0d for group %0d",
+                         channel, frame_position, group, group));
+      end
+      if (frame_position == group && channel != 0)
+        check_test_pipeline(channel);
+      after_rise[channel] = outputs;
+    end
+  endfunction
+
+  // Judge them after a falling core edge, where no group clock may rise
+  function automatic void stagger_falling();
+    logic [2*PC_OUTPUT_BITS-1:0] outputs;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      outputs = channel_outputs(channel);
+      if (outputs !== after_rise[channel])
+        fail($sformatf("c%0d outputs change at a falling core edge in shift, %0d core edges after a group 0 edge",
+                       channel, frame_position));
+      after_fall[channel] = outputs;
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      if (stagger_check_on && !stagger_check_started)
+        start_stagger_check();
+      else if (stagger_check_on)
+        stagger_rising();
+      else
+        stagger_check_started = 1'b0;
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      if (stagger_check_started)
+        stagger_falling();
+    end
+  end
+
+  // Shift with new pins every cycle, and check the partitions' outputs from two cycles after shift starts.
+  task automatic shift_with_checks(int cycles, string what);
+    int first_checked;
+    test_pins_on = 1'b1;
+    scan_en = 1'b1;
+    wait_cycles(2);
+    stagger_check_on = 1'b1;
+    first_checked = stagger_values_checked;
+    check_scan_phase(cycles, what);
+    stagger_check_on = 1'b0;
+    test_pins_on = 1'b0;
+    if (stagger_values_checked - first_checked < 100)
+      fail($sformatf("%s: only %0d test-mode pipeline outputs checked", what, stagger_values_checked - first_checked));
+    else
+      $display("%s: partition edges and %0d test-mode pipeline outputs checked", what,
+               stagger_values_checked - first_checked);
+  endtask
+
   // Check the APB pins around capture
   // The capture constraints give the APB ports five core periods, which holds
   // only while the tester keeps the APB pins steady from the last shift edge to
@@ -2267,8 +2443,7 @@ module stettler_tb;
     presetn = 1'b0;
     scan_window = 1'b1;
     test_mode = 1'b1;
-    scan_en = 1'b1;
-    check_scan_phase(60, "shift");
+    shift_with_checks(100, "shift");
     scan_en = 1'b0;
     wait_cycles(10);
 
@@ -2276,8 +2451,7 @@ module stettler_tb;
     if ($test$plusargs("apb_moves_in_capture"))
       apb_pprot = ~apb_pprot;
     wait_cycles(10);
-    scan_en = 1'b1;
-    check_scan_phase(40, "shift after capture");
+    shift_with_checks(60, "shift after capture");
     scan_en = 1'b0;
     wait_cycles(10);
     test_mode = 1'b0;
