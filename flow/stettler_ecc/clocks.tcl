@@ -319,8 +319,20 @@ proc rebalance_groups {inside master step_guess} {
 # the routes can move the partitions' branch apart from the registers'. Strings
 # go ahead of whichever side is early.
 proc align_partitions {group inside master step} {
-  set block [ord::get_db_block]
   clock_data_arcs cut
+  lassign [group_branches $group $inside] partitions registers
+  set count [expr {round(abs($partitions - $registers) / $step)}]
+  puts [format "clock align: group %d partitions %.1f ps, registers %.1f ps, %d cells" $group $partitions $registers $count]
+  if {$count > 0} {
+    build_align_strings $group [expr {$partitions < $registers ? "partitions" : "registers"}] $count $master
+  }
+  clock_data_arcs restore
+  global_connect
+}
+
+# Return the mean arrivals of a group's partitions, with their insertion, and
+# of its registers, as {partitions registers}
+proc group_branches {group inside} {
   set partition_pins {}
   set register_pins {}
   foreach sink [dict get [group_sinks] $group] {
@@ -334,13 +346,20 @@ proc align_partitions {group inside master step} {
       lappend register_pins $pin
     }
   }
-  set partitions [expr {[mean_arrival $partition_pins core_clk SS] + $inside}]
-  set registers [mean_arrival $register_pins core_clk SS]
-  set count [expr {round(abs($partitions - $registers) / $step)}]
-  puts [format "clock align: group %d partitions %.1f ps, registers %.1f ps, %d cells" $group $partitions $registers $count]
-  if {$count == 0} {
-    clock_data_arcs restore
-    return
+  return [list [expr {[mean_arrival $partition_pins core_clk SS] + $inside}] [mean_arrival $register_pins core_clk SS]]
+}
+
+# Delay one side of a group's tree by a string of cells
+# The partitions are delayed at their own pins, the registers at every branch
+# that leaves the partitions' path towards them.
+proc build_align_strings {group side count master} {
+  set block [ord::get_db_block]
+  set partition_pins {}
+  foreach sink [dict get [group_sinks] $group] {
+    lassign $sink pin kind
+    if {$kind eq "partition"} {
+      lappend partition_pins $pin
+    }
   }
 
   # collect the nets on the partitions' branch
@@ -358,10 +377,8 @@ proc align_partitions {group inside master step} {
     }
   }
 
-  # Delay the early side: the partitions at their own pins, or else every
-  # branch that leaves the partitions' path towards the registers
   set strings {}
-  if {$partitions < $registers} {
+  if {$side eq "partitions"} {
     foreach pin $partition_pins {
       lassign [split $pin /] inst_name pin_name
       set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -393,9 +410,76 @@ proc align_partitions {group inside master step} {
     delay_string u_stagger.clock_align_g${group}_$index $net $loads $count $master [list $x $y]
     incr index
   }
-  puts "clock align: group $group, $index strings of $count cells"
+  puts "clock align: group $group, $index strings of $count cells ahead of the $side"
+}
+
+# Align a group's partitions and registers again, its strings in place
+# The strings that the first alignment left are counted in, as cells ahead of
+# the registers (positive) or of the partitions (negative), so that the new
+# count replaces them. Returns 1 when the strings changed.
+proc realign_partitions {group inside master step} {
+  set block [ord::get_db_block]
+  clock_data_arcs cut
+  lassign [group_branches $group $inside] partitions registers
   clock_data_arcs restore
+
+  # find the strings in place and the side they delay
+  set present {}
+  set side registers
+  for {set index 0} {[llength [set cells [string_cells u_stagger.clock_align_g${group}_$index]]] > 0} {incr index} {
+    set from_net [[[lindex $cells 0] findITerm A] getNet]
+    set loads {}
+    foreach iterm [[[[lindex $cells end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set side partitions
+        }
+      }
+    }
+    lappend present [list u_stagger.clock_align_g${group}_$index $from_net $loads [llength $cells]]
+  }
+  set count [expr {[llength $present] > 0 ? [lindex $present 0 3] : 0}]
+  set placed [expr {$side eq "registers" ? $count : -$count}]
+  set wanted [expr {$placed + round(($partitions - $registers) / $step)}]
+  puts [format "clock realign: group %d partitions %.1f ps, registers %.1f ps, %d cells ahead of the registers, now %d" \
+          $group $partitions $registers $placed $wanted]
+  if {$wanted == $placed} {
+    return 0
+  }
+
+  # take the old strings out, then build the new ones
+  foreach entry $present {
+    lassign $entry name from_net loads
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    delay_string $name $from_net $loads 0 $master [list $x $y]
+  }
+  if {$wanted != 0} {
+    build_align_strings $group [expr {$wanted > 0 ? "registers" : "partitions"}] [expr {abs($wanted)}] $master
+  }
   global_connect
+  return 1
+}
+
+# Time the routed wires as sign-off extracts them
+# The kit's via resistances go into the database first, since the extractor
+# otherwise takes every cut as ideal, and the wires reach the timer through a
+# written SPEF, as in the hand-off. On the third clean run's layout that SPEF
+# gave clock arrivals within 20 ps of sign-off's, where the global routes read
+# the trunks up to 70 ps late.
+proc read_extracted_wires {spef} {
+  set tech [ord::get_db_tech]
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach {line via kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [$tech findLayer $via] setResistance [expr {1000.0 * $kilohms}]
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach scene {SS FF shift_SS shift_FF capture_SS capture_FF} {
+    read_spef -corner $scene $spef
+  }
 }
 
 # Return the shift gaps at a corner, as {group {registers taps}}

@@ -96,6 +96,39 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_rou
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1
 
+# Align and balance the groups again on extracted wires
+# The global routes read the trunks to the partitions of groups 1 to 3 up to
+# 70 ps later than sign-off's extraction. The top's registers of groups 0 and
+# 1 were then 46 ps apart at sign-off, and the register nearest their mean,
+# which the port budgets count from, fell into either cluster from one mode
+# to the next. Each round routes the changed strings in place.
+set route_args [list -droute_end_iter $detailed_route_iterations \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
+read_extracted_wires $results/route_extracted.spef
+set string_cells_g0 [string_cells u_stagger.clock_string_g0]
+set cell_step [expr {([mean_arrival [list [[lindex $string_cells_g0 end] getName]/Y] core_clk SS] \
+                      - [mean_arrival [list [[lindex $string_cells_g0 0] getName]/Y] core_clk SS]) \
+                     / ([llength $string_cells_g0] - 1)}]
+puts [format "clock realign: %.1f ps a string cell at SS" $cell_step]
+global_route -start_incremental
+set realigned 0
+foreach group {0 1} {
+  incr realigned [realign_partitions $group [lindex $insertion 1] $string_master $cell_step]
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+if {$realigned > 0} {
+  detailed_route -output_drc $reports/route_align_drc.rpt {*}$route_args -verbose 1
+  read_extracted_wires $results/route_extracted.spef
+}
+global_route -start_incremental
+rebalance_groups [lindex $insertion 1] $string_master $cell_step
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/route_balance_drc.rpt {*}$route_args -verbose 1
+read_extracted_wires $results/route_extracted.spef
+report_group_arrivals {core_clk core_clk core_clk core_clk} SS $insertion "route balanced"
+
 # Repair on extracted wires, where the tool has a step for it
 flow_hook after_detailed_route
 
@@ -103,15 +136,14 @@ flow_hook after_detailed_route
 # The stagger is judged on extracted wires, which moved the gaps by up to
 # 60 ps from the global routes, most of all the wrap from group 3 to group 0.
 # The changed strings are routed again in place.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_wires $results/route_extracted.spef
 global_route -start_incremental
 tune_shift_strings $insertion $string_master 1 none
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter $detailed_route_iterations \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 1
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+detailed_route -output_drc $reports/route_eco_drc.rpt {*}$route_args -verbose 1
+read_extracted_wires $results/route_extracted.spef
 measure_shift_gaps $insertion "shift strings routed"
+report_group_arrivals {core_clk core_clk core_clk core_clk} SS $insertion "route final"
 
 # Fill every free site, then join the fill to the supplies
 filler_placement $filler_cells
