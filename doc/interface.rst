@@ -54,12 +54,15 @@ are 1. A partition's own ``scan_out`` bits come straight from its chain ends.
 
 In shift, the clock of group g (partitions 2g and 2g + 1) rises g core cycles
 and g delay steps after each group 0 edge, which ``scan_phase`` marks by
-toggling, so the outputs of these partitions change at no other time. In test mode every
-clock gate inside a partition passes every edge of its clock. In the RTL, where
-no register is in a chain yet, both pipelines then carry whatever is on their
-pins, valid or not. ``wrdata`` and ``wrecc`` show the codeword of ``wr_data``
-and ``wr_poison``, and ``rd_data`` the verdict on the PHY read pins, with the
-latencies in `Latencies`_ counted in edges of the partition's clock.
+toggling, so the outputs of these partitions change at no other time.
+
+In test mode every clock gate inside a partition passes every edge of its
+clock, and ``core_rst_n`` bypasses the reset synchronizers. A core reset then
+opens the four group gates, so every partition register takes every core
+edge. While ``core_rst_n`` is low in test mode, the pipeline registers, which
+have no reset, carry whatever is on the pins, valid or not. ``wrdata`` and
+``wrecc`` show the codeword of ``wr_data`` and ``wr_poison`` three cycles
+later, and ``rd_data`` the verdict on the PHY read pins five cycles later.
 
 PHY and controller
 ~~~~~~~~~~~~~~~~~~

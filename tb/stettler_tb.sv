@@ -429,6 +429,7 @@ module stettler_tb;
   bit mbist_window = 1'b0;
   bit scan_window = 1'b0;
   bit test_pins_on = 1'b0;
+  bit reset_pipelines_check = 1'b0;
   bit mbist_recovery_seen [PCS];
   longint mbist_ready_low_last [PCS];
 
@@ -634,6 +635,8 @@ module stettler_tb;
       read_returned[p] = 1'b0;
     end
     // Judge nothing in the cycle a reset asserts, nor while the first reset spreads from a random start.
+    if (reset_pipelines_check)
+      check_reset_pipelines(n);
     if (n == reset_assert_cycle || n < INITIAL_RESET_CYCLES || scan_window)
       return;
     for (int p = 0; p < PCS; p++) begin
@@ -961,7 +964,7 @@ module stettler_tb;
       drive_pseudo_channel(p, n);
     end
     if (test_pins_on)
-      drive_test_pins();
+      drive_test_pins(n);
     if (!workload_on && (n & 63) == 0)
       scan_in = {random32()[1:0], random32()};
   endfunction
@@ -2251,28 +2254,24 @@ module stettler_tb;
       fail($sformatf("%s: scan_phase toggled %0d times in %0d cycles", what, changes, cycles));
   endtask
 
-  // Partition outputs in shift
+  // Partition outputs in shift and in test-mode reset
   // With no cell delays, a group g partition changes its outputs only at the rising core edge g
-  // cycles after a group 0 edge. Channel 0 is left out of the value check, because the
-  // partition's gate-level simulation puts its routed netlist there, whose registers shift scan
-  // data in shift.
+  // cycles after a group 0 edge.
   localparam int PC_OUTPUT_BITS = 1 + 256 + 24 + 6 + 1 + 1 + 1 + 1 + 256 + 2;
-  localparam int PIN_HISTORY = 32;
-  localparam int READ_EDGES = 5;
-  localparam int WRITE_EDGES = 3;
   localparam int FRAME = 5;
+  localparam int PIN_HISTORY = 8;
 
   bit stagger_check_on = 1'b0;
   bit stagger_check_started = 1'b0;
   longint shift_edge = 0;
   int frame_position = -1;
   logic last_scan_phase = 1'b0;
-  int group_edges [4];
+  int group_changes [4];
   logic [2*PC_OUTPUT_BITS-1:0] after_rise [CHANNELS];
   logic [2*PC_OUTPUT_BITS-1:0] after_fall [CHANNELS];
   data_t read_verdict_at [PIN_HISTORY][PCS];
   codeword_t write_word_at [PIN_HISTORY][PCS];
-  int stagger_values_checked = 0;
+  int reset_pipelines_checked = 0;
 
   function automatic logic [2*PC_OUTPUT_BITS-1:0] channel_outputs(int channel);
     logic [2*PC_OUTPUT_BITS-1:0] outputs;
@@ -2286,7 +2285,7 @@ module stettler_tb;
   endfunction
 
   // Drive new read and write pins on every pseudo-channel, with both valids low
-  function automatic void drive_test_pins();
+  function automatic void drive_test_pins(longint n);
     read_item_t item;
     for (int p = 0; p < PCS; p++) begin
       item = mixed_read();
@@ -2295,6 +2294,23 @@ module stettler_tb;
       rdsev[p] = item.sev;
       wr_data[p] = random_data();
       wr_poison[p] = random_below(8) == 0;
+      read_verdict_at[n % PIN_HISTORY][p] = code::arbitrate(code::decode(item.word), item.sev).data;
+      write_word_at[n % PIN_HISTORY][p] = wr_poison[p] ? POISON_CODEWORD : encoded(wr_data[p]);
+    end
+  endfunction
+
+  // In test mode a core reset opens every gate, and the pipelines, which have no reset, carry the pins.
+  function automatic void check_reset_pipelines(longint n);
+    codeword_t expected_word;
+    for (int p = 0; p < PCS; p++) begin
+      if (rd_data[p] !== read_verdict_at[(n - READ_LATENCY) % PIN_HISTORY][p])
+        fail($sformatf("%s rd_data %h in test-mode reset, expected %h from the read pins of cycle %0d", describe(p),
+                       rd_data[p], read_verdict_at[(n - READ_LATENCY) % PIN_HISTORY][p], n - READ_LATENCY));
+      expected_word = write_word_at[(n - WRITE_LATENCY) % PIN_HISTORY][p];
+      if ({wrdata[p], wrecc[p]} !== expected_word)
+        fail($sformatf("%s wrdata / wrecc %h / %h in test-mode reset, expected %h / %h from the write pins of cycle %0d",
+                       describe(p), wrdata[p], wrecc[p], expected_word.data, expected_word.ecc, n - WRITE_LATENCY));
+      reset_pipelines_checked++;
     end
   endfunction
 
@@ -2303,7 +2319,7 @@ module stettler_tb;
     frame_position = -1;
     last_scan_phase = scan_phase;
     for (int group = 0; group < 4; group++)
-      group_edges[group] = 0;
+      group_changes[group] = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       after_rise[channel] = channel_outputs(channel);
       after_fall[channel] = after_rise[channel];
@@ -2311,45 +2327,11 @@ module stettler_tb;
     stagger_check_started = 1'b1;
   endfunction
 
-  // Compare the pipelines' outputs with the pins of earlier edges of the same group
-  function automatic void check_test_pipeline(int channel);
-    int p;
-    int read_index;
-    int write_index;
-    codeword_t expected_word;
-    for (int pc = 0; pc < 2; pc++) begin
-      p = 2 * channel + pc;
-      if (group_edges[channel / 2] >= READ_EDGES) begin
-        read_index = int'((shift_edge - (READ_EDGES - 1) * FRAME) % PIN_HISTORY);
-        if (rd_data[p] !== read_verdict_at[read_index][p])
-          fail($sformatf("%s rd_data %h in test mode, expected %h from the read pins %0d group edges earlier",
-                         describe(p), rd_data[p], read_verdict_at[read_index][p], READ_EDGES - 1));
-        stagger_values_checked++;
-      end
-      if (group_edges[channel / 2] >= WRITE_EDGES) begin
-        write_index = int'((shift_edge - (WRITE_EDGES - 1) * FRAME) % PIN_HISTORY);
-        expected_word = write_word_at[write_index][p];
-        if ({wrdata[p], wrecc[p]} !== expected_word)
-          fail($sformatf("%s wrdata / wrecc %h / %h in test mode, expected %h / %h from the write pins %0d group edges earlier",
-                         describe(p), wrdata[p], wrecc[p], expected_word.data, expected_word.ecc, WRITE_EDGES - 1));
-        stagger_values_checked++;
-      end
-    end
-  endfunction
-
   // Judge the partitions' outputs after a rising core edge
   function automatic void stagger_rising();
     logic [2*PC_OUTPUT_BITS-1:0] outputs;
     int group;
-    int index;
-    read_item_t item;
     shift_edge++;
-    index = int'(shift_edge % PIN_HISTORY);
-    for (int p = 0; p < PCS; p++) begin
-      item.word = {rddata[p], rdecc[p]};
-      read_verdict_at[index][p] = code::arbitrate(code::decode(item.word), rdsev[p]).data;
-      write_word_at[index][p] = wr_poison[p] ? POISON_CODEWORD : encoded(wr_data[p]);
-    end
 
     // Find the frame from scan_phase, which toggles at every group 0 edge.
     if (scan_phase !== last_scan_phase)
@@ -2357,8 +2339,6 @@ module stettler_tb;
     else if (frame_position >= 0)
       frame_position = (frame_position + 1) % FRAME;
     last_scan_phase = scan_phase;
-    if (frame_position >= 0 && frame_position < 4)
-      group_edges[frame_position]++;
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       group = channel / 2;
@@ -2370,9 +2350,8 @@ module stettler_tb;
         else if (frame_position != group)
           fail($sformatf("c%0d outputs change %0d core edges after a group 0 edge, expected %0d for group %0d",
                          channel, frame_position, group, group));
+        group_changes[group]++;
       end
-      if (frame_position == group && channel != 0)
-        check_test_pipeline(channel);
       after_rise[channel] = outputs;
     end
   endfunction
@@ -2406,22 +2385,38 @@ module stettler_tb;
     end
   end
 
-  // Shift with new pins every cycle, and check the partitions' outputs from two cycles after shift starts.
+  // Shift with new pins every cycle, and check the partitions' edges from two cycles after shift starts.
   task automatic shift_with_checks(int cycles, string what);
-    int first_checked;
     test_pins_on = 1'b1;
     scan_en = 1'b1;
     wait_cycles(2);
     stagger_check_on = 1'b1;
-    first_checked = stagger_values_checked;
     check_scan_phase(cycles, what);
     stagger_check_on = 1'b0;
     test_pins_on = 1'b0;
-    if (stagger_values_checked - first_checked < 100)
-      fail($sformatf("%s: only %0d test-mode pipeline outputs checked", what, stagger_values_checked - first_checked));
+    for (int group = 0; group < 4; group++)
+      if (group_changes[group] < (cycles - 20) / FRAME)
+        fail($sformatf("%s: the outputs of group %0d changed at %0d edges only", what, group, group_changes[group]));
+    $display("%s: outputs changed at %0d, %0d, %0d and %0d partition edges of groups 0 to 3, each at its own edge",
+             what, group_changes[0], group_changes[1], group_changes[2], group_changes[3]);
+  endtask
+
+  // Hold the core in reset in test mode with new pins every cycle, and check both pipelines.
+  task automatic reset_in_test_mode(int cycles);
+    int first_checked;
+    test_pins_on = 1'b1;
+    core_reset_request = 1'b1;
+    wait_cycles(8);
+    first_checked = reset_pipelines_checked;
+    reset_pipelines_check = 1'b1;
+    wait_cycles(cycles);
+    reset_pipelines_check = 1'b0;
+    test_pins_on = 1'b0;
+    if (reset_pipelines_checked - first_checked != cycles * PCS)
+      fail($sformatf("test-mode reset: %0d pipeline cycles checked, expected %0d", reset_pipelines_checked - first_checked,
+                     cycles * PCS));
     else
-      $display("%s: partition edges and %0d test-mode pipeline outputs checked", what,
-               stagger_values_checked - first_checked);
+      $display("test-mode reset: both pipelines of %0d pseudo-channels follow the pins for %0d cycles", PCS, cycles);
   endtask
 
   // Check the APB pins around capture
@@ -2454,8 +2449,8 @@ module stettler_tb;
     shift_with_checks(60, "shift after capture");
     scan_en = 1'b0;
     wait_cycles(10);
+    reset_in_test_mode(40);
     test_mode = 1'b0;
-    core_reset_request = 1'b1;
     wait_cycles(10);
     scan_window = 1'b0;
     wait_cycles(10);
