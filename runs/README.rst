@@ -28,6 +28,7 @@ checks-full-pass                     flat        +2.4       0      -85        n/
 stettler_ecc-modes-1                 sign-off    +7.8       0      +4.8       0         n/a    2,899
 stettler_ecc-stagger-1               sign-off    +7.8       0      +4.8       0         n/a    2,899
 function-checks-2                    RTL         n/a        n/a    n/a        n/a       n/a    n/a
+function-checks-3                    RTL         n/a        n/a    n/a        n/a       n/a    n/a
 ecc_channel-ports-1 (partition)      sign-off    +30.8      0      +0.7       0         0      5,154
 make-signoff-1 (top, clean run)      sign-off    -12.9      n/a    +0.3       0         n/a    2,962
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
