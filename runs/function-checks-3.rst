@@ -151,6 +151,8 @@ runs take the partitions as their RTL. On the partition's final netlist,
 whose registers shift scan data, the outputs changed at 38 and 22 edges of
 each group in the two shift phases, each at its own edge, and both pipelines
 of all sixteen pseudo-channels followed the pins in the test-mode reset.
+``make bench`` passes its seven runs in Verilator in about 7 s, and the
+simulator's four-state runs, ``xcheck`` included, pass as well.
 
 Not run
 -------
