@@ -26,6 +26,8 @@ ci:
 	scripts/ci_steps
 
 # Both levels to GDS, the sign-off command at each level, then the project's own checks
+# Both sign-off runs record their main figures in runs/signoff.csv, which is
+# committed after the run.
 # The partition's sign-off runs while the top is built, and the top's hand-off
 # views while the top is signed off. Each verdict stays in its report, and
 # the summary at the end lists them.
@@ -43,12 +45,12 @@ $(TOP_SIGNOFF_CONFIG): signoff/stettler_ecc.toml $(BUILD)/stettler_ecc/power_sou
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j3 final-ecc_channel handoff-ecc_channel
-	{ signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 4 \
+	{ signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 4 --record \
 	    > $(SIGNOFF_LOGS)/ecc_channel.log 2>&1 & } ; \
 	  $(MAKE) final-stettler_ecc; status=$$?; wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit $$status
 	$(MAKE) $(TOP_SIGNOFF_CONFIG)
 	{ $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & } ; \
-	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(THREADS) \
+	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(THREADS) --record \
 	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; tail -3 $(SIGNOFF_LOGS)/stettler_ecc.log
 	$(MAKE) -k project-checks || true
 	$(MAKE) test-descriptions || true
