@@ -24,8 +24,8 @@ layout database and GDS    top, partition        routed design, the partition's 
 netlist                    top, partition        routed Verilog netlist with the scan chains
                                                  stitched
 LEF                        top, partition        abstract with pins and obstructions; the
-                                                 partition's keeps its M6 band free for
-                                                 the top
+                                                 partition's keeps the M6 band of the north
+                                                 third free for the top
 Liberty                    top, partition        timing views at SS (0.63 V, 100 C) and FF,
                                                  made from the func constraints
 SPEF                       top, partition        extracted parasitics at each corner
@@ -73,9 +73,8 @@ The PHY and controller ports keep the specification's budgets (350 and
 the partition has a buffer or a register, and its inputs are padded to take
 data up to 70 ps before its own mean arrival (45 ps on ``wr_valid`` and
 ``rd_ready``), which covers the OCV between the block's clock branches. The block
-routes signals up to M7. Over each partition a band of M6, a third of the
-core's height that ends 2.7 um below the core's north edge, is left to you
-for routes along the strip, and M8 and M9 carry the block's power mesh.
+routes signals up to M7. Over the north third of each partition M6 is left to
+you for routes along the strip, and M8 and M9 carry the block's power mesh.
 
 Power
 ~~~~~

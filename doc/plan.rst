@@ -758,13 +758,11 @@ from the controller registers. Each syndrome bit gathers about half of the 280
 codeword bits from the partition's full width, so the PHY input registers sit
 in a compact band and the trees are built from partial XORs per symbol group.
 
-A band of a third of every partition's core height is a routing blockage on
-M6 across its full width, at the same height in all eight, which leaves a
-third of the M6 tracks to the top's and the chip's routes along the strip.
-The band ends 2.7 um below the core's north edge, so that one M6 supply pair
-runs above it and the M5 straps under the band are fed from both ends.
-Partition signals route on M1 to M6. Supply straps run on M5 and M6, and the
-supply pins are on M6.
+The north third of every partition is a routing blockage on M6 across its
+full width, at the same height in all eight, which leaves a third of the M6
+tracks to the top's and the chip's routes along the strip. Partition signals
+route on M1 to M6. Supply straps run on M5 and M6, and the supply pins are
+on M6.
 
 Top
 ~~~
@@ -957,15 +955,17 @@ and 2.0 mW per 256x64 at full rate, 8.0 mW per partition. On the 50 um grid,
 The top-level runs have since measured both levels at workload power. The
 top, with its M8 and M9 mesh widened to 2.0 um straps every 6 um and each
 strap fed along the bump pads, drops 1.20% on VDD and 1.15% on VSS against
-its 1.9% (``runs/make-signoff-2.rst``). The partition dropped 0.511% and
-0.517% against 0.5% while the M5 straps of its north third were fed from
-one end. With an M6 supply pair above the strip's band it drops 0.444% and
-0.448% (``runs/ecc_channel-north-feed.rst``). Summed, the levels drop 1.65%
-at workload power, about 2.1% at 1.25 times, against the specification's
-3%, so the split stands. Note that the sign-off command takes each SRAM's
-power from its fakeram view, 2.69 mW a macro (13.5 mW for the five), where
-this plan estimates 8.0 mW, so the partition's figure is higher than the
-estimate behind the split.
+its 1.9% (``runs/make-signoff-2.rst``). The partition drops 0.511% and
+0.517% against 0.5%, in the north third, whose M5 straps are fed from the
+south end alone. Summed, the levels drop 1.73% at workload power, about 2.2%
+at 1.25 times, against the specification's 3%, so a split of 0.75% for the
+partition and 1.65% for the top at workload power would hold both levels.
+The locked limits keep 0.5% and 1.9%, so the partition's drop stays open.
+An M6 supply pair above the band brought it to 0.444%, but cost the top's
+setup (``runs/ecc_channel-north-feed.rst``). Note that the sign-off command
+takes each SRAM's power from its fakeram view, 2.69 mW a macro (13.5 mW for
+the five), where this plan estimates 8.0 mW, so the partition's figure is
+higher than the estimate behind the split.
 
 Cells and other targets
 ~~~~~~~~~~~~~~~~~~~~~~~

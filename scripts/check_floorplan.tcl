@@ -273,17 +273,16 @@ foreach bterm [$block getBTerms] {
 }
 result "routing layers" [expr {$top_signal == 6 && $high_pins == 0}] "signals route $signal_layers, $high_pins pins above it"
 
-set band_top [expr {round([$core yMax] - $m6_band_north_gap * $dbu)}]
-set band_bottom [expr {round($band_top - $m6_band_fraction * [$core dy])}]
+set band_bottom [expr {round(([$core yMax] - $m6_band_fraction * [$core dy]))}]
 set band_ok 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] <= $band_bottom && [$box yMax] >= $band_top
+  if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] <= $band_bottom && [$box yMax] >= [$core yMax]
       && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
     set band_ok 1
   }
 }
-result "M6 band" $band_ok "M6 blocked over [format %.0f [expr {100 * $m6_band_fraction}]]% of the core height, $m6_band_north_gap um below the north edge, across the full width"
+result "M6 band" $band_ok "M6 blocked over the north [format %.0f [expr {100 * $m6_band_fraction}]]% across the full width"
 
 set supply_pins {}
 set band_straps 0
@@ -303,7 +302,7 @@ foreach net [$block getNets] {
       if {[$box isVia]} {
         continue
       }
-      if {[[$box getTechLayer] getName] eq "M6" && [$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+      if {[[$box getTechLayer] getName] eq "M6" && [$box yMax] > $band_bottom} {
         incr band_straps
       }
     }

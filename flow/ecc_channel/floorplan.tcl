@@ -112,13 +112,12 @@ foreach inst [dict values $macros] {
     [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 
-# Block a third of M6 along the north for the strip's own routes
-set m6_band_top [expr {$core_top - $m6_band_north_gap}]
-set m6_band_bottom [expr {$m6_band_top - $m6_band_fraction * $core_height}]
+# Block M6 over the north third for the strip's own routes
+set m6_band_bottom [expr {$core_top - $m6_band_fraction * $core_height}]
 set m6 [[ord::get_db_tech] findLayer M6]
 odb::dbObstruction_create $block $m6 \
   0 [expr {round($m6_band_bottom * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($m6_band_top * $dbu)}]
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 
 # Build the power grid
 source $::env(FLOW_DIR)/ecc_channel/pdn.tcl

@@ -7,14 +7,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6, pins on M6
-# The M6 straps stop at the strip's band, so it keeps all its tracks. The
-# cells under the band draw their current down the M5 straps, which are fed
-# from both ends: from the M6 straps south of the band and from one M6 pair
-# north of it. Fed from the south alone, that third dropped 0.511% against the
-# partition's 0.5%. M5 carries two pairs of straps every 5.4 um. The M2 rails
-# give the rail vias a full M2 end-cap. Stacked straight from M1 to M5, the V1
-# cuts had none and broke the 30 nm corner spacing to the signal vias beside
-# them (V1.S.3).
+# The M6 straps stop at the obstruction over the north third, so that band
+# keeps all its tracks for the strip. Its cells draw their current down the
+# M5 straps alone, so M5 carries two pairs of straps every 5.4 um, which
+# halved the static drop there. The M2 rails give the rail vias a full
+# M2 end-cap. Stacked straight from M1 to M5, the V1 cuts had none and broke
+# the 30 nm corner spacing to the signal vias beside them (V1.S.3).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins

@@ -35,9 +35,6 @@ set side_pin_gap 2.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set m6_band_fraction [expr {1.0 / 3.0}]
-# The band stops short of the north edge, where one M6 strap pair feeds the
-# M5 straps of the north third from their far end.
-set m6_band_north_gap 2.7
 
 # Power grid
 set rail_layers {M1 M2}
