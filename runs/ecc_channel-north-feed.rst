@@ -71,3 +71,8 @@ the placement and routes moved with the band.
 The change was taken back in the next commit, since it trades a drop 2% over
 its limit for misses at the top and in the hold cell share. The drop stays
 open with 0.511%, after four attempts.
+
+.. image:: ecc_channel-north-feed.png
+   :width: 300
+
+The routed partition of the fourth attempt, from the sixth run.
