@@ -31,6 +31,10 @@ function-checks-2                    RTL         n/a        n/a    n/a        n/
 function-checks-3                    RTL         n/a        n/a    n/a        n/a       n/a    n/a
 ecc_channel-ports-1 (partition)      sign-off    +30.8      0      +0.7       0         0      5,154
 make-signoff-1 (top, clean run)      sign-off    -12.9      n/a    +0.3       0         n/a    2,962
+stettler_ecc-clocks-2                sign-off    +2.3       0      +4.0       0         n/a    2,960
+make-signoff-2 (top, fifth run)      sign-off    +2.3       0      +4.0       0         0      2,960
+ecc_channel-north-feed (partition)   sign-off    +6.3       0      +7.5       0         0      5,206
+ecc_channel-north-feed (top)         sign-off    -18.9      -2293  -3.1       0         n/a    2,877
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
