@@ -2,7 +2,9 @@ include = "signoff/stettler_ecc.limits.toml"
 design = "design.json"
 
 # The top holds eight hardened partitions and is simulated with their RTL.
-patience = 2
+# Its constraint audits of each mode take up to about two and a half hours
+# on the routed layout, past the 120 minutes that a patience of 2 allows.
+patience = 4
 
 [files]
 synth = "build/stettler_ecc/synth.v"
