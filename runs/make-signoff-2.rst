@@ -19,7 +19,8 @@ run.
 =====  =======  =======================================  ==========================================
 Run    Commit   Partition verdict                        Top verdict
 =====  =======  =======================================  ==========================================
-4      78b5e06  OPEN: ir (gatesim fixed in bcc7a38)      none: machine restarted in the last audit
+4      78b5e06  FAIL: gatesim (a bench check, fixed in   none: machine restarted in the last audit
+                bcc7a38); open: ir, record
 5      c488ed3  FAIL: record (stale pending row),        FAIL: record (stale pending row), four
                 open: ir                                 audits stopped at 120 minutes; open:
                                                          electrical (tool row), levels
