@@ -5,6 +5,9 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
+# job slots of the top's sign-off run (its checks run side by side; the
+# layout stages keep THREADS, so the slots never change a result)
+SIGNOFF_JOBS ?= $(THREADS)
 
 # tool commands
 -include tools/tools.mk
@@ -50,7 +53,7 @@ signoff:
 	  $(MAKE) final-stettler_ecc; status=$$?; wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit $$status
 	$(MAKE) $(TOP_SIGNOFF_CONFIG)
 	{ $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & } ; \
-	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(THREADS) --record \
+	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(SIGNOFF_JOBS) --record \
 	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; tail -3 $(SIGNOFF_LOGS)/stettler_ecc.log
 	$(MAKE) -k project-checks || true
 	$(MAKE) test-descriptions || true
