@@ -36,6 +36,7 @@ make-signoff-2 (top, fifth run)      sign-off    +2.3       0      +4.0       0 
 ecc_channel-north-feed (partition)   sign-off    +6.3       0      +7.5       0         0      5,206
 ecc_channel-north-feed (top)         sign-off    -18.9      -2293  -3.1       0         n/a    2,877
 stettler_ecc-flat-hold-1 (trial 3)   sign-off    +3.4       0      -4.3       0         n/a    n/a
+make-signoff-3 (top, seventh run)    sign-off    +2.3       0      +4.0       0         0      2,960
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers

@@ -21,9 +21,14 @@ stettler_ecc,bench_write_latency_cycles,3
 stettler_ecc,cell_area_um2,2960.12
 stettler_ecc,core_area_um2,155404
 stettler_ecc,die_area_um2,165511
+stettler_ecc,excepted_endpoints,19698
+stettler_ecc,exceptions,39
 stettler_ecc,hold_slack_ns,0.003963
+stettler_ecc,max_delays_ns,5
+stettler_ecc,multicycles,15
 stettler_ecc,period_ns,1
 stettler_ecc,power_mw,145.874
 stettler_ecc,setup_slack_ns,0.002294
 stettler_ecc,synth_cells,17236
+stettler_ecc,timed_endpoints,103714
 stettler_ecc,wire_length_um,249480
