@@ -5,10 +5,11 @@ kit = "asap7"
 # planned 26,000 cells; ceiling at twice that
 cells = 52000
 
-# partition share of the 3% static drop at 1.25x workload power (0.625%),
-# scaled to the 1.0x workload power at which the drop is computed
+# partition share of the 3% static drop at 1.25x workload power (0.8125%),
+# scaled to the 1.0x workload power at which the drop is computed; the top
+# takes 1.75%, so the levels add to 2.4% at 1.0x
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.65
 
 [routing]
 top_layer = "M6"
@@ -40,3 +41,9 @@ max = 6
 [[goal]]
 figure = "bench_max_write_latency_cycles"
 max = 4
+
+# outline at RTL freeze: 53.0% routed utilization, within two points of the
+# 52% target, and about 1% for the reshape's grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 17800

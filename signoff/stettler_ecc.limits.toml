@@ -5,10 +5,11 @@ kit = "asap7"
 # planned 14,000 cells of the top's own; ceiling at twice that
 cells = 28000
 
-# top share of the 3% static drop at 1.25x workload power (2.375%),
-# scaled to the 1.0x workload power at which the drop is computed
+# top share of the 3% static drop at 1.25x workload power (2.1875%),
+# scaled to the 1.0x workload power at which the drop is computed; each
+# partition takes 0.65%, so the levels add to 2.4% at 1.0x
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 1.75
 
 [routing]
 top_layer = "M7"
@@ -91,3 +92,9 @@ max = 6
 [[goal]]
 figure = "bench_max_write_latency_cycles"
 max = 4
+
+# outline at RTL freeze: eight partitions in one row, about nine times as
+# wide as tall, and about 1% for the reshape's grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 167000
