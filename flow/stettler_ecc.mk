@@ -82,7 +82,7 @@ $(BOX_DIR)/synth.v: $(BOX_DIR)/synth.key
 
 # Floorplan, partitions, ports, power grid and scan flops
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(TOP_SDC_FILES) $(CHANNEL_LEF) $(CHANNEL_LIB) \
-                          $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/stettler_ecc/pdn.tcl \
+                          $(TOP_FLOW) flow/stettler_ecc/floorplan.tcl flow/common/outline.tcl flow/stettler_ecc/pdn.tcl \
                           flow/stettler_ecc/stagger.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 

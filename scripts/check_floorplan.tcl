@@ -65,6 +65,19 @@ lassign $placed_utilization_range least most
 result utilization [expr {$utilization >= $least && $utilization <= $most}] \
   "[format %.1f [expr {100 * $utilization}]]% placed, allowed [expr {100 * $least}] to [expr {100 * $most}]%"
 
+# Aspect of the top that this partition gives
+# Eight partitions in a row with the top's west band, channels and edge gaps
+# must come to about nine times as wide as tall.
+source $::env(CHECK_OUTLINE)
+set outline [top_outline [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set aspect [dict get $outline aspect]
+set aspect_least [expr {$top_aspect_target * (1 - $top_aspect_tolerance)}]
+set aspect_most [expr {$top_aspect_target * (1 + $top_aspect_tolerance)}]
+result aspect [expr {$aspect >= $aspect_least && $aspect <= $aspect_most}] \
+  [format "partition %s x %s um gives a top of %.1f x %.1f um, %.2f to 1, allowed %.2f to %.2f" \
+     [um [$die dx]] [um [$die dy]] [dict get $outline die_width] [dict get $outline die_height] \
+     $aspect $aspect_least $aspect_most]
+
 # Macros by role, place and orientation
 proc pseudo_channel_of {name} {
   foreach {channel pattern} $::pseudo_channel_patterns {

@@ -1,11 +1,13 @@
 # Partition layout settings
 
 # Outline
-# Sized from the synthesis at capture depth 9 for 52% routed utilization:
-# 3,891 um2 of cells, 434 um2 more for the scan flops, 12% growth to routing,
-# 182 um2 of taps and 3,990 um2 of macros need 17,340 um2 of core.
-set core_width 131.760
-set core_height 131.760
+# The core holds the 17,340 um2 that the synthesis at capture depth 9 needs
+# for 52% routed utilization (3,891 um2 of cells, 434 um2 more for the scan
+# flops, 12% growth to routing, 182 um2 of taps and 3,990 um2 of macros). It
+# is wider than tall, so that eight partitions in a row with the top's west
+# band and channels come to a top nine times as wide as tall.
+set core_width 137.700
+set core_height 126.360
 set core_margin 0.540
 set utilization_target 0.52
 set placed_utilization_range {0.45 0.52}
@@ -79,17 +81,20 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set hold_barred_cells {BUF*_ASAP7_75t_*}
 
 # Routing and repair on routes
-# The vertical layers keep a smaller reserve. Their only overflow was one to
-# three tracks at the p0 data SRAM's pin-side corner on the south band, where
-# the replay data leaves the macro for the PHY registers. Detailed routing
-# closed that corner with no marker, and 40% of each layer is in use. M4
-# keeps 15%, because the hold cells of the early PHY inputs overflowed one
-# track of it at the north edge of the south band with 38% of M4 in use.
-set global_route_adjustments {M2-M6 0.20 M3 0.10 M4 0.15 M5 0.10}
+# M2 to M5 keep a smaller reserve than the stock 20%. On the square outline
+# their only overflow was one to three tracks at the p0 data SRAM's pin-side
+# corner on the south band, where the replay data leaves the macro for the
+# PHY registers, and detailed routing closed it with no marker. The wider
+# outline ran one M3 gcell over in the halo beside that corner with a 10%
+# reserve, and with M3 at 5% single gcells of M4 and M2 over in the north third,
+# whose horizontal routes have only M2 and M4 under the M6 band. M2 is 22%
+# in use and M3 and M4 36%, so M2 keeps 15%, M3 5% and M4 10%.
+set global_route_adjustments {M2-M6 0.15 M3 0.05 M4 0.10 M5 0.10}
 set route_setup_margin 5
-# Repair on the global routes keeps 10 ps of hold. Detailed routing then took
+# Repair on the global routes keeps 5 ps of hold. Detailed routing then takes
 # up to 12 ps from the early PHY inputs at FF, which the repair on extracted
-# wires after detailed routing wins back.
-set route_hold_margin 10
+# wires after detailed routing wins back. A 10 ps margin there took the hold
+# cells from 8.5% to 8.8% of cell area on the wider outline.
+set route_hold_margin 5
 set detailed_route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

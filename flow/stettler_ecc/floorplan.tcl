@@ -22,14 +22,7 @@ set channel_master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [expr {[$channel_master getWidth] / double($dbu)}]
 set partition_height [expr {[$channel_master getHeight] / double($dbu)}]
 
-# Partition corners sit on a 0.432 um grid in x (sites and M5 tracks) and 2.16 um in y
-# (rows and M4 tracks), so that their pins stay on the top's tracks.
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-6) * $grid}]
-}
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-6) * $grid}]
-}
+source $::env(FLOW_DIR)/common/outline.tcl
 
 # size the west band for the top logic
 set cell_area 0.0
@@ -39,22 +32,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set logic_utilization 0.50
-set logic_width [expr {max(30.0, $cell_area / ($partition_height * $logic_utilization))}]
-puts "top logic: [format %.0f $cell_area] um2 of cells, west band [format %.1f $logic_width] um"
 
 # derive the die from the partition
-set edge_gap 4.32
-set east_gap 4.32
-set first_x [snap_up $logic_width 0.432]
-set step [snap_down [expr {$partition_width + 10.0}] 0.432]
-set channel [expr {$step - $partition_width}]
-set die_width [snap_up [expr {$first_x + 7 * $step + $partition_width + $east_gap}] 0.432]
-set die_height [snap_up [expr {2 * $edge_gap + $partition_height}] 0.27]
+set outline [top_outline $partition_width $partition_height $cell_area]
+set edge_gap $top_edge_gap
+set first_x [dict get $outline first_x]
+set step [dict get $outline step]
+set channel [dict get $outline channel]
+set die_width [dict get $outline die_width]
+set die_height [dict get $outline die_height]
+puts "top logic: [format %.0f $cell_area] um2 of cells, west band [format %.1f [dict get $outline logic_width]] um"
 set core_bottom $edge_gap
 set core_top [expr {$core_bottom + [snap_down $partition_height 0.27]}]
-puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um" \
-  $die_width $die_height $partition_width $partition_height $channel]
+puts [format "die %.3f x %.3f um (%.2f to 1), partitions %.3f x %.3f um, channels %.3f um" \
+  $die_width $die_height [dict get $outline aspect] $partition_width $partition_height $channel]
 
 # The core spans only the partitions' height, so no rail or strap crosses the pin
 # escapes between the partitions and the south and north die edges.
