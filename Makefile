@@ -6,8 +6,10 @@ ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
 # job slots of the top's sign-off run (its checks run side by side; the
-# layout stages keep THREADS, so the slots never change a result)
-SIGNOFF_JOBS ?= $(THREADS)
+# layout stages keep their own thread counts, so the slots never change a
+# result). At 13 slots the mutant check's bench once failed to start ("Text
+# file busy"), and at 8 it has always started.
+SIGNOFF_JOBS ?= 8
 
 # tool commands
 -include tools/tools.mk
