@@ -726,8 +726,9 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is about 125 x 125 um, derived in `Partition area`_.
-Pseudo-channel 0 takes the west half and p1 the east half. A band of about
+The partition core is 137.70 x 126.36 um, derived in `Partition area`_. It is
+wider than tall so that the row of eight comes to a top nine times as wide as
+tall (see `Die and channels`_). Pseudo-channel 0 takes the west half and p1 the east half. A band of about
 20 um along the south edge holds the PHY registers and the pin escapes, and no
 macro enters it. A like band along the north edge holds the controller
 registers.
@@ -767,8 +768,8 @@ on M6.
 Top
 ~~~
 
-The die is about 1,113 x 135 um (see `Die and channels`_). The top logic takes
-at least 30 um at the west end, with the APB, TAP and scan pins on the west edge. The
+The die is about 1,220 x 136 um (see `Die and channels`_). The top logic takes
+at least 36.3 um at the west end, with the APB, TAP and scan pins on the west edge. The
 partitions follow in one row, ``u_chan0`` westmost, with channels of at most
 10 um. They sit a few um inside the south and north edges, and the top's PHY
 and controller ports sit directly under and over the partition pins. Top
@@ -799,32 +800,45 @@ core at 52% utilization                          15,615
 
 A square core of 125 x 125 um gives 15,625 um2. The outline is set from the
 first synthesis so that the routed utilization (cells, taps and macros over
-the core) is 52%. ``CAPTURE_DEPTH`` is set in the same synthesis to the value
+the core) is 52%. That synthesis, at ``CAPTURE_DEPTH`` 9, had 3,891 um2 of
+cells, and with 434 um2 more for the scan flops, 12% growth to routing,
+182 um2 of taps and the macros it needs 17,340 um2 of core. The first full
+pass used a square core of 131.76 um, which routed at 53.0%. The core is now
+137.70 x 126.36 um (17,400 um2, 0.27 um rows and 0.054 um sites), the same
+area in the shape that the top's aspect asks for. ``CAPTURE_DEPTH`` is set in the same synthesis to the value
 that comes nearest the planned 26,000 cells, and the locked ceiling is 52,000.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
 
-Each pseudo-channel has 578 PHY pins under a 62.5 um half. At the M5 pitch of
-48 nm that half has 1,302 tracks, so the pins take every second track with 146
-to spare. A retry SRAM flush with the south edge would cover 33 um of the half
-with no escape for the pins above it, hence the south band. The west stack of
-macros reaches 20 + 46.8 + 6.0 = 72.8 um from the south edge, which leaves
-the edge from there to the north band for the ring, clock, reset and scan
-pins.
+Each pseudo-channel has 578 PHY pins under a 68.85 um half. At the M5 pitch of
+48 nm that half has 1,434 tracks, so the pins take every second track with
+278 to spare, less the M5 supply straps. A retry SRAM flush with the south
+edge would cover 33 um of the half with no escape for the pins above it,
+hence the south band. Each stack of retry macros reaches 20 + 46.8 + 2.0 +
+6.0 = 74.8 um above the core's south edge (75.3 um from the die edge, 77.3 um
+with the halo). The M6 band starts two thirds of the way up the core, at
+84.24 um (84.78 um from the die edge), so the stacks stay below it, and the
+edge from the stacks to the north band holds the ring, clock, reset and scan
+pins. The log SRAM, 42 um tall, sits under the north band from 64.9 um, just
+north of the core's middle at 63.2 um.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-A partition's outline is its core plus 0.54 um on each side, 126.08 um
-square. The row needs a west band for the top logic, sized for its cells at
-55% and at least 30 um, then eight partitions and seven channels. The
+A partition's outline is its core plus 0.54 um on each side, 138.78 x
+127.44 um. The row needs a west band for the top logic, sized for its cells
+at 50% and at least 36.288 um, then eight partitions and seven channels. The
 partitions step along the row by a whole number of 0.432 um grid steps, so
 that their pins stay on the top's tracks. The floorplan takes the largest
-step that leaves a channel of at most 10 um. For this outline that is 315
-steps (136.08 um) and a channel of 10.00 um, and one step less would give
-9.57 um. With 4.3 um at the east end and at the south and north edges, the
-die comes to about 1,113 x 135 um, 8.3 to 1. A channel carries
+step that leaves a channel of at most 10 um. For this outline that is 344
+steps (148.608 um) and a channel of 9.828 um, and one step more would give
+10.26 um. With 4.32 um at the east end and at the south and north edges, the
+die comes to 1,219.97 x 136.08 um, 8.97 to 1, and 166,013 um2 against the
+goal of 167,000 um2. The square partition of the first full pass gave
+1,169.9 x 141.5 um, 8.3 to 1. The project's floorplan check derives the top's
+outline from the partition's die with the same rules and holds the aspect at
+9 to 1 within 5% (8.55 to 9.45). A channel carries
 only the ring hop, clock, reset and scan wires between facing pins at equal
 heights, so its width is set by spacing, not by tracks. The channels' width is
 checked by the project's floorplan script against the specification's 10 um.
@@ -888,14 +902,38 @@ own register nearest the mean clock arrival, which hangs on another branch of
 the clock tree than the partition's clock pin. The two branches share only
 the root, and 5% OCV on about 0.6 ns of each costs about 70 ps, which the
 first top layout measured (63 ps of setup on ``rd_ready``). The partition's
-port budgets are therefore the top's plus 110 ps.
+port budgets are therefore the top's plus 80 ps (10 ps of wire and 70 ps of
+OCV), and the clock offset below.
 
-The same OCV works against hold at the inputs. The first top layout missed
-hold by 70 ps at SS and 56 ps at FF on the PHY and controller inputs, with the
-partition taking data at its mean clock arrival. So the partition's inputs
-take data 70 ps before its mean clock arrival, and its hold repair pads them
-with delay cells. The outputs kept 25 ps or more at the top and need no such
-margin.
+Clock offset. The top's budgets count from its own registers, and the
+partition's from its own mean register. The two differ by the offset X of
+the partition's clock pin plus its mean insertion against the top's
+registers, positive when the partition is later. The first full pass had no
+term for it, and the partitions' offsets spread over 29 ps at SS and 32 ps
+at FF. An input then reaches the partition at
+350 + 10 + 70 - X ps after its mean clock, and an output must arrive by
+350 + 10 + 70 + X ps before the next edge. For hold, an input arrives X ps
+earlier against the partition's clock and an output is taken X ps later.
+The top's tree therefore holds every partition between 25 ps ahead of its
+registers and level with them, -25 <= X <= 0 at SS and at FF, and aims at
+X = -12.5 ps, so that its string cells of about 24 ps at SS leave the
+partitions inside the window. The inputs' setup budgets take the 25 ps (455 ps at the
+PHY, 605 ps at the controller), and the outputs' hold budgets take it
+(25 ps). The outputs' setup and the inputs' hold gain from a partition that
+runs early, so they need no term. A window that allowed X > 0 would add the
+term to the inputs' hold instead, which costs delay cells on 1,100 inputs at
+FF, three times their delay at SS.
+
+The same OCV works against hold at the inputs. Hold binds at FF, where the
+top's tree is about 450 ps to a partition and to the top's registers, so 5% on
+both sides gives 45 ps, and the partition's inputs take data 45 ps before its
+mean clock arrival. Its hold repair pads them with delay cells. Earlier
+layouts took the SS figure of 70 ps, which the first top layout measured,
+for the data inputs. At FF that asked for delay cells whose delay at SS is
+three times as long, so the padding took the setup that the clock offset
+needs and 8.5% of the cell area, while the top kept more than 26 ps of hold
+at every such input. At SS the same cells give more than the 70 ps that hold
+needs there.
 
 A ring hop runs between registers in neighbouring partitions, over 10 um of
 wire with 30 ps of skew between neighbours. A hop from partition 2g + 1 to
@@ -904,17 +942,19 @@ below its gate is uncommon, so 5% OCV on it adds up to about 60 ps more. The
 same holds on the hop between ``u_chan0`` and the top's counter bank in group
 1, while the top's other ring registers are in group 0. The partition is
 hardened once, so every ring port allows for a crossing hop. Each side gets
-half of the cycle that is left after the uncertainty, the wire and the skew,
-so a ring port has 535 ps outside it.
+half of the cycle that is left after the uncertainty, the wire, the skew and
+up to 25 ps between two partitions' clock offsets, so a ring port has 555 ps
+outside it (537.5 ps and 17.5 ps in hand).
 
 ========================== ============ ==========================================
 path                       outside the  inside the partition
                            partition
 ========================== ============ ==========================================
-PHY pin to input register  460 ps       1,000 - 460 - 30 = 510 ps
-output register to PHY pin 460 ps       510 ps
-controller pins            610 ps       360 ps each way
-ring pins                  535 ps       435 ps each way
+PHY pin to input register  455 ps       1,000 - 455 - 30 = 515 ps
+output register to PHY pin 430 ps       540 ps
+controller input           605 ps       365 ps
+controller output          580 ps       390 ps
+ring pins                  555 ps       415 ps each way
 syndrome to corrected                   970 ps for the locator and correction
                                         across the full width
 replay SRAM to PHY output               970 ps for the SRAM's clock-to-output

@@ -28,26 +28,24 @@ name = "mbist"
 sdc = ["constraints/ecc_channel/mbist.sdc"]
 
 # Port budgets, derived from the top's in the constraints
-# The PHY data inputs and the controller's write data take data 70 ps early,
-# wr_valid and rd_ready 45 ps, for the top's OCV between clock branches.
-[[timing.port]]
-name = ["ctl_p*_wr_valid", "ctl_p*_rd_ready"]
-input_ns = [-0.045, 0.58]
-
+# The PHY and controller inputs take data 45 ps early, for the top's OCV
+# between clock branches at FF.
+# Inputs take 25 ps more for setup and outputs 25 ps for hold, the offset
+# that the top's tree allows this partition's clock against its registers.
 [[timing.port]]
 name = ["phy_*"]
-input_ns = [-0.07, 0.43]
-output_ns = [0.0, 0.43]
+input_ns = [-0.045, 0.455]
+output_ns = [0.025, 0.43]
 
 [[timing.port]]
 name = ["ctl_*"]
-input_ns = [-0.07, 0.58]
-output_ns = [0.0, 0.58]
+input_ns = [-0.045, 0.605]
+output_ns = [0.025, 0.58]
 
 [[timing.port]]
 name = ["cmd_*", "rsp_*", "chan_id"]
-input_ns = [0.0, 0.535]
-output_ns = [0.0, 0.535]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -22,53 +22,61 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Clock offset from the top
+# The top's tree holds this partition's clock pin, plus its mean insertion,
+# between 25 ps ahead of the top's own registers and level with them, at SS
+# and at FF. A partition that runs early sees data from the top late, so the
+# input budgets take the 25 ps for setup, and it sends data early, so the
+# outputs take it for hold. The other two cases gain from the offset.
+set clock_offset 25
+
 # PHY ports
 # The top wires these ports straight to its own, over a few um of M5 (under
 # 10 ps at SS with derate). The top's clock reaches this partition over about
 # 0.6 ns of tree that shares nothing with the top register the budgets count
-# from, so 5% OCV on both sides costs about 70 ps. 350 + 10 + 70 = 430 ps.
+# from, so 5% OCV on both sides costs about 70 ps. 350 + 10 + 70 = 430 ps,
+# and 455 ps for the inputs with the offset.
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max 430 $phy_inputs
+set_input_delay {*}$outside -max [expr {430 + $clock_offset}] $phy_inputs
 set_output_delay {*}$outside -max 430 $phy_outputs
-set_output_delay {*}$outside -min 0 $phy_outputs
+set_output_delay {*}$outside -min $clock_offset $phy_outputs
 
 # Controller ports
-# The same allowances on the top's 500 ps give 580 ps.
+# The same allowances on the top's 500 ps give 580 ps, and 605 ps for the
+# inputs.
 set controller_inputs [get_ports -filter "direction == input" ctl_*]
 set controller_outputs [get_ports -filter "direction == output" ctl_*]
-set_input_delay {*}$outside -max 580 $controller_inputs
+set_input_delay {*}$outside -max [expr {580 + $clock_offset}] $controller_inputs
 set_output_delay {*}$outside -max 580 $controller_outputs
-set_output_delay {*}$outside -min 0 $controller_outputs
+set_output_delay {*}$outside -min $clock_offset $controller_outputs
 
 # Early data at the PHY and controller inputs
-# The same 70 ps of OCV works against hold at the inputs, because the top
-# times them from a register that is clocked over another branch. The first
-# top layout missed hold there by 70 ps at SS and 56 ps at FF, so the inputs
-# take data up to 70 ps before the mean clock arrival. wr_valid and rd_ready
-# pass logic before their first register, and missed by 39 ps at most, so
-# they take 45 ps, which keeps the padding off their setup paths. The
-# outputs kept 25 ps or more at the top and need no such margin.
-set handshake_inputs [get_ports {ctl_p*_wr_valid ctl_p*_rd_ready}]
-set early_inputs [concat [get_ports -filter "direction == input" phy_*] [get_ports {ctl_p*_wr_data* ctl_p*_wr_poison}]]
-set_input_delay {*}$outside -min -70 $early_inputs
-set_input_delay {*}$outside -min -45 $handshake_inputs
+# The top times these inputs from a register on another branch of its tree,
+# so 5% OCV on both branches works against hold here. Hold binds at FF, where
+# the top's tree is about 450 ps to each side, which gives 45 ps. Earlier
+# layouts took 70 ps, the SS figure, for the data inputs as well. At FF that
+# padded them with delay cells of three times the delay at SS, which took the
+# setup that the clock offset needs and 8.5% of cell area in hold cells,
+# while the top kept more than 26 ps of hold at every such input.
+set_input_delay {*}$outside -min -45 [concat $phy_inputs $controller_inputs]
 
 # Ring ports
 # A hop runs from a register in one partition to a register in its neighbour
 # over a channel of at most 10 um. Neighbours in different stagger groups, and
 # u_chan0 against the top's counter bank, hang on different branches below
-# the group gates, which costs up to about 60 ps of OCV skew. With period
-# T = 1000, setup uncertainty U = 30, channel wire W = 10 and that skew
-# S = 60, a budget D outside each pin leaves T - U - D inside, and the hop
-# fits when 2 (T - U - D) + W + S <= T - U. That gives D = 520, and 535 ps
-# keeps 15 ps in hand, so each side has 435 ps inside.
-# chan_id is tied at the top and takes the same budget.
+# the group gates, which costs up to about 60 ps of OCV skew, and the two
+# partitions' clock offsets may differ by the whole 25 ps. With period
+# T = 1000, setup uncertainty U = 30, channel wire W = 10, that skew S = 60
+# and the offset O = 25, a budget D outside each pin leaves T - U - D inside,
+# and the hop fits when 2 (T - U - D) + W + S + O <= T - U. That gives
+# D = 537.5, and 555 ps keeps 17.5 ps in hand, so each side has 415 ps
+# inside. chan_id is tied at the top and takes the same budget.
 set ring_inputs [get_ports {cmd_in_* rsp_in_* chan_id*}]
 set ring_outputs [get_ports {cmd_out_* rsp_out_*}]
-set_input_delay {*}$outside -max 535 $ring_inputs
+set_input_delay {*}$outside -max 555 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
-set_output_delay {*}$outside -max 535 $ring_outputs
+set_output_delay {*}$outside -max 555 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Scan and test pins

@@ -266,8 +266,9 @@ proc delay_string {name from_net loads count master location} {
 
 # Correct the delay strings once on the present wires
 # Each group and the stagger registers aim at the mean of them, so that the
-# latency does not grow, as far as the strings can shorten. A string's step is
-# measured along its own cells where it has two or more.
+# latency does not grow, as far as the strings can shorten. Groups 2 and 3,
+# which clock partitions alone, aim partition_clock_lead ahead of it. A
+# string's step is measured along its own cells where it has two or more.
 proc rebalance_groups {inside master step_guess} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm core_clk] getNet]
@@ -278,6 +279,12 @@ proc rebalance_groups {inside master step_guess} {
   }
   dict set means core [mean_arrival [registers_below $port_net] core_clk SS]
   set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+
+  # groups 2 and 3 clock partitions alone, which lead the top's registers
+  set aims {}
+  foreach key {0 1 2 3 core} {
+    dict set aims $key [expr {$key in {2 3} ? $target - $::partition_clock_lead : $target}]
+  }
   foreach key {0 1 2 3 core} {
     set name [expr {$key eq "core" ? "u_stagger.clock_string_core" : "u_stagger.clock_string_g$key"}]
     set cells [string_cells $name]
@@ -288,7 +295,7 @@ proc rebalance_groups {inside master step_guess} {
       set last [mean_arrival [list [[lindex $cells end] getName]/Y] core_clk SS]
       set step [expr {($last - $first) / ($count - 1)}]
     }
-    set new_count [expr {max($key eq "core" ? 0 : 1, $count + round(($target - [dict get $means $key]) / $step))}]
+    set new_count [expr {max($key eq "core" ? 0 : 1, $count + round(([dict get $aims $key] - [dict get $means $key]) / $step))}]
     puts [format "clock rebalance: %s at %.1f ps, string of %d cells to %d" $key [dict get $means $key] $count $new_count]
     if {$new_count == $count} {
       continue
@@ -316,15 +323,17 @@ proc rebalance_groups {inside master step_guess} {
 
 # Bring the partitions of group 0 and 1 in line with the group's registers
 # These groups hang two partitions and some 1,500 registers on one tree, and
-# the routes can move the partitions' branch apart from the registers'. Strings
-# go ahead of whichever side is early.
+# the routes can move the partitions' branch apart from the registers'. The
+# partitions are held partition_clock_lead ahead of the registers, and strings
+# go ahead of whichever side is early against that.
 proc align_partitions {group inside master step} {
   clock_data_arcs cut
   lassign [group_branches $group $inside] partitions registers
-  set count [expr {round(abs($partitions - $registers) / $step)}]
+  set ahead [expr {$partitions - $registers + $::partition_clock_lead}]
+  set count [expr {round(abs($ahead) / $step)}]
   puts [format "clock align: group %d partitions %.1f ps, registers %.1f ps, %d cells" $group $partitions $registers $count]
   if {$count > 0} {
-    build_align_strings $group [expr {$partitions < $registers ? "partitions" : "registers"}] $count $master
+    build_align_strings $group [expr {$ahead < 0 ? "partitions" : "registers"}] $count $master
   }
   clock_data_arcs restore
   global_connect
@@ -441,7 +450,7 @@ proc realign_partitions {group inside master step} {
   }
   set count [expr {[llength $present] > 0 ? [lindex $present 0 3] : 0}]
   set placed [expr {$side eq "registers" ? $count : -$count}]
-  set wanted [expr {$placed + round(($partitions - $registers) / $step)}]
+  set wanted [expr {$placed + round(($partitions - $registers + $::partition_clock_lead) / $step)}]
   puts [format "clock realign: group %d partitions %.1f ps, registers %.1f ps, %d cells ahead of the registers, now %d" \
           $group $partitions $registers $placed $wanted]
   if {$wanted == $placed} {

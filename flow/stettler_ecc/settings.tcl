@@ -22,6 +22,13 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 20.0
 set clock_delay_step 30.0
 
+# Partitions' clock ahead of the top's registers
+# The partitions' port budgets allow their clock pin, plus their own mean
+# insertion, to lead the top's registers by up to 25 ps, and never to lag
+# them. The tree aims at the middle of that window, so that half a string
+# cell either way keeps inside it.
+set partition_clock_lead 12.5
+
 # Repair after the tree
 # Hold repair may take the kit's delay cells, which the flow bars otherwise.
 # They give about three times a BUFx2's delay for less area, which keeps the
