@@ -68,35 +68,39 @@ PHY and controller
 ~~~~~~~~~~~~~~~~~~
 
 N is the pseudo-channel (0 or 1). Every port in this table is clocked by
-``core_clk``. The top's budgets are the specification's. The partition's add
-40 ps for the top's wire and 70 ps for OCV between the top's clock branches
-(see :doc:`plan`, "Read-path budget"). The partition's inputs also take data
-70 ps before its mean clock arrival.
+``core_clk``. The top's budgets are the specification's, with hold at 0. The
+partition's budgets add 10 ps for the top's wire and 70 ps for OCV between the top's
+clock branches (see :doc:`plan`, "Read-path budget"). The top's tree holds
+each partition's clock pin, with the partition's mean insertion, between
+25 ps ahead of the top's own registers and level with them, at SS and at FF.
+The partition's inputs therefore take 25 ps more for setup, and its outputs
+must hold for 25 ps. Its inputs also take data 45 ps before its mean clock
+arrival, for the OCV at FF.
 
 ========================= ===== ===== ============== =====================================================
 port (partition name)     dir   width budget         meaning
                                       top / part.
 ========================= ===== ===== ============== =====================================================
-``phy_pN_wrdata_en``      out   1     350 / 460 ps   a write transfer is on the PHY port this cycle
-``phy_pN_wrdata``         out   256   350 / 460 ps   write data, valid with ``wrdata_en``
-``phy_pN_wrecc``          out   24    350 / 460 ps   check symbols, valid with ``wrdata_en``
-``phy_pN_wrptr``          out   6     350 / 460 ps   retry slot of this transfer
-``phy_pN_wrreplay``       out   1     350 / 460 ps   the transfer is a replay
-``phy_pN_wrerr``          in    1     350 / 460 ps   link check failure report, one cycle per report
-``phy_pN_wrerr_ptr``      in    6     350 / 460 ps   slot named by the report, valid with ``wrerr``
-``phy_pN_rddata_valid``   in    1     350 / 460 ps   a read burst is on the PHY port this cycle
-``phy_pN_rddata``         in    256   350 / 460 ps   read data, valid with ``rddata_valid``
-``phy_pN_rdecc``          in    24    350 / 460 ps   read check symbols, valid with ``rddata_valid``
-``phy_pN_rdsev``          in    2     350 / 460 ps   stack severity, valid with ``rddata_valid``
-``ctl_pN_wr_valid``       in    1     500 / 610 ps   a write is offered
-``ctl_pN_wr_ready``       out   1     500 / 610 ps   a write is taken at an edge with ``wr_valid`` high
-``ctl_pN_wr_data``        in    256   500 / 610 ps   write data
-``ctl_pN_wr_poison``      in    1     500 / 610 ps   send this write as the poison codeword
-``ctl_pN_wr_retry``       out   1     500 / 610 ps   a link recovery is pending or running
-``ctl_pN_rd_valid``       out   1     500 / 610 ps   a read is returned this cycle
-``ctl_pN_rd_ready``       in    1     500 / 610 ps   the controller takes the read
-``ctl_pN_rd_data``        out   256   500 / 610 ps   read data, valid with ``rd_valid``
-``ctl_pN_rd_status``      out   2     500 / 610 ps   00 data, 01 corrected, 10 poisoned
+``phy_pN_wrdata_en``      out   1     350 / 430 ps   a write transfer is on the PHY port this cycle
+``phy_pN_wrdata``         out   256   350 / 430 ps   write data, valid with ``wrdata_en``
+``phy_pN_wrecc``          out   24    350 / 430 ps   check symbols, valid with ``wrdata_en``
+``phy_pN_wrptr``          out   6     350 / 430 ps   retry slot of this transfer
+``phy_pN_wrreplay``       out   1     350 / 430 ps   the transfer is a replay
+``phy_pN_wrerr``          in    1     350 / 455 ps   link check failure report, one cycle per report
+``phy_pN_wrerr_ptr``      in    6     350 / 455 ps   slot named by the report, valid with ``wrerr``
+``phy_pN_rddata_valid``   in    1     350 / 455 ps   a read burst is on the PHY port this cycle
+``phy_pN_rddata``         in    256   350 / 455 ps   read data, valid with ``rddata_valid``
+``phy_pN_rdecc``          in    24    350 / 455 ps   read check symbols, valid with ``rddata_valid``
+``phy_pN_rdsev``          in    2     350 / 455 ps   stack severity, valid with ``rddata_valid``
+``ctl_pN_wr_valid``       in    1     500 / 605 ps   a write is offered
+``ctl_pN_wr_ready``       out   1     500 / 580 ps   a write is taken at an edge with ``wr_valid`` high
+``ctl_pN_wr_data``        in    256   500 / 605 ps   write data
+``ctl_pN_wr_poison``      in    1     500 / 605 ps   send this write as the poison codeword
+``ctl_pN_wr_retry``       out   1     500 / 580 ps   a link recovery is pending or running
+``ctl_pN_rd_valid``       out   1     500 / 580 ps   a read is returned this cycle
+``ctl_pN_rd_ready``       in    1     500 / 605 ps   the controller takes the read
+``ctl_pN_rd_data``        out   256   500 / 580 ps   read data, valid with ``rd_valid``
+``ctl_pN_rd_status``      out   2     500 / 580 ps   00 data, 01 corrected, 10 poisoned
 ========================= ===== ===== ============== =====================================================
 
 The bit order of the data and check buses follows the line-to-symbol map in
@@ -104,6 +108,21 @@ The bit order of the data and check buses follows the line-to-symbol map in
 ``wrptr`` holds its last value and ``wrreplay`` is 0, and outside test mode
 ``wrdata`` and ``wrecc`` hold theirs too. When ``rd_valid`` is low,
 ``rd_status`` holds its last value, and outside test mode so does ``rd_data``.
+
+Each pseudo-channel has 1,098 PHY and controller ports, and the top has
+17,568, which is the count of the netlist and of the sign-off command:
+
+============== ======= ======= =================== ==================
+interface      outputs inputs  per pseudo-channel  top, 16 of them
+============== ======= ======= =================== ==================
+PHY            288     290     578                 9,248
+controller     261     259     520                 8,320
+both           549     549     1,098               17,568
+============== ======= ======= =================== ==================
+
+Port lists written before case L-1 of :doc:`design_review` added
+``ctl_pN_wr_retry`` count 1,097 ports a pseudo-channel and 17,552 in all,
+16 fewer, one ``wr_retry`` for each pseudo-channel.
 
 APB
 ~~~
@@ -144,9 +163,10 @@ Service ring
 The ring ports exist at the partition only. The west ports of ``u_chan0``
 connect to the top, the east ports of ``u_chan7``'s response inputs are tied
 to 0, and every other pair connects neighbours across a channel. All are
-clocked by ``core_clk`` with a budget of 535 ps. It splits one core cycle
-between the two partitions of a hop, a 10 um wire and the skew of a hop that
-crosses from one stagger group to the next, as derived in :doc:`plan`
+clocked by ``core_clk`` with a budget of 555 ps, and hold at 0. It splits
+one core cycle between the two partitions of a hop, a 10 um wire, the skew
+of a hop that crosses from one stagger group to the next and the 25 ps by
+which two partitions' clock offsets can differ, as derived in :doc:`plan`
 (section "Read-path budget"). The field meanings are in :doc:`plan` (section
 "Service ring").
 

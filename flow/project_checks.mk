@@ -40,6 +40,7 @@ define planted_check
 endef
 
 .PHONY: project-checks project-check-faults check-pass-through-stettler_ecc check-pass-through-fault-stettler_ecc \
+        check-pass-through-wire-fault-stettler_ecc \
         check-slvt-ecc_channel check-slvt-stettler_ecc check-hold-ecc_channel check-hold-stettler_ecc \
         check-utilization-ecc_channel check-channels-stettler_ecc \
         check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
@@ -53,7 +54,7 @@ project-checks: check-pass-through-stettler_ecc check-slvt-ecc_channel check-slv
                 check-scan-ecc_channel check-scan-stettler_ecc check-mbist-stettler_ecc \
                 check-flat-timing check-ir
 
-project-check-faults: check-pass-through-fault-stettler_ecc check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
+project-check-faults: check-pass-through-fault-stettler_ecc check-pass-through-wire-fault-stettler_ecc check-slvt-fault-ecc_channel check-hold-fault-ecc_channel check-utilization-fault-ecc_channel \
                       check-channels-fault-stettler_ecc check-scan-fault-ecc_channel check-scan-fault-stettler_ecc \
                       check-mbist-fault-stettler_ecc check-flat-timing-fault check-stagger-fault check-ir-fault
 
@@ -310,3 +311,13 @@ check-pass-through-fault-stettler_ecc:
 	  sed 's/( PIN phy_c3_p0_rddata\[5\] ) ( u_chan3 phy_p0_rddata\[5\] )/( PIN phy_c3_p0_rddata[5] ) ( u_chan4 phy_p0_rddata[5] )/' \
 	    $(TOP_CHECK_DEF) > $(PROJECT_CHECK_DIR)/faults/pass_through.def && \
 	  $(LAYOUT_CHECK_TOP) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/pass_through.def $(CHECK_RUN) scripts/check_pass_through.tcl,pass-through wiring)
+
+# The copy moves one controller port 40 um east along the north edge, away
+# from its pin, and leaves its wire as it was.
+check-pass-through-wire-fault-stettler_ecc:
+	@mkdir -p $(PROJECT_CHECK_DIR)/faults
+	$(call planted_check,pass-through-wire-fault-stettler_ecc,\
+	  $(PYTHON) scripts/plant_layout_fault.py $(TOP_CHECK_DEF) $(PROJECT_CHECK_DIR)/faults/pass_through_wire.def \
+	    pin --name 'ctl_c6_p1_wr_data[40]' --dx 40000 && \
+	  $(LAYOUT_CHECK_TOP) CHECK_DEF=$(PROJECT_CHECK_DIR)/faults/pass_through_wire.def \
+	    $(CHECK_RUN) scripts/check_pass_through.tcl,pass-through wire bound)

@@ -42,6 +42,19 @@ def move_instance(body, args):
     return body[:match.start(2)] + str(x) + body[match.end(2):], 0
 
 
+# Move one port of a DEF along x
+# The DEF may write the port's bus brackets escaped or bare.
+def move_pin(text, args):
+    name = re.escape(args.name).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
+    pattern = re.compile(rf"^(\s*- {name} \+ NET [^;]*?(?:PLACED|FIXED|COVER) \( )(-?\d+) (-?\d+)", re.M)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"plant: no placed port {args.name}")
+    x = int(match.group(2)) + args.dx
+    print(f"plant: port {args.name} moved from x {match.group(2)} to {x}")
+    return text[:match.start(2)] + str(x) + text[match.end(2):]
+
+
 # Find the net on a pin of an instance in a netlist, given as INSTANCE/PIN
 def net_of(netlist, pin_path):
     instance, pin = pin_path.rsplit("/", 1)
@@ -112,6 +125,10 @@ def main():
     move.add_argument("--instance", required=True)
     move.add_argument("--dx", type=int, required=True)
     move.set_defaults(plant=move_instance)
+    pin = commands.add_parser("pin")
+    pin.add_argument("--name", required=True)
+    pin.add_argument("--dx", type=int, required=True)
+    pin.set_defaults(rewrite=move_pin)
     spef = commands.add_parser("spef")
     spef.add_argument("--net")
     spef.add_argument("--net-of", help="INSTANCE/PIN whose net is loaded, found in --netlist")
