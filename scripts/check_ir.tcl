@@ -179,6 +179,8 @@ if {$scenario eq "workload"} {
 }
 
 # Give every instance its power at the scenario's scale
+# The SRAMs are scaled as they are set, so that the solve takes the power that
+# the log line and the top's partition figure report.
 set logic 0.0
 set srams 0.0
 set sram_count 0
@@ -187,7 +189,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict exists $sram_power $master]} {
-    set power [dict get $sram_power $master]
+    set power [expr {[dict get $sram_power $master] * $scale}]
     set srams [expr {$srams + $power}]
     incr sram_count
   } elseif {$master eq "ecc_channel"} {
@@ -204,7 +206,6 @@ foreach inst [$block getInsts] {
 if {$level eq "stettler_ecc" && ($partition_count != [llength $partitions] || $partition_power <= 0.0)} {
   check_abort "the top needs the partition's power for its $partition_count partitions"
 }
-set srams [expr {$srams * $scale}]
 set total [expr {$logic + $srams + $partition_count * $partition_power}]
 puts [format "ir: %s %s power %.3f mW: logic %.3f mW at %.2f times, %d SRAMs %.3f mW, %d partitions %.3f mW each" \
         $level $scenario [expr {1e3 * $total}] [expr {1e3 * $logic}] $scale $sram_count [expr {1e3 * $srams}] \
