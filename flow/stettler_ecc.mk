@@ -202,9 +202,16 @@ $(TOP_HANDOFF)/stettler_ecc.lef: $(TOP_DIR)/final.odb flow/common/views.tcl
 	VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lef.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/handoff_lef.log; exit 1; }
 
-$(TOP_HANDOFF)/stettler_ecc_%.lib: $(TOP_DIR)/final.odb flow/common/views.tcl
+# The timing models come from the constraints without their driving cells,
+# which would otherwise count the port buffer into every arc.
+TOP_VIEW_SDC = $(TOP_DIR)/views/sdc/$(notdir $(TOP_SDC))
+$(TOP_VIEW_SDC): $(TOP_SDC_FILES)
 	@mkdir -p $(dir $@)
-	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_$*.lib)" FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_CORNER=$* \
+	for file in $^; do grep -v "set_driving_cell" $$file > $(dir $@)$$(basename $$file); done
+
+$(TOP_HANDOFF)/stettler_ecc_%.lib: $(TOP_DIR)/final.odb flow/common/views.tcl $(TOP_VIEW_SDC)
+	@mkdir -p $(dir $@)
+	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_$*.lib)" FLOW_SDC=$(abspath $(TOP_VIEW_SDC)) FLOW_CORNER=$* \
 	VIEW_KIND=lib VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lib_$*.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/handoff_lib_$*.log; exit 1; }
 
