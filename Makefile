@@ -21,6 +21,7 @@ SIGNOFF_JOBS ?= 8
 -include flow/stettler_ecc.mk
 -include flow/checks.mk
 -include flow/project_checks.mk
+-include flow/handoff.mk
 
 .PHONY: all
 all: place-ecc_channel place-stettler_ecc
