@@ -6,6 +6,10 @@ through it. Each finding below is a failing case that the plan had, the fix
 that :doc:`plan` now carries, and the test or run that covers it. DR-1 to
 DR-13 were found before design work started. L-1 to L-5 came from the later
 work on the retry protocol and the scan scheme, which got the same review.
+DR-14 to DR-17 came from the review of the revision after the first full
+pass, and R3-1 to R3-9 from the review of the changed plan that followed
+(the nine-to-one outline, the clock offset in the boundary budgets, the
+45 ps input hold allowance and the new static drop split).
 "pending" marks a test or run that has not run yet, and "open" a change that
 the constraints still need.
 
@@ -366,3 +370,103 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        gates as ``clock_gate`` wrappers with their test enable tied low.
      - Channel check of the routed top, all seven channels 9.720 um in one
        row (``runs/checks-first-layouts.rst``): pass.
+   * - DR-14
+     - The partition's port budgets were the top's plus wire and OCV, with
+       no term for the offset of a partition's clock pin and mean insertion
+       from the top's registers (29 ps of spread at SS, 32 ps at FF). The
+       partition met setup on ``ctl_p0_wr_data[128]`` by 6.3 ps while the top
+       missed it by 18.9 ps.
+     - serious
+     - The top's tree holds each partition between 25 ps ahead of its
+       registers and level with them. Inputs take 25 ps more for setup,
+       outputs 25 ps for hold, ring pins 555 ps.
+     - Partition sign-off timing with the term: pass
+       (``runs/ecc_channel-reshape.rst``). Top sign-off timing on the
+       reshaped outline: ``runs/make-signoff-4.rst``.
+   * - DR-15
+     - Flat hold at the partitions' outputs (-35.7 ps at FF in capture) has
+       three parts: 31 ps between partition pins, 15 ps by which output
+       registers lead the partition's mean, 43 ps of OCV, against 55 ps of
+       data. Hold cells can't cover it.
+     - serious
+     - Partition pins, the top's registers and the output registers line
+       up within about 12 ps at both corners.
+     - open: three trials in ``runs/stettler_ecc-flat-hold-1.rst``; the
+       project's flat timing script in ``runs/make-signoff-4.rst``.
+   * - DR-16
+     - The retry stack reaches 75.3 um (77.3 um with halo); the summed drops
+       are 1.71% and 1.67%; the die goals rest on a 53.0% outline; the wider
+       partition adds about 9% of horizontal demand.
+     - minor
+     - The plan states these, and the die goals are 17,800 and 167,000 um2.
+     - Floorplan check (stacks end at 75.36 um, band at 84.78 um) and the
+       first global routes of the reshaped partition
+       (``runs/ecc_channel-reshape.rst``).
+   * - DR-17
+     - The port lists give 1,097 PHY and controller ports per pseudo-channel,
+       17,552 in all, where sign-off counts 17,568.
+     - minor
+     - :doc:`interface` gives 1,098 per pseudo-channel: the lists lacked
+       ``ctl_pN_wr_retry`` (L-1).
+     - Pass-through check: 17,568 ports, each on its own pin.
+   * - R3-1
+     - Output hold carries only the 25 ps offset and no OCV. With a
+       partition 25 ps ahead at FF and 5% OCV on both branches, an output
+       that just meets its budget misses hold at the top by about 53 ps.
+     - serious
+     - None in the budget: the outputs' own paths (clock-to-output, port
+       buffer) keep more than the budget, and the top times them whole.
+     - Top sign-off output hold and the flat timing script
+       (``runs/make-signoff-4.rst``).
+   * - R3-2
+     - Ring ports have no hold budget, and a hop across stagger groups at FF
+       can need about 108 ps of data delay.
+     - serious
+     - Hold on the hop is left to the top's timing, which sees both ends;
+       the plan and the constraints say so.
+     - Top sign-off hold and flat timing of every hop
+       (``runs/make-signoff-4.rst``).
+   * - R3-3
+     - A string cell of about 24 ps at SS can't hold every partition inside
+       a 25 ps window at both corners.
+     - moderate
+     - open: a finer step and a balance at both corners.
+     - The partitions' offsets at SS in the top's route log
+       (``runs/make-signoff-4.rst``).
+   * - R3-4
+     - The IR section still gave the old split.
+     - moderate
+     - The plan gives 0.65% and 1.75% (0.8125% and 2.1875% at 1.25 times),
+       with no margin in the sum.
+     - Sign-off ir at both levels (``runs/make-signoff-4.rst``).
+   * - R3-5
+     - The plan gave the top's wire to a port as about 40 ps and budgeted
+       10 ps.
+     - moderate
+     - The wire is a few um of M5, under 10 ps at SS with derate; the plan
+       says so.
+     - Top sign-off setup at the ports.
+   * - R3-6
+     - The ring budget's margin was overstated: with 30 ps of skew and
+       60 ps of OCV the break-even is 547.5 ps, so 555 ps keeps 7.5 ps.
+     - minor
+     - Corrected in the plan and the constraints.
+     - Flat timing of every ring hop.
+   * - R3-7
+     - The reshaped core routes at 52.9%, not 52%.
+     - minor
+     - None: within two points of the target, and the die goal holds.
+     - Utilization script.
+   * - R3-8
+     - The log SRAM seemed to enter the north band, from heights counted
+       from the core and the die alike.
+     - minor
+     - None needed: it spans 64.9 to 106.9 um from the die's edge and the
+       band starts at 106.9 um; the plan now says which edge it counts from.
+     - Floorplan check (bands log: pass).
+   * - R3-9
+     - The side edges' span for ring, clock, reset and scan pins was not
+       stated.
+     - minor
+     - The plan states 79.5 to 106.9 um.
+     - Floorplan check (side pins above SRAMs: pass).

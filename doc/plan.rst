@@ -820,8 +820,10 @@ hence the south band. Each stack of retry macros reaches 20 + 46.8 + 2.0 +
 with the halo). The M6 band starts two thirds of the way up the core, at
 84.24 um (84.78 um from the die edge), so the stacks stay below it, and the
 edge from the stacks to the north band holds the ring, clock, reset and scan
-pins. The log SRAM, 42 um tall, sits under the north band from 64.9 um, just
-north of the core's middle at 63.2 um.
+pins, from 79.5 um up to the controller band at 106.9 um, about 27 um of each
+side edge. The log SRAM, 42 um tall, sits from 64.9 um to 106.9 um, where the
+controller band starts, just north of the core's middle at 63.7 um. (Heights
+in this section count from the die's south edge unless they say otherwise.)
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -833,8 +835,9 @@ partitions step along the row by a whole number of 0.432 um grid steps, so
 that their pins stay on the top's tracks. The floorplan takes the largest
 step that leaves a channel of at most 10 um. For this outline that is 344
 steps (148.608 um) and a channel of 9.828 um, and one step more would give
-10.26 um. With 4.32 um at the east end and at the south and north edges, the
-die comes to 1,219.97 x 136.08 um, 8.97 to 1, and 166,013 um2 against the
+10.26 um. With 4.32 um at the south and north edges and at least 4.32 um at
+the east end (4.64 um once the die's width snaps to the grid), the die comes
+to 1,219.97 x 136.08 um, 8.97 to 1, and 166,013 um2 against the
 goal of 167,000 um2. The square partition of the first full pass gave
 1,169.9 x 141.5 um, 8.3 to 1. The project's floorplan check derives the top's
 outline from the partition's die with the same rules and holds the aspect at
@@ -897,7 +900,7 @@ Read-path budget
 
 Every stage has the 1.0 ns period less 30 ps of uncertainty, at SS with 5%
 OCV. The top adds no register on the PHY and controller paths, only a few um
-of wire to its port, about 40 ps at SS. The top times these ports from its
+of M5 wire to its port, under 10 ps at SS with derate. The top times these ports from its
 own register nearest the mean clock arrival, which hangs on another branch of
 the clock tree than the partition's clock pin. The two branches share only
 the root, and 5% OCV on about 0.6 ns of each costs about 70 ps, which the
@@ -942,9 +945,10 @@ below its gate is uncommon, so 5% OCV on it adds up to about 60 ps more. The
 same holds on the hop between ``u_chan0`` and the top's counter bank in group
 1, while the top's other ring registers are in group 0. The partition is
 hardened once, so every ring port allows for a crossing hop. Each side gets
-half of the cycle that is left after the uncertainty, the wire, the skew and
-up to 25 ps between two partitions' clock offsets, so a ring port has 555 ps
-outside it (537.5 ps and 17.5 ps in hand).
+half of the cycle that is left after the uncertainty, the wire, the skew, the
+OCV and up to 25 ps between two partitions' clock offsets. That is 547.5 ps,
+and a ring port has 555 ps outside it, 7.5 ps in hand. The ports' hold is
+left to the top's timing, which sees both ends of a hop.
 
 ========================== ============ ==========================================
 path                       outside the  inside the partition
@@ -974,38 +978,54 @@ IR drop
 ~~~~~~~
 
 The specification allows 3% static drop per rail at 1.25 times the power of
-the full-rate read and write workload. A partition fed over its whole M6
-straps drops little, and the top's checkerboard bumps carry the rest.
+the full-rate read and write workload. The two levels' drops add, so the
+budget is shared between them. The sign-off command computes each level's
+drop at 1.0 times the workload, so the locked limits are the shares divided
+by 1.25, and they add to exactly 3.0% at 1.25 times, with no margin.
 
 ============ ============== ===================== ===================
 level        share at 1.25x at 1.0x workload       where it is checked
 ============ ============== ===================== ===================
-partition    0.625%         0.5%                  sign-off, locked
-top          2.375%         1.9%                  sign-off, locked
+partition    0.8125%        0.65%                 sign-off, locked
+top          2.1875%        1.75%                 sign-off, locked
 ============ ============== ===================== ===================
 
-The sign-off command computes the drop at 1.0 times the workload, so the
-locked limits are the shares divided by 1.25. The project's own script checks
-the 1.25 times case and the shift case with random patterns. The SRAM power
-used for the analysis is an estimate of 2.5 mW per 64x256, 0.5 mW per 64x28
-and 2.0 mW per 256x64 at full rate, 8.0 mW per partition. On the 50 um grid,
-66 bump sites of 16 um fit the die, 33 per rail, so each rail's bumps are
-71 um apart diagonally and 100 um apart along a row. The split is revisited after the first top-level IR run.
+The first split (0.5% and 1.9% at 1.0 times) was set before any top-level
+run, with the partition fed over its whole M6 straps. The first full pass on
+the square outline measured 0.511% and 0.517% for the partition and 1.20%
+and 1.15% for the top (``runs/make-signoff-3.rst``), 1.71% and 1.67% per
+rail together, and the split was moved to the present one.
 
-The top-level runs have since measured both levels at workload power. The
-top, with its M8 and M9 mesh widened to 2.0 um straps every 6 um and each
-strap fed along the bump pads, drops 1.20% on VDD and 1.15% on VSS against
-its 1.9% (``runs/make-signoff-2.rst``). The partition drops 0.511% and
-0.517% against 0.5%, in the north third, whose M5 straps are fed from the
-south end alone. Summed, the levels drop 1.73% at workload power, about 2.2%
-at 1.25 times, against the specification's 3%, so a split of 0.75% for the
-partition and 1.65% for the top at workload power would hold both levels.
-The locked limits keep 0.5% and 1.9%, so the partition's drop stays open.
-An M6 supply pair above the band brought it to 0.444%, but cost the top's
-setup (``runs/ecc_channel-north-feed.rst``). Note that the sign-off command
-takes each SRAM's power from its fakeram view, 2.69 mW a macro (13.5 mW for
-the five), where this plan estimates 8.0 mW, so the partition's figure is
-higher than the estimate behind the split.
+The project's own script checks the summed drop at 1.25 times and in shift
+with random patterns. It gives the SRAMs the specification's estimates of
+2.5 mW per 64x256, 0.5 mW per 64x28 and 2.0 mW per 256x64 at full rate,
+8.0 mW per partition, where the sign-off command takes each SRAM's fakeram
+view, 2.69 mW a macro. On the 50 um grid, 66 bump sites of 16 um fit the
+die, 33 per rail, so each rail's bumps are 71 um apart diagonally and 100 um
+apart along a row.
+
+The two analyses differ most in how they join an SRAM's supply pins. The
+sign-off command joins all the M4 pin shapes of a macro into one node. The
+log SRAM reaches 24 um into the north third, which has no M6 supply, so in
+that model it acts as a wire without resistance that feeds the third from
+the straps to the south. The project's script spreads each SRAM's power
+evenly over its pin shapes and joins them only through the grid's M5
+straps, so about half of that SRAM's current climbs the straps into the
+third. With the same powers on one partition layout (17.5 mW, the SRAMs at
+their fakeram power), the sign-off command gave 4.00 mV (0.57%) and the
+script 12.20 mV (1.74%) on VDD, and the script with each macro's pins joined
+gave 4.05 mV at the sign-off's worst node, so the pin model accounts for the
+whole difference. The SRAMs' abstracts give no resistance for their
+internal grid, so you should read the sign-off figure as a lower bound for
+the north third, and the script's as the figure held against the
+specification's 3%.
+
+On the routed top of ``runs/make-signoff-4.rst`` the relation is the other
+way round: the sign-off command reads 1.21% and 1.28% at workload power and
+the script 0.495% and 0.606% at 1.25 times, about half the sign-off's drop
+for each mW. That difference is not yet explained. By the sign-off figures
+the two levels add to 2.30% at 1.25 times, and by the script's to 2.15% and
+2.26%, both within 3%.
 
 Cells and other targets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1015,8 +1035,8 @@ target                        value                 checked by
 ============================= ===================== ======================
 partition cells               26,000 planned        sign-off, ceiling
                                                     52,000
-top cells                     14,000 planned        sign-off, ceiling
-                                                    28,000
+top cells                     17,200 planned        sign-off, ceiling
+                              (14,000 at first)     28,000
 SLVT cells                    at most 32%           project script
 hold buffers                  under 8% of cell area project script
                               at each level
@@ -1024,6 +1044,23 @@ core skew                     100 ps                project script
 shift group share             at most 30% of flops  project script
 chain balance                 within 10%            project script
 ============================= ===================== ======================
+
+The specification's estimate of about 222,000 cells and 40 SRAMs as placed
+is eight partitions of 26,000 and a top of 14,000. The first synthesis gave
+26,008 partition cells at ``CAPTURE_DEPTH`` 9, and the top 17,236. The top
+is larger than planned because of its two counter banks, 2 x 8
+pseudo-channels x 5 kinds of 32-bit count (2,560 registers with their
+incrementers and read multiplexers, 2,718 of the top's 3,205 registers), and
+because the kit's flops have only an inverted output, which costs an
+inverter on most registers (4,105 inverters). The plan takes 17,200 as the
+top's size from then on. No logic was cut or added to move either figure.
+
+Placement, the clock trees, port buffers, hold cells and repair then add to
+both levels. In the routed layouts of ``runs/make-signoff-4.rst`` the
+partition holds 34,756 cells (3,995 of them hold cells and 1,442 port
+buffers) and the top 21,208 (1,179 hold cells), fill and tap cells left out.
+The whole block as placed is 8 x 34,756 + 21,208 = 299,256 cells and 40
+SRAMs, 35% over the estimate, of which 33,139 are hold cells.
 
 The testbench reports ``FIGURE pc_transfers_per_cycle`` (lowest
 pseudo-channel in the sustained workload, at least 0.99),

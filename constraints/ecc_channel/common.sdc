@@ -63,15 +63,16 @@ set_input_delay {*}$outside -min -45 [concat $phy_inputs $controller_inputs]
 
 # Ring ports
 # A hop runs from a register in one partition to a register in its neighbour
-# over a channel of at most 10 um. Neighbours in different stagger groups, and
-# u_chan0 against the top's counter bank, hang on different branches below
-# the group gates, which costs up to about 60 ps of OCV skew, and the two
-# partitions' clock offsets may differ by the whole 25 ps. With period
-# T = 1000, setup uncertainty U = 30, channel wire W = 10, that skew S = 60
-# and the offset O = 25, a budget D outside each pin leaves T - U - D inside,
-# and the hop fits when 2 (T - U - D) + W + S + O <= T - U. That gives
-# D = 537.5, and 555 ps keeps 17.5 ps in hand, so each side has 415 ps
-# inside. chan_id is tied at the top and takes the same budget.
+# over a channel of at most 10 um. Neighbours skew by about 30 ps, and those in
+# different stagger groups, and u_chan0 against the top's counter bank, hang
+# on different branches below the group gates, which costs up to about 60 ps
+# of OCV more. The two partitions' clock offsets may differ by the whole
+# 25 ps. With period T = 1000, setup uncertainty U = 30, channel wire W = 10,
+# skew S = 90 and offset O = 25, a budget D outside each pin leaves T - U - D
+# inside, and the hop fits when 2 (T - U - D) + W + S + O <= T - U. That
+# gives D = 547.5, and 555 ps keeps 7.5 ps in hand, so each side has 415 ps
+# inside. Hold on the hop is left to the top's timing, which sees both ends.
+# chan_id is tied at the top and takes the same budget.
 set ring_inputs [get_ports {cmd_in_* rsp_in_* chan_id*}]
 set ring_outputs [get_ports {cmd_out_* rsp_out_*}]
 set_input_delay {*}$outside -max 555 $ring_inputs
