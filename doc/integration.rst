@@ -143,7 +143,10 @@ top         1.75%                2.1875%
 together    2.4%                 3.0%
 =========== ==================== ====================
 
-The run record gives the drops measured on the routed block.
+On the routed block (``runs/make-signoff-4.rst``) the sign-off command
+measured 0.56% on both rails for a partition and 1.21% (VDD) and 1.28% (VSS)
+for the top at workload power, and the project's script 2.148% and 2.256%
+for both levels together at 1.25 times.
 
 The partition's figures rest on the fakeram views' own power, 2.69 mW for
 each SRAM, where the specification estimates 8.0 mW for the five of a
@@ -180,8 +183,8 @@ each partition's clock pin, with the partition's mean insertion, between
 mode           clock at the partitions                          mean insertion
 ============== ================================================ ============================
 func, mbist    ``core_clk`` through the open group gates        one tree for all groups,
-                                                                755 to 773 ps by group at
-                                                                SS on the square outline
+                                                                751 to 824 ps by group at
+                                                                SS, 435 to 489 ps at FF
 capture        all four gates open together for two core        as func
                edges
 shift          gate g passes core edge E0 + g of every five,    group 0 as func, group g
@@ -190,8 +193,9 @@ shift          gate g passes core edge E0 + g of every five,    group 0 as func,
 ============== ================================================ ============================
 
 A delay step is about 225 ps at SS, and the layout adds buffers behind the
-steps, so that every gap between groups is at least 1.0 ns at SS with OCV
-(1,003.3 ps at the smallest on the square outline). Func, capture and mbist
+steps, so that every gap between groups is about 1.0 ns at SS with OCV
+(993.6 ps at the smallest in ``runs/make-signoff-4.rst``, against the 1.0 ns
+that the specification asks for, an open item). Func, capture and mbist
 bypass the steps. The clock reports give each group's insertion at SS and
 FF for the routed outline.
 
@@ -366,16 +370,14 @@ stagger gaps, and the partition's power and static drop.
 What is open
 ------------
 
-* Insertion delay, static drop, the pass-through wires and the flat timing
-  have not yet been measured on the routed block of this outline. The
-  figures given for the square outline stand until its run record does.
+* The measured figures of the routed block are in ``runs/make-signoff-4.rst``.
 * The block's LEF claims M1 to M7 over its whole core. The M6 band that the
   partitions leave free is not yet opened in it for your routes.
 * The project's flat timing, which counts the budgets from the block's mean
   register as you see it, missed hold at the partitions' PHY and controller
-  outputs on the square outline, by up to 33.6 ps at FF in func and 35.7 ps
-  at FF in capture. The sign-off command, which counts them from the top's
-  own registers, passed.
+  outputs, by up to 28.4 ps at FF and 17.0 ps at SS in func. The sign-off
+  command, which counts them from the top's own registers, passed. Two of
+  the four stagger gaps are 996.4 ps and 993.6 ps against 1.0 ns.
 * The sign-off command counts the 17,568 PHY and controller ports as ports
   without a buffer, because it reads each partition by its Liberty view. The
   project's pass-through check stands beside that item.
