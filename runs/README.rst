@@ -37,6 +37,10 @@ ecc_channel-north-feed (partition)   sign-off    +6.3       0      +7.5       0 
 ecc_channel-north-feed (top)         sign-off    -18.9      -2293  -3.1       0         n/a    2,877
 stettler_ecc-flat-hold-1 (trial 3)   sign-off    +3.4       0      -4.3       0         n/a    n/a
 make-signoff-3 (top, seventh run)    sign-off    +2.3       0      +4.0       0         0      2,960
+ecc_channel-reshape (partition)      sign-off    +20.8      0      +8.9       0         0      5,155
+ecc_channel-reshape (top, 70 ps)     sign-off    -15.9      n/a    +8.8       0         n/a    n/a
+make-signoff-4 (partition)           sign-off    +20.8      0      +8.9       0         0      5,155
+make-signoff-4 (top, eighth run)     sign-off    +6.9       0      +4.4       0         n/a    2,940
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers

@@ -2,19 +2,19 @@ name,figure,value
 ecc_channel,bench_pc_transfers_per_cycle,1
 ecc_channel,bench_read_latency_cycles,5
 ecc_channel,bench_write_latency_cycles,3
-ecc_channel,cell_area_um2,5154.02
-ecc_channel,core_area_um2,17360.7
-ecc_channel,die_area_um2,17646.5
+ecc_channel,cell_area_um2,5155.37
+ecc_channel,core_area_um2,17399.8
+ecc_channel,die_area_um2,17686.1
 ecc_channel,excepted_endpoints,1436
 ecc_channel,exceptions,9
-ecc_channel,hold_slack_ns,0.000674
+ecc_channel,hold_slack_ns,0.008891
 ecc_channel,max_delays_ns,1.2
 ecc_channel,period_ns,1
-ecc_channel,power_mw,17.4689
-ecc_channel,setup_slack_ns,0.03077
-ecc_channel,synth_cells,26008
+ecc_channel,power_mw,17.4847
+ecc_channel,setup_slack_ns,0.020774
+ecc_channel,synth_cells,26020
 ecc_channel,timed_endpoints,61530
-ecc_channel,wire_length_um,369883
+ecc_channel,wire_length_um,363226
 stettler_ecc,bench_pc_transfers_per_cycle,1
 stettler_ecc,bench_read_latency_cycles,5
 stettler_ecc,bench_write_latency_cycles,3
