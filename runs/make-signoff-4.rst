@@ -33,14 +33,14 @@ The top, as far as it had run when this record was written::
    PASS  ir           2 of 2 items passed, 1702 s
    PASS  lvs          7 of 7 items passed, 1757 s
    PASS  mutants      2 of 2 items passed, 4060 s
+   PASS  drc          3 of 3 items passed, 7092 s
 
 Size, structure, design, placement, grid, bench, crossings, equivalence,
 macros, parasitics, corners, coverage, power, gate-level simulation, routing
-and rtl passed as well. After 105 minutes the constraint audits of func,
-shift and capture were still running (over 90 minutes each, where the
+and rtl passed as well. After two hours the constraint audits of func,
+shift and capture were still running (over 100 minutes each, where the
 seventh run's four took 66 to 78 minutes side by side with 13 job slots),
-the mbist audit waited for a job slot behind the DRC windows, and DRC was
-running. The top's verdict line is therefore not part of this record. With
+and the mbist audit had waited for a job slot behind the DRC windows. The top's verdict line is therefore not part of this record. With
 8 slots the mutant check's bench started and passed, so the race of the
 seventh run did not recur. The top's coverage and mutant figures of the CI
 run at f1beae0, on the same RTL and testbench, are 96.0% of lines, 92.7% of
