@@ -9,8 +9,8 @@ PROJECT_SIM_THREADS ?= 2
 latest_stage = $(shell scripts/latest_stage $(1) $(3) $(2))
 ECC_CHECK_DEF ?= $(call latest_stage,$(ECC_DIR),gpl place cts route final,def)
 ECC_CHECK_NETLIST ?= $(call latest_stage,$(ECC_DIR),place cts route final,v)
-TOP_CHECK_DEF ?= $(call latest_stage,$(TOP_DIR),place cts route final,def)
-TOP_CHECK_NETLIST ?= $(call latest_stage,$(TOP_DIR),place cts route final,v)
+TOP_CHECK_DEF ?= $(call latest_stage,$(TOP_DIR),place cts route eco final,def)
+TOP_CHECK_NETLIST ?= $(call latest_stage,$(TOP_DIR),place cts route eco final,v)
 
 LAYOUT_CHECK_ECC = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ECC_MACRO_LEFS)"
 LAYOUT_CHECK_TOP = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(CHANNEL_LEF))"

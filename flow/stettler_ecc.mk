@@ -37,12 +37,13 @@ define top_stage
 endef
 
 .PHONY: synth-stettler_ecc floorplan-stettler_ecc place-stettler_ecc cts-stettler_ecc route-stettler_ecc \
-        final-stettler_ecc handoff-stettler_ecc
+        eco-stettler_ecc final-stettler_ecc handoff-stettler_ecc
 synth-stettler_ecc: $(TOP_DIR)/synth.v
 floorplan-stettler_ecc: $(TOP_DIR)/floorplan.odb
 place-stettler_ecc: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 cts-stettler_ecc: $(TOP_DIR)/cts.odb $(TOP_DIR)/reports/cts_clock_func.rpt $(TOP_DIR)/reports/cts_clock_shift.rpt
 route-stettler_ecc: $(TOP_DIR)/route.odb
+eco-stettler_ecc: $(TOP_DIR)/eco.odb
 final-stettler_ecc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png \
                     $(TOP_DIR)/reports/final_clock_func.rpt $(TOP_DIR)/reports/final_clock_shift.rpt
 
@@ -131,13 +132,22 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(call top_stage,route,flow/stettler_ecc/route.tcl,STAGE_DB=$(abspath $(TOP_DIR)/cts.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
 	@grep -h "^global route\|^route check" $(TOP_LOGS)/route.log
 
+# ECO on the routed database: delayed top scan inputs and trimmed shift strings
+$(TOP_DIR)/eco.key: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
+                    flow/stettler_ecc/eco.tcl FORCE
+	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.key
+	$(call top_stage,eco,flow/stettler_ecc/eco.tcl,STAGE_DB=$(abspath $(TOP_DIR)/route.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
+	@grep -h "^eco\|^shift trim\|^shift trimmed" $(TOP_LOGS)/eco.log
+
 # Final database, extracted timing and counts
-$(TOP_DIR)/final.key: $(TOP_DIR)/route.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
+$(TOP_DIR)/final.key: $(TOP_DIR)/eco.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
                       flow/stettler_ecc/final.tcl FORCE
 	$(call top_key,$(PNR_RUN) $(TOP_THREADS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
-	$(call top_stage,final,flow/stettler_ecc/final.tcl,STAGE_DB=$(abspath $(TOP_DIR)/route.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
+	$(call top_stage,final,flow/stettler_ecc/final.tcl,STAGE_DB=$(abspath $(TOP_DIR)/eco.odb) FLOW_TREE_BUILT=1 $(TOP_CORNER_ENV))
 	@cat $(TOP_DIR)/reports/final_summary.rpt
 
 # Clock arrivals by group in func and shift, after the tree and at the end

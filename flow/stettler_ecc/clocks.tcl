@@ -593,3 +593,95 @@ proc shift_string {group count master} {
   delay_string u_stagger.shift_string_g$group [[$last_step findITerm Y] getNet] [list [$mux findITerm B1]] \
     $count $master [$mux getLocation]
 }
+
+# Trim the shift strings by swapping string cells to a slower threshold
+# A whole string cell moves a group by about 24 ps at SS, too coarse to
+# share the four gaps, which add to a few ps over 4 ns. A cell of the same
+# size in another threshold has the same outline and pins, so the swap needs
+# no new routes and moves the group by the difference of the two delays. The
+# swaps are chosen on the same model as the string lengths.
+proc trim_shift_strings {insertion fast_master slow_master rounds} {
+  set fast [[ord::get_db] findMaster $fast_master]
+  set slow [[ord::get_db] findMaster $slow_master]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set gaps [measure_shift_gaps $insertion "shift trim round $round"]
+    set taps [lmap group {0 1 2 3} {lindex [dict get $gaps $group] 1}]
+
+    # list the fast and slow cells of each string
+    set fast_cells [dict create 1 {} 2 {} 3 {}]
+    set slow_cells [dict create 1 {} 2 {} 3 {}]
+    foreach group {1 2 3} {
+      foreach cell [string_cells u_stagger.shift_string_g$group] {
+        if {[$cell getMaster] eq $slow} {
+          dict lappend slow_cells $group $cell
+        } else {
+          dict lappend fast_cells $group $cell
+        }
+      }
+    }
+
+    # measure one swap on the longest string at its mux
+    set probe [lindex [string_cells u_stagger.shift_string_g3] 0]
+    set probe_master [$probe getMaster]
+    swap_string_cell $probe $fast
+    set_mode shift
+    set before [pin_arrival u_stagger.u_mux_g3/B1 shift_g3 shift_SS]
+    swap_string_cell $probe $slow
+    set after [pin_arrival u_stagger.u_mux_g3/B1 shift_g3 shift_SS]
+    set_mode $::main_mode
+    swap_string_cell $probe $probe_master
+    set early_step [expr {[lindex $after 0] - [lindex $before 0]}]
+    set late_step [expr {[lindex $after 1] - [lindex $before 1]}]
+
+    # search the swaps in the three strings
+    set best {}
+    set ranges [lmap group {1 2 3} {list [expr {-[llength [dict get $slow_cells $group]]}] [llength [dict get $fast_cells $group]]}]
+    for {set change1 [lindex $ranges 0 0]} {$change1 <= [lindex $ranges 0 1]} {incr change1} {
+      for {set change2 [lindex $ranges 1 0]} {$change2 <= [lindex $ranges 1 1]} {incr change2} {
+        for {set change3 [lindex $ranges 2 0]} {$change3 <= [lindex $ranges 2 1]} {incr change3} {
+          set changes [list 0 $change1 $change2 $change3]
+          set smallest 1e9
+          foreach group {0 1 2 3} {
+            set next [expr {($group + 1) % 4}]
+            set gap [expr {[lindex $taps $group] + $early_step * [lindex $changes $next] - $late_step * [lindex $changes $group]}]
+            set smallest [expr {min($smallest, $gap)}]
+          }
+          set moves [expr {abs($change1) + abs($change2) + abs($change3)}]
+          if {$best eq "" || $smallest > [lindex $best 0] + 0.01 ||
+              ($smallest > [lindex $best 0] - 0.01 && $moves < [lindex $best 2])} {
+            set best [list $smallest $changes $moves]
+          }
+        }
+      }
+    }
+    lassign $best smallest changes
+    puts [format "shift trim round %d: a slower cell adds %.1f ps early, %.1f ps late, swaps %s for a smallest gap of %.1f ps" \
+            $round $early_step $late_step [lrange $changes 1 end] $smallest]
+    if {[lrange $changes 1 end] eq {0 0 0}} {
+      break
+    }
+
+    # swap the chosen cells
+    foreach group {1 2 3} {
+      set change [lindex $changes $group]
+      if {$change > 0} {
+        foreach cell [lrange [dict get $fast_cells $group] 0 [expr {$change - 1}]] {
+          swap_string_cell $cell $slow
+        }
+      } elseif {$change < 0} {
+        foreach cell [lrange [dict get $slow_cells $group] 0 [expr {-$change - 1}]] {
+          swap_string_cell $cell $fast
+        }
+      }
+    }
+  }
+  return [measure_shift_gaps $insertion "shift trimmed"]
+}
+
+# Give a string cell another master of the same outline
+proc swap_string_cell {cell master} {
+  set kept [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $cell swapMaster $master
+  $cell setDoNotTouch $kept
+}

@@ -46,3 +46,13 @@ set route_setup_margin 5
 set route_hold_margin 5
 set detailed_route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO on the routed top
+# The trim swaps shift string cells to RVT of the same size, about a third
+# of a cell's delay at SS. Only the stagger reads these strings, at SS, so
+# their drift to FF does not matter. The top's own scan inputs take one delay
+# cell more, because the chip times them from the group's mean register, a
+# partition register that leads the top's own by up to 120 ps at FF.
+set shift_trim_master BUFx4_ASAP7_75t_R
+set shift_trim_rounds 2
+set scan_input_delay_cell HB3xp67_ASAP7_75t_R
