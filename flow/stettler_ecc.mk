@@ -209,6 +209,7 @@ $(TOP_HANDOFF)/stettler_ecc.v: $(TOP_DIR)/final.odb
 $(TOP_HANDOFF)/stettler_ecc.lef: $(TOP_DIR)/final.odb flow/common/views.tcl
 	@mkdir -p $(dir $@)
 	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_LIB))" FLOW_SDC=$(abspath $(TOP_SDC)) VIEW_KIND=lef VIEW_TOP_LAYER=M7 \
+	VIEW_BAND_MASTERS=ecc_channel \
 	VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lef.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/handoff_lef.log; exit 1; }
 

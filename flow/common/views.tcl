@@ -15,6 +15,33 @@ if {$::env(VIEW_KIND) eq "lef"} {
     odb::dbObstruction_destroy $obstruction
   }
 
+  # Keep open the bands that the blocks inside leave to this level
+  # A block's band is the part of a layer above its highest obstruction, up
+  # to the block's top edge. The band runs on across the level's whole core.
+  # Only the hardened blocks named in VIEW_BAND_MASTERS count, never SRAMs.
+  set band_masters [expr {[info exists ::env(VIEW_BAND_MASTERS)] ? $::env(VIEW_BAND_MASTERS) : {}}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $band_masters || [$inst getOrient] ni {R0 MY}} {
+      continue
+    }
+    set highest [dict create]
+    foreach box [$master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $highest $layer] || [$box yMax] > [dict get $highest $layer]} {
+        dict set highest $layer [$box yMax]
+      }
+    }
+    dict for {layer band_bottom} $highest {
+      if {$band_bottom < [$master getHeight] - [$block getDbUnitsPerMicron]} {
+        set band [list [expr {[lindex [$inst getOrigin] 1] + $band_bottom}] [expr {[lindex [$inst getOrigin] 1] + [$master getHeight]}]]
+        if {![dict exists $open_bands $layer] || $band ni [dict get $open_bands $layer]} {
+          dict lappend open_bands $layer $band
+        }
+      }
+    }
+  }
+
   # Block the routing layers over the core, all but those bands
   # The level above must route over the block only in its open bands, so the
   # abstract claims whole layers rather than the block's own wires.
