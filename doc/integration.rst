@@ -87,8 +87,12 @@ every pin's exact place.
 The block routes its signals on M2 to M7, and M8 and M9 carry its power
 mesh. Each partition leaves M6 free over the north third of its core, from
 y = 89.10 um to its north edge at y = 131.76 um, for routes along the
-strip. The block's own routes may run in it, and the block's LEF claims M1
-to M7 over its whole core, the band included (see `What is open`_).
+strip. The block's own M6 routes also run in it. The block's LEF claims M1
+to M7 over the rest of the core and leaves the band open across the whole
+width, with the block's own M6 wires in it as obstructions. In the layout of
+the eighth ``make signoff`` they take about half of the band (629 of
+1,220 um at 100 um from the south edge), and over ``u_chan0`` the abstract
+claims the band whole.
 
 Pass-through ports
 ~~~~~~~~~~~~~~~~~~
@@ -371,8 +375,6 @@ What is open
 ------------
 
 * The measured figures of the routed block are in ``runs/make-signoff-4.rst``.
-* The block's LEF claims M1 to M7 over its whole core. The M6 band that the
-  partitions leave free is not yet opened in it for your routes.
 * The project's flat timing, which counts the budgets from the block's mean
   register as you see it, missed hold at the partitions' PHY and controller
   outputs, by up to 28.4 ps at FF and 17.0 ps at SS in func. The sign-off

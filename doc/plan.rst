@@ -887,8 +887,11 @@ the tightest only near the upper bound.
 ``delay_step`` is two HB4xp67 and one HB3xp67, about 225 ps by the slow
 Liberty before placement. The layout sizes its cells to buffers and puts
 a string of buffers behind each group's last step, tuned on extracted wires
-so that every gap clears 1.0 ns with the SRAM taps. The stagger report
-measures the real gaps. It
+so that every gap clears 1.0 ns with the SRAM taps. A string cell moves its
+group by about 24 ps at SS, and the four gaps add to only about 4,020 ps,
+so the ECO on the routed top then swaps some string cells for the RVT
+buffer of the same outline, each about 7 ps slower at SS, which needs no
+new routes. The stagger report measures the real gaps. It
 compares the latest clock arrival in group g with the earliest in group
 g + 1, and in group 3 with the earliest in group 0 one frame later, at SS
 with OCV. Delaying each group's tree in func mode instead would put over
