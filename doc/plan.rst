@@ -1026,7 +1026,14 @@ specification's 3%.
 On the routed top of ``runs/make-signoff-4.rst`` the relation is the other
 way round: the sign-off command reads 1.21% and 1.28% at workload power and
 the script 0.495% and 0.606% at 1.25 times, about half the sign-off's drop
-for each mW. That difference is not yet explained. By the sign-off figures
+for each mW. The difference lies at the partitions, which both analyses
+reduce to one entry at their middle: there the sign-off command reads
+0.483 mV for each mW and the script 0.140 mV, while the average drop for
+each mW is lower in the sign-off command's analysis. The script run in the
+open OpenROAD build of the solver, which the sign-off command uses, gave
+0.489 mV for each mW at the same entry, so the two builds join a hardened
+block's current to the grid differently (``runs/stettler_ecc-ir-1.rst``).
+The script keeps the router's build. By the sign-off figures
 the two levels add to 2.30% at 1.25 times, and by the script's to 2.15% and
 2.26%, both within 3%.
 
