@@ -273,6 +273,11 @@ $(IR_RUNS): ir-%:
 ir-stettler_ecc-workload: ir-ecc_channel-workload
 ir-stettler_ecc-shift: ir-ecc_channel-shift
 
+# A shift IR run builds its level's scan bench in the scan check's folder, so
+# the two never run side by side
+ir-ecc_channel-shift: | check-scan-ecc_channel
+ir-stettler_ecc-shift: | check-scan-stettler_ecc
+
 check-ir: $(IR_RUNS)
 	$(call project_check,ir,$(PYTHON) scripts/check_ir_sum.py $(foreach run,$(IR_RUNS),$(PROJECT_CHECK_DIR)/$(run).txt))
 
