@@ -134,7 +134,9 @@ the constraints still need.
        1,130 ps at the registers (``runs/stettler_ecc-signoff-1.rst``), and
        916 ps at worst when the partitions' early SRAM clock taps count
        (project overview, "Targets and results"): fail against 1.0 ns.
-       Stagger report from flat timing: pending, the top's SPEF is not built.
+       Stagger report from flat timing after the top's ECO trims the shift
+       strings: 1,002.3 ps at the smallest, SRAM taps included
+       (``runs/make-signoff-5.rst``): pass.
    * - DR-11
      - The plan's own cell and macro areas need about 15,600 um2 at 52%,
        more than its partition outline.
@@ -392,7 +394,8 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
      - Partition pins, the top's registers and the output registers line
        up within about 12 ps at both corners.
      - open: three trials in ``runs/stettler_ecc-flat-hold-1.rst``; the
-       project's flat timing script in ``runs/make-signoff-4.rst``.
+       project's flat timing script in ``runs/make-signoff-5.rst``
+       (-28.4 ps at FF).
    * - DR-16
      - The retry stack reaches 75.3 um (77.3 um with halo); the summed drops
        are 1.71% and 1.67%; the die goals rest on a 53.0% outline; the wider

@@ -147,9 +147,9 @@ top         1.75%                2.1875%
 together    2.4%                 3.0%
 =========== ==================== ====================
 
-On the routed block (``runs/make-signoff-4.rst``) the sign-off command
+On the routed block (``runs/make-signoff-5.rst``) the sign-off command
 measured 0.56% on both rails for a partition and 1.21% (VDD) and 1.28% (VSS)
-for the top at workload power, and the project's script 2.148% and 2.256%
+for the top at workload power, and the project's script 2.148% and 2.255%
 for both levels together at 1.25 times.
 
 The partition's figures rest on the fakeram views' own power, 2.69 mW for
@@ -198,8 +198,9 @@ shift          gate g passes core edge E0 + g of every five,    group 0 as func,
 
 A delay step is about 225 ps at SS, and the layout adds buffers behind the
 steps, so that every gap between groups is about 1.0 ns at SS with OCV
-(993.6 ps at the smallest in ``runs/make-signoff-4.rst``, against the 1.0 ns
-that the specification asks for, an open item). Func, capture and mbist
+(1,002.3 ps at the smallest in ``runs/make-signoff-5.rst``, SRAM taps
+included). The last few ps come from an ECO on the routed block that swaps
+some of those buffers for slower ones of the same outline. Func, capture and mbist
 bypass the steps. The clock reports give each group's insertion at SS and
 FF for the routed outline.
 
@@ -374,12 +375,11 @@ stagger gaps, and the partition's power and static drop.
 What is open
 ------------
 
-* The measured figures of the routed block are in ``runs/make-signoff-4.rst``.
+* The measured figures of the routed block are in ``runs/make-signoff-5.rst``.
 * The project's flat timing, which counts the budgets from the block's mean
   register as you see it, missed hold at the partitions' PHY and controller
   outputs, by up to 28.4 ps at FF and 17.0 ps at SS in func. The sign-off
-  command, which counts them from the top's own registers, passed. Two of
-  the four stagger gaps are 996.4 ps and 993.6 ps against 1.0 ns.
+  command, which counts them from the top's own registers, passed.
 * The sign-off command counts the 17,568 PHY and controller ports as ports
   without a buffer, because it reads each partition by its Liberty view. The
   project's pass-through check stands beside that item.

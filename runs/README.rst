@@ -41,6 +41,10 @@ ecc_channel-reshape (partition)      sign-off    +20.8      0      +8.9       0 
 ecc_channel-reshape (top, 70 ps)     sign-off    -15.9      n/a    +8.8       0         n/a    n/a
 make-signoff-4 (partition)           sign-off    +20.8      0      +8.9       0         0      5,155
 make-signoff-4 (top, eighth run)     sign-off    +6.9       0      +4.4       0         n/a    2,940
+stettler_ecc-eco-1 (shift, flat)     ECO         +110.4     0      +9.2       0         8      n/a
+stettler_ecc-ir-1                    routed      n/a        n/a    n/a        n/a       n/a    n/a
+make-signoff-5 (partition)           sign-off    +20.8      0      +8.9       0         0      5,155
+make-signoff-5 (top, ninth run)      sign-off    +6.9       0      +4.4       0         n/a    2,941
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
