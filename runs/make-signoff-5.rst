@@ -81,6 +81,7 @@ SLVT, each level                     0% / 0%                             pass
 hold cells, partition / top          7.25% / 3.23%                       pass
 partition utilization                52.90%                              pass
 scan shift, partition                4 chains                            pass
+scan shift, top (run alone)          34 chains, 1,490 to 1,555, 4.18%    pass
 MBIST, 40 macros                     40 of 40, 4,220 core cycles         pass
 IR summed, 1.25x workload            2.148% / 2.255%                     pass
 IR summed, shift                     1.636% / 1.729%                     pass
@@ -97,7 +98,7 @@ flat hold, mbist FF / SS             -28.4 / -17.0 ps                    fail
 
 The hold cell script counts the cells that repair named; the ECO's two
 delay cells (0.3 um2) are not among them and would add 0.01 points to the
-top's share. The scan shift result of the top is in the addendum below.
+top's share.
 
 What failed
 -----------
