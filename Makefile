@@ -34,9 +34,11 @@ ci:
 # Both levels to GDS, the sign-off command at each level, then the project's own checks
 # Both sign-off runs record their main figures in runs/signoff.csv, which is
 # committed after the run.
-# The partition's sign-off runs while the top is built, and the top's hand-off
-# views while the top is signed off. Each verdict stays in its report, and
-# the summary at the end lists them.
+# The partition's sign-off runs while the top is built and signed off, and
+# the top's hand-off views while the top is signed off. The top's four
+# constraint audits took over two hours each, so its run starts as soon as
+# its layout is done. Each verdict stays in its report, and the summary at
+# the end lists them.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 # The top's sign-off configuration with the bump feed points of its floorplan
@@ -53,11 +55,11 @@ signoff:
 	$(MAKE) -j3 final-ecc_channel handoff-ecc_channel
 	{ signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 4 --record \
 	    > $(SIGNOFF_LOGS)/ecc_channel.log 2>&1 & } ; \
-	  $(MAKE) final-stettler_ecc; status=$$?; wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit $$status
-	$(MAKE) $(TOP_SIGNOFF_CONFIG)
-	{ $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & } ; \
+	  $(MAKE) final-stettler_ecc $(TOP_SIGNOFF_CONFIG) || { wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit 1; } ; \
+	  { $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & } ; \
 	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(SIGNOFF_JOBS) --record \
-	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; tail -3 $(SIGNOFF_LOGS)/stettler_ecc.log
+	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; \
+	  tail -3 $(SIGNOFF_LOGS)/ecc_channel.log $(SIGNOFF_LOGS)/stettler_ecc.log
 	$(MAKE) -k project-checks || true
 	$(MAKE) test-descriptions || true
 	@grep -h '"verdict"' $(BUILD)/signoff/ecc_channel/report.json $(BUILD)/signoff/stettler_ecc/report.json
