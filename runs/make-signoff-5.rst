@@ -115,6 +115,38 @@ of 948.8 ps from group 3; the extracted wires of the route stage, the ECO
 and the flat timing give 1,002.3 ps at least, as the route stage's
 comments expect.
 
+Hand-off package
+----------------
+
+``make handoff`` then ran in the same clone at 77d3917, after the project
+checks, and wrote 39 views and reports and their ``SHA256SUMS`` into
+``build/handoff/``: for each level the routed database, GDS, LEF, Liberty
+and SPEF at SS, TT and FF, the netlist and the SDC of each mode, and for
+the top the scan and MBIST descriptions, the stagger report and the IR
+reports with their drop maps. The descriptions were checked against the
+scan shift and MBIST simulations::
+
+   PASS chain rows: 34 of 34 rows match the simulation
+   PASS SRAM rows: 40 of 40 rows match the simulation
+   PASS stuck SRAM: u_chan3/g_pc[1].u_retry_buffer.u_data.u_sram held stuck sets fail bit 17, described as u_chan3/g_pc[1].u_retry_buffer.u_data.u_sram
+
+``make check-descriptions-fault-stettler_ecc`` caught both planted faults
+(chain 17 one flop longer, and fail bit 17 moved to ``u_chan4``).
+
+======================================  ===========  ===========
+Top's static drop (project script)      VDD          VSS
+======================================  ===========  ===========
+workload at 1.00 times (97.3 mW)        0.396%       0.484%
+workload at 1.25 times (121.6 mW)       0.495%       0.605%
+shift, random scan data (69.2 mW)       0.271%       0.348%
+both levels, 1.25 times                 2.148%       2.255%
+both levels, shift                      1.636%       1.729%
+======================================  ===========  ===========
+
+The top's LEF in this package is that of 77d3917, which still claims M6
+over the whole core. Commit 6fbb5c6 opens the partitions' band in it, and
+was tried on the eighth run's layout only.
+
 .. image:: stettler_ecc-final.png
    :width: 700
 
