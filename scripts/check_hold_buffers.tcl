@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Find the cells that hold repair inserted
 # Hold repair names each cell it adds hold<N> at the level's own top, and
-# no other step of the flow uses that name.
+# the top's ECO stage names the delay cells behind its scan inputs
+# eco_scan_delay. No other step of the flow uses these names.
 set cell_area 0.0
 set hold_area 0.0
 set hold_masters {}
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [check_area $master $dbu]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco_scan_delay[0-9]*)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
   }
