@@ -64,3 +64,16 @@ signoff:
 	$(MAKE) test-descriptions || true
 	@grep -h '"verdict"' $(BUILD)/signoff/ecc_channel/report.json $(BUILD)/signoff/stettler_ecc/report.json
 	@grep -H "^CHECK" $(BUILD)/checks/*.txt
+
+# Release bars at each level
+# The release run applies the sign-off command's release bars, under which an
+# open item fails, so it is run only at a level with no row in
+# signoff/pending. It reads the layouts that make signoff built.
+RELEASE_DIR := $(BUILD)/signoff-release
+.PHONY: release-ecc_channel release-stettler_ecc
+release-ecc_channel: final-ecc_channel
+	signoff run signoff/ecc_channel.toml --release --out $(RELEASE_DIR)/ecc_channel -j 4
+
+release-stettler_ecc: final-stettler_ecc $(TOP_SIGNOFF_CONFIG)
+	signoff run $(TOP_SIGNOFF_CONFIG) --release --out $(RELEASE_DIR)/stettler_ecc -j $(SIGNOFF_JOBS)
+
