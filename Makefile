@@ -8,8 +8,9 @@ THREADS ?= 8
 # job slots of the top's sign-off run (its checks run side by side; the
 # layout stages keep their own thread counts, so the slots never change a
 # result). At 13 slots the mutant check's bench once failed to start ("Text
-# file busy"), and at 8 it has always started.
-SIGNOFF_JOBS ?= 8
+# file busy"), and at 8 and 10 it started. At 8 the mbist constraint audit
+# waited over two hours for a slot; at 10 all four audits start together.
+SIGNOFF_JOBS ?= 10
 
 # tool commands
 -include tools/tools.mk
