@@ -35,11 +35,13 @@ ci:
 # Both levels to GDS, the sign-off command at each level, then the project's own checks
 # Both sign-off runs record their main figures in runs/signoff.csv, which is
 # committed after the run.
-# The partition's sign-off runs while the top is built and signed off, and
-# the top's hand-off views while the top is signed off. The top's four
-# constraint audits took over two hours each, so its run starts as soon as
-# its layout is done. Each verdict stays in its report, and the summary at
-# the end lists them.
+# The partition's sign-off runs while the top is built, and the top's
+# hand-off views and the project's checks while the partition's and the
+# top's runs go on. The top's run starts only once the partition's has
+# ended, because its levels check looks for the partition's report when the
+# run starts (in the tenth run, started beside the partition's, it failed
+# for that alone). Each verdict stays in its report, and the summary at the
+# end lists them.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 # The top's sign-off configuration with the bump feed points of its floorplan
@@ -54,10 +56,12 @@ $(TOP_SIGNOFF_CONFIG): signoff/stettler_ecc.toml $(BUILD)/stettler_ecc/power_sou
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j3 final-ecc_channel handoff-ecc_channel
-	{ signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 4 --record \
-	    > $(SIGNOFF_LOGS)/ecc_channel.log 2>&1 & } ; \
+	signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 8 --record \
+	    > $(SIGNOFF_LOGS)/ecc_channel.log 2>&1 & partition=$$! ; \
 	  $(MAKE) final-stettler_ecc $(TOP_SIGNOFF_CONFIG) || { wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit 1; } ; \
-	  { $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & } ; \
+	  $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & \
+	  $(MAKE) -k -j4 project-checks > $(SIGNOFF_LOGS)/project-checks.log 2>&1 & \
+	  wait $$partition ; \
 	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(SIGNOFF_JOBS) --record \
 	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; \
 	  tail -3 $(SIGNOFF_LOGS)/ecc_channel.log $(SIGNOFF_LOGS)/stettler_ecc.log
