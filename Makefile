@@ -38,10 +38,11 @@ ci:
 # The partition's sign-off runs while the top is built, and the top's
 # hand-off views and the project's checks while the partition's and the
 # top's runs go on. The top's run starts only once the partition's has
-# ended, because its levels check looks for the partition's report when the
-# run starts (in the tenth run, started beside the partition's, it failed
-# for that alone). Each verdict stays in its report, and the summary at the
-# end lists them.
+# ended, because its levels and power checks read the partition's report
+# when the run starts. In the tenth run, started beside the partition's,
+# levels failed, and power and the static drop left out the partitions'
+# 17.5 mW each. Each verdict stays in its report, and the summary at the end
+# lists them.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 # The top's sign-off configuration with the bump feed points of its floorplan
