@@ -89,10 +89,12 @@ mesh. Each partition leaves M6 free over the north third of its core, from
 y = 89.10 um to its north edge at y = 131.76 um, for routes along the
 strip. The block's own M6 routes also run in it. The block's LEF claims M1
 to M7 over the rest of the core and leaves the band open across the whole
-width, with the block's own M6 wires in it as obstructions. In the layout of
-the eighth ``make signoff`` they take about half of the band (629 of
-1,220 um at 100 um from the south edge), and over ``u_chan0`` the abstract
-claims the band whole.
+width, with the block's own M6 wires in it as obstructions. In the LEF of
+the tenth ``make signoff`` (``runs/make-signoff-6.rst``) 46% of the band's
+area is open (591 of 1,220 um at 100 um from the south edge), but no track
+is open from end to end. Over ``u_chan0``, where the top logic's own routes
+run densely, the abstract claims the band whole, so a chip route along the
+strip can use the band only east of x = 176.2 um.
 
 Pass-through ports
 ~~~~~~~~~~~~~~~~~~

@@ -45,6 +45,8 @@ stettler_ecc-eco-1 (shift, flat)     ECO         +110.4     0      +9.2       0 
 stettler_ecc-ir-1                    routed      n/a        n/a    n/a        n/a       n/a    n/a
 make-signoff-5 (partition)           sign-off    +20.8      0      +8.9       0         0      5,155
 make-signoff-5 (top, ninth run)      sign-off    +6.9       0      +4.4       0         n/a    2,941
+make-signoff-6 (partition)           sign-off    +20.8      0      +8.9       0         0      5,155
+make-signoff-6 (top, tenth run)      sign-off    +6.9       0      +4.4       0         0      2,941
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
