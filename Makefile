@@ -59,13 +59,13 @@ signoff:
 	$(MAKE) -j3 final-ecc_channel handoff-ecc_channel
 	signoff run signoff/ecc_channel.toml --out $(BUILD)/signoff/ecc_channel -j 8 --record \
 	    > $(SIGNOFF_LOGS)/ecc_channel.log 2>&1 & partition=$$! ; \
-	  $(MAKE) final-stettler_ecc $(TOP_SIGNOFF_CONFIG) || { wait; tail -3 $(SIGNOFF_LOGS)/ecc_channel.log; exit 1; } ; \
+	  $(MAKE) final-stettler_ecc $(TOP_SIGNOFF_CONFIG) || { wait; tail -n 3 $(SIGNOFF_LOGS)/ecc_channel.log; exit 1; } ; \
 	  $(MAKE) -j3 handoff-stettler_ecc > $(SIGNOFF_LOGS)/handoff-stettler_ecc.log 2>&1 & \
 	  $(MAKE) -k -j4 project-checks > $(SIGNOFF_LOGS)/project-checks.log 2>&1 & \
 	  wait $$partition ; \
 	  signoff run $(TOP_SIGNOFF_CONFIG) --out $(BUILD)/signoff/stettler_ecc -j $(SIGNOFF_JOBS) --record \
 	    > $(SIGNOFF_LOGS)/stettler_ecc.log 2>&1 ; wait; \
-	  tail -3 $(SIGNOFF_LOGS)/ecc_channel.log $(SIGNOFF_LOGS)/stettler_ecc.log
+	  tail -n 3 $(SIGNOFF_LOGS)/ecc_channel.log $(SIGNOFF_LOGS)/stettler_ecc.log
 	$(MAKE) -k project-checks || true
 	$(MAKE) test-descriptions || true
 	@grep -h '"verdict"' $(BUILD)/signoff/ecc_channel/report.json $(BUILD)/signoff/stettler_ecc/report.json
