@@ -20,8 +20,8 @@ project-checks`` in the same clone once the partition's runs had ended, and
 ``make handoff`` after them, while the top's audits went on. When both runs
 had ended, ``make signoff`` stopped on the line that prints their last
 lines, because ``tail -3`` with two files is an error for this ``tail``, so
-its own pass over the project's checks and its summary did not run. Commit
-which follows this record uses ``tail -n 3``. The clone has
+its own pass over the project's checks and its summary did not run.
+Commit 26c7177 uses ``tail -n 3``. The clone has
 no lock folder beside it, so the lock check had nothing to compare in these
 runs. ``signoff lock`` in the project's own checkout gave ``LOCK PASS``.
 
