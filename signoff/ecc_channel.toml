@@ -35,12 +35,12 @@ sdc = ["constraints/ecc_channel/mbist.sdc"]
 [[timing.port]]
 name = ["phy_*"]
 input_ns = [-0.045, 0.455]
-output_ns = [0.025, 0.43]
+output_ns = [-0.025, 0.43]
 
 [[timing.port]]
 name = ["ctl_*"]
 input_ns = [-0.045, 0.605]
-output_ns = [0.025, 0.58]
+output_ns = [-0.025, 0.58]
 
 [[timing.port]]
 name = ["cmd_*", "rsp_*", "chan_id"]

@@ -40,7 +40,7 @@ set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
 set_input_delay {*}$outside -max [expr {430 + $clock_offset}] $phy_inputs
 set_output_delay {*}$outside -max 430 $phy_outputs
-set_output_delay {*}$outside -min $clock_offset $phy_outputs
+set_output_delay {*}$outside -min [expr {-$clock_offset}] $phy_outputs
 
 # Controller ports
 # The same allowances on the top's 500 ps give 580 ps, and 605 ps for the
@@ -49,7 +49,7 @@ set controller_inputs [get_ports -filter "direction == input" ctl_*]
 set controller_outputs [get_ports -filter "direction == output" ctl_*]
 set_input_delay {*}$outside -max [expr {580 + $clock_offset}] $controller_inputs
 set_output_delay {*}$outside -max 580 $controller_outputs
-set_output_delay {*}$outside -min $clock_offset $controller_outputs
+set_output_delay {*}$outside -min [expr {-$clock_offset}] $controller_outputs
 
 # Early data at the PHY and controller inputs
 # The top times these inputs from a register on another branch of its tree,
