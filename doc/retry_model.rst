@@ -169,9 +169,11 @@ must do the same or the models must be rerun.
   the SRAMs or the PHY output register.
 * Ages are always taken from the current ``wptr``, which still moves during
   the drain. "Older" means a larger age.
-* A report that moves the read pointer back takes effect at the next edge.
-  The read already issued at that edge goes out and is discarded by the stack.
-  This keeps the age compare off the SRAM address path.
+* During the replay, a report that moves the read pointer back takes effect
+  at the next edge. The read already issued at that edge goes out and is
+  discarded by the stack, which keeps the age compare off the SRAM address
+  path. A report judged in the last cycle of the drain moves the first replay
+  read itself, so there the age compare is on the SRAM address path.
 * The replay has read its last slot when the read pointer equals ``wptr``.
   It ends in the cycle after that read has loaded the PHY output register,
   and ``wr_ready`` rises at the next edge.
