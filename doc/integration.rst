@@ -315,9 +315,11 @@ Shift and capture sequence
 2. Set ``test_mode`` to 1 and ``scan_en`` to 1. The gates close, and the
    enables and delay selects switch while they are closed.
 3. Wait for ``scan_phase`` to rise. E0 of the first frame lies at most 2 ns
-   before the rise, and counting core edges from the rise of ``scan_en``
-   fixes it exactly (step 8). Every later change of ``scan_phase`` follows
-   the next frame's E0 in the same way, five core cycles apart.
+   before the rise. When ``test_mode`` rises with ``scan_en``, or has been
+   high for at least five core edges, counting core edges from the rise of
+   ``scan_en`` fixes it exactly (step 8). Every later change of
+   ``scan_phase`` follows the next frame's E0 in the same way, five core
+   cycles apart.
 4. In each frame, present the next bit on the scan inputs of group g before
    its edge E0 + g and take the bit on its scan outputs after it. Change a
    partition's PHY and controller inputs no sooner than 0.5 ns after its
@@ -332,9 +334,10 @@ Shift and capture sequence
    last frame, which launch and capture at 1.0 GHz with no stagger between
    the groups.
 8. The gates stay closed until ``scan_en`` rises again. Group 0's first
-   shift edge comes eight core edges after the first edge at which
-   ``scan_en`` is high, and the rise of ``scan_phase`` marks it. Unloading
-   starts there.
+   shift edge is the seventh core edge after the first edge at which
+   ``scan_en`` is high when ``test_mode`` rises with it, and the eighth when
+   ``test_mode`` has been high for at least five core edges. The rise of
+   ``scan_phase`` marks it in every case. Unloading starts there.
 
 Keep every APB pin steady from group 0's last shift edge before the capture
 window to five core edges after it, and don't compare the APB outputs in
