@@ -363,20 +363,27 @@ Data path
        record that still finds no entry is lost and counted as a log
        overflow, p1's before p0's.
    * - log write against a log readout
-     - The readout waits while records are queued or arriving, for at most
-       32 cycles, and then takes the log port for one cycle. Records of that
-       cycle go into the queue.
+     - The ring node holds a command in the cycle after it is on ``cmd_in``.
+       The readout waits while records are queued or arriving and then takes
+       the log port for one cycle, at the earliest in the next cycle and at
+       the latest 32 cycles after the node holds the command. Records of
+       that cycle go into the queue. The response is on ``rsp_out`` two
+       cycles after the readout takes the port.
    * - readout of an index being written
      - The order is free. The readout returns the entry as stored in the
        cycle it takes the port.
    * - read meeting ``rd_ready`` low
-     - The read is lost. It is counted as an overrun and recorded with the
-       ``overrun`` bit.
+     - The read is lost. It is counted as an overrun, and its corrected or
+       poisoned event is counted too. Its record carries its outcome beside
+       the ``overrun`` bit.
    * - link report and a read at the record stage in one cycle
-     - One record holds both.
+     - One record holds both. This is a report on ``wrerr`` in the cycle
+       before the read's ``rd_valid``.
    * - ``CTRL`` write against reads in flight
-     - The order is free. A read reaching the record stage in the cycle the
-       CONFIG command arrives uses the old or the new value.
+     - The order is free. A read reaching the record stage in the cycle
+       after the CONFIG command is on ``cmd_in`` uses the old or the new
+       value. Reads at the record stage before that cycle use the old value,
+       and reads after it the new one.
    * - ``CNT_CLEAR`` against an event
      - The clear wins, and an event counted in the clear's cycle is lost.
 
@@ -429,6 +436,7 @@ MBIST
    * - MBIST against writes
      - From MBIST_ENTER the partition refuses writes. It enters the test
        state once the accepted writes have drained and any replay has ended.
+       ``wr_ready`` falls three cycles after MBIST_ENTER is on ``cmd_in``.
    * - MBIST against reads
      - In the test state reads are dropped with ``rd_valid`` low, and each is
        counted as an overrun without a record.
@@ -444,7 +452,10 @@ MBIST
      - The request is acknowledged and ignored.
    * - MBIST exit
      - The retry valid flops, log pointer and wrap flag are cleared, so a
-       later report on a slot written before the test is fatal.
+       later report on a slot written before the test is fatal. ``wr_ready``
+       rises and reads are returned again three cycles after MBIST_EXIT is on
+       ``cmd_in``. Records still queued when the test state starts are held
+       and written after MBIST_EXIT, from log index 0.
 
 
 Resets
@@ -459,11 +470,14 @@ Core reset alone
 While ``core_rst_n`` is low, or a partition's synchronized reset is still
 active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
 ``wrdata_en`` and ``wrreplay`` low and ignores ``wr_valid``,
-``rddata_valid`` and ``wrerr``. Its ring node drives its outputs to 0. The
-retry valid flops and write pointer, the capture queue, the log pointer and
-wrap flag, the cycle counter, ``log_corrected_en``, the error counters and
-the MBIST controller are reset. The SRAM contents are kept but unreachable,
-because every valid flop is clear.
+``rddata_valid`` and ``wrerr``. Its ring node drives ``cmd_out_valid``,
+``rsp_out_valid`` and ``rsp_out_event`` to 0. The retry valid flops and
+write pointer, the capture queue, the log pointer and wrap flag, the cycle
+counter, ``log_corrected_en``, the error counters and the MBIST controller
+are reset. The retry SRAM contents are kept but unreachable, because every
+valid flop is clear. The log SRAM keeps its entries, and a readout still
+returns them. A record that reaches the log at the edge at which the reset
+acts may or may not be written.
 
 The APB side sees ``STATUS`` bit 0 high and ends core accesses with PSLVERR,
 including one that was waiting for the core. A request that the core side
@@ -500,7 +514,9 @@ TAP reset alone
 ~~~~~~~~~~~~~~~
 
 While ``trst_n`` is low, and for two ``tck`` edges after it rises, the TAP is
-in Test-Logic-Reset with ``IDCODE`` selected and ``tap_tdo`` at 0. A MBIST
+held in Test-Logic-Reset with ``IDCODE`` selected. Its registers reset
+synchronously, so the TAP is in that state from the first rising edge of
+``tck``, and ``tap_tdo`` is 0 from the first falling edge of ``tck``. A MBIST
 start request is withdrawn. If the core had already seen it, MBIST runs, and
 otherwise it never starts. A running MBIST goes on, and its result can be read
 after the reset. In the first ``tck`` cycle after the reset ends, the TAP
