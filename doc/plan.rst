@@ -410,7 +410,7 @@ bits    field
 47:40   S0
 39:32   S1
 31:24   S2
-23:18   position 0 to 34 of a corrected symbol, 63 if none
+23:18   position 0 to 34 of the located symbol, 63 if none
 17:16   SEV of the read
 15:10   slot named by a link report in this cycle, 0 if none
 9       pseudo-channel
@@ -429,8 +429,11 @@ bits    field
 ======= ===================================================================
 
 A record is made when any of bits 1 to 8 is set. Bit 1 alone makes a record
-only while ``log_corrected_en`` is 1. A record without a read has S0 to S2 and
-SEV at 0 and the position at 63. The cycle counter resets to 0 with the core.
+only while ``log_corrected_en`` is 1. Bit 4 is set only on a read that would
+otherwise return data or corrected. The position field names the located
+symbol of every CE read, also one returned poisoned. A record without a read
+has S0 to S2 and SEV at 0 and the position at 63. The cycle counter resets to
+0 with the core.
 
 
 Capture queue and log
@@ -518,8 +521,9 @@ Events
 
 ``rsp_event[87:0]`` holds eight slots of 11 bits, slot k at bits
 11k + 10 to 11k. Node k replaces slot ``chan_id`` with its own registered
-events and forwards the other slots registered. Each event bit is a
-one-cycle pulse per occurrence.
+events and forwards the other slots registered. Bits 0 to 9 are one-cycle
+pulses per occurrence, and bit 10 is high while the partition is in the test
+state.
 
 ======= ============================================================
 bits    event
