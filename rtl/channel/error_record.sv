@@ -49,10 +49,15 @@ module error_record #(
   assign poisoned = ctl_rd_valid && outcome_poisoned;
   assign poison_codeword = ctl_rd_valid && outcome_poison_codeword;
 
-  // The log is under test in the test state, so nothing is recorded there.
-  assign make_record = !test_state
-                     && ((corrected && log_corrected_en) || due || poisoned || poison_codeword || overrun
-                         || report_accepted || report_fatal || replay_parity_error);
+  // Log no report in the test state, where the log is under test. A read
+  // returned in its first cycle was loaded before it and keeps its record.
+  logic report_logged;
+  logic fatal_logged;
+
+  assign report_logged = report_valid && !test_state;
+  assign fatal_logged = report_fatal && !test_state;
+  assign make_record = (corrected && log_corrected_en) || due || poisoned || poison_codeword || overrun
+                     || replay_parity_error || report_accepted || fatal_logged;
 
   // assemble the record
   logic [63:0] next_record;
@@ -66,12 +71,12 @@ module error_record #(
       next_record[23:18] = outcome_position;
       next_record[17:16] = outcome_severity;
     end
-    if (report_valid) begin
+    if (report_logged) begin
       next_record[15:10] = report_slot;
     end
     next_record[9] = PSEUDO_CHANNEL;
     next_record[8] = replay_parity_error;
-    next_record[7] = report_fatal;
+    next_record[7] = fatal_logged;
     next_record[6] = report_accepted;
     next_record[5] = overrun;
     next_record[4] = poison_codeword;
