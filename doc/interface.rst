@@ -428,7 +428,16 @@ MBIST
      - outcome
    * - MBIST against writes
      - From MBIST_ENTER the partition refuses writes. It enters the test
-       state once the accepted writes have drained and any replay has ended.
+       state after 50 cycles in a row in which both pseudo-channels are
+       idle, with ``wr_ready`` low, no accepted write in the controller input
+       or check register, no recovery running and no report in the PHY input
+       register. The last transfer on the PHY port is then at least 50
+       cycles back. A report on it comes on ``wrerr`` at the latest 48
+       cycles after it (rule 1 in :doc:`plan`, section "Obligations of the
+       stack and the controller"), so it reaches the PHY input register
+       within the 50 cycles and is judged there before the test state. A
+       report accepted in the wait starts a normal recovery, and the count
+       starts again after the replay has ended.
    * - MBIST against reads
      - In the test state reads are dropped with ``rd_valid`` low, and each is
        counted as an overrun without a record.

@@ -352,9 +352,10 @@ behind a write that is being replayed. The stack and the controller must keep
 these rules for the read data to be current:
 
 1. The stack reports a failed write at the latest in the cycle in which it
-   receives the 48th further write of the same pseudo-channel. Every transfer
-   counts as a received write, replays and the transfers that it discards
-   included.
+   receives the 48th further write of the same pseudo-channel, and at the
+   latest 48 cycles after the cycle in which it received the failed write.
+   Every transfer counts as a received write, replays and the transfers that
+   it discards included.
 2. After a failed write the stack stores no later write of that pseudo-channel
    until the named slot arrives with ``wrreplay`` = 1, and then stores the
    writes in order (go-back-N).
@@ -380,6 +381,11 @@ these rules for the read data to be current:
    must not wait for a replay of the lost write or for its report to be
    rejected, because no such replay comes and the running replay goes on
    from where it is.
+
+At full rate the 48th further write arrives 48 cycles after the failed one,
+so the bound in cycles of rule 1 binds only while writes are sparse. The
+block needs it at MBIST entry, where no further write comes, to know when no
+report can still arrive (see :doc:`interface`, "MBIST against writes").
 
 Rules 3 and 5 guard the read ordering from both ends. A recovery can end
 before the data of a read answered during it reaches the controller, and the
@@ -548,8 +554,10 @@ MBIST over the ring
 ~~~~~~~~~~~~~~~~~~~
 
 On MBIST_ENTER a partition refuses writes, lets accepted writes drain and any
-running replay finish, and then enters the test state, in which it drops reads
-(counted as overruns, without a record because the log is under test). Each
+running replay finish, and waits until no report within rule 1 of
+`Obligations of the stack and the controller`_ can still arrive. It then
+enters the test state, in which it drops reads (counted as overruns, without
+a record because the log is under test). Each
 SRAM wrapper applies MBIST_OP when ``addr`` is below its depth. A read and
 compare reads at the command's edge and compares the SRAM output with the
 background pattern (every bit equal to ``data[1]``) at the next edge, setting

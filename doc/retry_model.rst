@@ -191,6 +191,9 @@ What the models leave out
 * Reset and MBIST in mid-operation. Both models start from reset with every
   valid flop clear, and the stale report stands for a report from before
   reset or MBIST.
+* The bound in cycles of the stack's rule 1, which the block needs only at
+  MBIST entry. The models' stack may report any number of idle cycles after
+  the failed transfer, so they cover every stack that keeps that bound too.
 * Data and check symbols, the encoder, the poison compare, the error record,
   the capture queue and the log.
 * The read path. Reads appear only in the message model, as a look at the

@@ -171,7 +171,7 @@ module retry_ctrl (
     end
   end
 
-  assign write_idle = !ctl_wr_ready && drained && (phase == IDLE) && !replay_load;
+  assign write_idle = !ctl_wr_ready && drained && (phase == IDLE) && !replay_load && !report_valid;
 
   // hazards ruled out by the drain and the window
   replay_inside_window: assert property (@(posedge clk) disable iff (!rst_n)

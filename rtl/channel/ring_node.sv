@@ -92,18 +92,35 @@ module ring_node (
     end
   end
 
-  // Refuse writes from MBIST entry, and enter the test state once both write paths are idle.
-  logic entering;
+  // Refuse writes from MBIST entry. Enter the test state only after both write
+  // paths have been idle for REPORT_WAIT cycles, so that a report that the
+  // stack makes up to 48 cycles after the last transfer is judged before it.
+  // A report in the wait starts a recovery, and the wait begins again after it.
+  localparam logic [5:0] REPORT_WAIT = 6'd50;
+
+  logic       entering;
+  logic [5:0] idle_cycles;
+  logic       report_window_over;
+
+  assign report_window_over = entering && write_idle && (idle_cycles == REPORT_WAIT - 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !entering || !write_idle) begin
+      idle_cycles <= 6'd0;
+    end else begin
+      idle_cycles <= idle_cycles + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || mbist_exit) begin
       entering <= 1'b0;
       test_state <= 1'b0;
-    end else if (mbist_enter) begin
-      entering <= !test_state;
-    end else if (entering && write_idle) begin
+    end else if (report_window_over) begin
       entering <= 1'b0;
       test_state <= 1'b1;
+    end else if (mbist_enter) begin
+      entering <= !test_state;
     end
   end
 
