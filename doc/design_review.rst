@@ -233,7 +233,7 @@ Review of the changed plan
 --------------------------
 
 A later review of the changed plan, by reviewers who had no part in it, found
-the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
+the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +372,20 @@ the cases R2-1 to R2-9. The fixes are in :doc:`plan` and :doc:`interface`.
        gates as ``clock_gate`` wrappers with their test enable tied low.
      - Channel check of the routed top, all seven channels 9.720 um in one
        row (``runs/checks-first-layouts.rst``): pass.
+   * - R2-10
+     - The reset synchronizer asserts at once, but ``wr_ready`` is a
+       register with a synchronous reset and falls only at the first edge in
+       reset. A write offered at that edge is handed over with ``wr_valid``
+       and ``wr_ready`` both high, while the partition, already in reset,
+       ignores it, so the write never reaches the PHY.
+     - serious
+     - The register behind ``wr_ready`` passes an AND with the synchronized
+       reset, so ``wr_ready`` is low at every edge in reset. The other ports
+       that take a transfer (``rddata_valid``, ``wrerr``, the ring inputs)
+       are taken by registers that clear with that reset at the same edge,
+       so they are ignored there already.
+     - Bench run test=reset_edge, with writes offered back to back on both
+       pseudo-channels as ``core_rst_n`` falls inside a cycle: pending.
    * - DR-14
      - The partition's port budgets were the top's plus wire and OCV, with
        no term for the offset of a partition's clock pin and mean insertion

@@ -466,13 +466,15 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While ``core_rst_n`` is low, or a partition's synchronized reset is still
-active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
-``wrdata_en`` and ``wrreplay`` low and ignores ``wr_valid``,
-``rddata_valid`` and ``wrerr``. Its ring node drives its outputs to 0. The
-retry valid flops and write pointer, the capture queue, the log pointer and
-wrap flag, the cycle counter, ``log_corrected_en``, the error counters and
-the MBIST controller are reset. The SRAM contents are kept but unreachable,
-because every valid flop is clear.
+active, the partition ignores ``wr_valid``, ``rddata_valid``, ``wrerr`` and
+its ring inputs at every edge. ``wr_ready`` is low from the moment the reset
+asserts, so no write is handed over at the first edge in reset. ``wr_retry``,
+``rd_valid``, ``wrdata_en`` and ``wrreplay`` are low from the first edge in
+reset, and so are the ring node's ``cmd_out_valid``, ``rsp_out_valid`` and
+``rsp_out_event``. The retry valid flops and write pointer, the capture
+queue, the log pointer and wrap flag, the cycle counter, ``log_corrected_en``,
+the error counters and the MBIST controller are reset. The SRAM contents are
+kept but unreachable, because every valid flop is clear.
 
 The APB side sees ``STATUS`` bit 0 high and ends core accesses with PSLVERR,
 including one that was waiting for the core. A request that the core side

@@ -146,7 +146,9 @@ wrappers            ``sram_*`` (functional and MBIST ports, compare logic),
 =================== ==============================================================
 
 Every partition port is registered, except the clock, the reset, the scan
-ports, ``test_mode`` and ``chan_id``.
+ports, ``test_mode`` and ``chan_id``. The register behind ``wr_ready`` passes
+an AND with the partition's synchronized reset, so that ``wr_ready`` falls as
+the reset asserts.
 
 Write pipeline
 ~~~~~~~~~~~~~~

@@ -122,21 +122,27 @@ module retry_ctrl (
     endcase
   end
 
+  logic ready_register;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       read_pointer <= 6'd0;
       replay_load <= 1'b0;
-      ctl_wr_ready <= 1'b0;
+      ready_register <= 1'b0;
       ctl_wr_retry <= 1'b0;
     end else begin
       phase <= next_phase;
       read_pointer <= next_read_pointer;
       replay_load <= replay_read;
-      ctl_wr_ready <= (next_phase == IDLE) && !write_stop;
+      ready_register <= (next_phase == IDLE) && !write_stop;
       ctl_wr_retry <= (next_phase != IDLE);
     end
   end
+
+  // Gate the ready with the reset, which asserts at once, while the register
+  // clears only at the next edge and would hand a write over at that edge.
+  assign ctl_wr_ready = ready_register && rst_n;
 
   always_ff @(posedge clk) begin
     if (replay_read) begin
