@@ -434,9 +434,18 @@ MBIST
    * - case
      - outcome
    * - MBIST against writes
-     - From MBIST_ENTER the partition refuses writes. It enters the test
-       state once the accepted writes have drained and any replay has ended.
-       ``wr_ready`` falls three cycles after MBIST_ENTER is on ``cmd_in``.
+     - From MBIST_ENTER the partition refuses writes, and ``wr_ready`` falls
+       three cycles after MBIST_ENTER is on ``cmd_in``. It enters the test
+       state after 50 cycles in a row in which both pseudo-channels are
+       idle, with ``wr_ready`` low, no accepted write in the controller input
+       or check register, no recovery running and no report in the PHY input
+       register. The last transfer on the PHY port is then at least 50
+       cycles back. A report on it comes on ``wrerr`` at the latest 48
+       cycles after it (rule 1 in :doc:`plan`, section "Obligations of the
+       stack and the controller"), so it reaches the PHY input register
+       within the 50 cycles and is judged there before the test state. A
+       report accepted in the wait starts a normal recovery, and the count
+       starts again after the replay has ended.
    * - MBIST against reads
      - In the test state reads are dropped with ``rd_valid`` low, and each is
        counted as an overrun without a record.
@@ -468,16 +477,18 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While ``core_rst_n`` is low, or a partition's synchronized reset is still
-active, the partition drives ``wr_ready``, ``wr_retry``, ``rd_valid``,
-``wrdata_en`` and ``wrreplay`` low and ignores ``wr_valid``,
-``rddata_valid`` and ``wrerr``. Its ring node drives ``cmd_out_valid``,
-``rsp_out_valid`` and ``rsp_out_event`` to 0. The retry valid flops and
-write pointer, the capture queue, the log pointer and wrap flag, the cycle
-counter, ``log_corrected_en``, the error counters and the MBIST controller
-are reset. The retry SRAM contents are kept but unreachable, because every
-valid flop is clear. The log SRAM keeps its entries, and a readout still
-returns them. A record that reaches the log at the edge at which the reset
-acts may or may not be written.
+active, the partition ignores ``wr_valid``, ``rddata_valid``, ``wrerr`` and
+its ring inputs at every edge. ``wr_ready`` is low from the moment the reset
+asserts, so no write is handed over at the first edge in reset. ``wr_retry``,
+``rd_valid``, ``wrdata_en`` and ``wrreplay`` are low from the first edge in
+reset, and so are the ring node's ``cmd_out_valid``, ``rsp_out_valid`` and
+``rsp_out_event``. The retry valid flops and write pointer, the capture
+queue, the log pointer and wrap flag, the cycle counter, ``log_corrected_en``,
+the error counters and the MBIST controller are reset. The retry SRAM
+contents are kept but unreachable, because every valid flop is clear. The log
+SRAM keeps its entries, and a readout still returns them. A record that
+reaches the log at the edge at which the reset acts may or may not be
+written.
 
 The APB side sees ``STATUS`` bit 0 high and ends core accesses with PSLVERR,
 including one that was waiting for the core. A request that the core side
