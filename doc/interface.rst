@@ -287,8 +287,8 @@ address        name            domain access   reset         contents
 In ``COUNT``, p = 2 x channel + pseudo-channel (0 to 15) and k selects the
 event: 0 corrected, 1 poisoned, 2 link retry, 3 overrun, 4 log overflow.
 Addresses with k from 5 to 7 are unused. ``STATUS`` bit 0 is 1 while
-``core_rst_n`` is low and for two pclk edges after it rises. Bits 2:1 follow
-the MBIST controller through a synchronizer and read 0 after a core reset.
+``core_rst_n`` is low and for two pclk edges after it rises. Bits 2:1 give
+the MBIST run state as described in `MBIST status`_.
 
 These accesses end at once with ``apb_pslverr`` high and ``apb_prdata`` 0:
 
@@ -330,9 +330,8 @@ others                   1      as ``BYPASS``
 
 In ``MBIST_STATUS`` the five fail bits of partition k are at bits 2 + 5k to
 6 + 5k, in the order of the STATUS response in :doc:`plan` (p0 64x256, p0
-64x28, p1 64x256, p1 64x28, log). They read 0 until done is set. The IR
-captures 0001. ``tap_tdo`` changes on the falling edge of ``tck`` and is 0
-outside Shift-DR and Shift-IR.
+64x28, p1 64x256, p1 64x28, log). The IR captures 0001. ``tap_tdo`` changes
+on the falling edge of ``tck`` and is 0 outside Shift-DR and Shift-IR.
 
 MBIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0) over addresses 0 to 255, one operation per core cycle, 2,560 in all.
@@ -341,6 +340,30 @@ cycles for the last compares and reads the STATUS of each partition in turn.
 A partition that does not answer within 256 cycles is reported with all five
 fail bits set. MBIST_EXIT is broadcast when the last status has been read,
 and done rises at the same time.
+
+MBIST status
+~~~~~~~~~~~~
+
+The MBIST controller passes its run state to the APB registers and to the
+TAP as a two-bit Gray code, and each side synchronizes it through two flops
+of its own clock. Every change moves one bit, a core reset included, so
+every reading is a state that the controller was in. A reading trails the
+controller by up to two edges of the reader's clock. These are the only
+readings:
+
+================ ================= ===================== ==================
+state            ``STATUS`` 2:1    ``MBIST_STATUS`` 1:0  fail bits
+================ ================= ===================== ==================
+idle             00                00                    0
+running          01                10                    0
+done             10                01                    the run's result
+================ ================= ===================== ==================
+
+Idle is the state after every core reset, so a core reset during a run
+abandons it. The fail bits change only while MBIST runs, and a core reset
+leaves them as they are, so a reading of done always carries the run's own
+result. After a finished run, a core reset can still read as done with that
+result for up to two edges of the reader's clock.
 
 
 Where requests meet

@@ -144,8 +144,8 @@ reason = "response held by the core side from before the acknowledge rises until
 # MBIST state to APB and TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_ctrl.running$*", "u_mbist_ctrl.done$*"]
-reason = "MBIST running and done levels, synchronized separately in the APB registers and in the TAP"
+from = ["u_mbist_ctrl.run_state*"]
+reason = "MBIST run state, Gray coded so that every change moves one bit, a core reset included (assertion run_state_one_bit), and synchronized as one word in the APB registers and in the TAP, where the one-core-period bound on the crossing keeps each sample a state that the controller was in"
 
 # TAP start request to the core
 [[crossing]]
@@ -167,7 +167,7 @@ reason = "four-phase acknowledge of the MBIST start, synchronized in the TAP"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.fail*"]
-reason = "MBIST fail bits, stable while done is set and read by the TAP only while its synchronized copy of done is set"
+reason = "MBIST fail bits, written only while MBIST runs and kept through a core reset (assertion fail_only_while_running), and read by the TAP only while its synchronized run state reads done, at least a tck period after the last write"
 
 # Scan, stitched by the layout flow
 [[inserted]]

@@ -16,8 +16,7 @@ module apb_regs (
   output logic        apb_pslverr,
 
   input  logic        core_ready,
-  input  logic        mbist_running,
-  input  logic        mbist_done,
+  input  logic [1:0]  mbist_run_state,
 
   output logic        request,
   output logic [2:0]  request_target,
@@ -42,18 +41,23 @@ module apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h5EC0_0100;
 
   // synchronize core status
-  logic acknowledge_synced;
-  logic running_synced;
-  logic done_synced;
+  logic       acknowledge_synced;
+  logic [1:0] run_state_synced;
+  logic       running_synced;
+  logic       done_synced;
 
   sync_cell #(
     .WIDTH (3)
   ) u_core_sync (
     .clk   (pclk),
     .rst_n (prst_n),
-    .d     ({acknowledge, mbist_running, mbist_done}),
-    .q     ({acknowledge_synced, running_synced, done_synced})
+    .d     ({acknowledge, mbist_run_state}),
+    .q     ({acknowledge_synced, run_state_synced})
   );
+
+  // The run state is Gray coded, so each sample is a state that the controller was in.
+  assign running_synced = (run_state_synced == 2'b01);
+  assign done_synced = (run_state_synced == 2'b11);
 
   // bits without a meaning here
   logic [27:0] ignored_unused;

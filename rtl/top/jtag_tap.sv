@@ -9,8 +9,7 @@ module jtag_tap (
 
   output logic        mbist_start_request,
   input  logic        mbist_start_acknowledge,
-  input  logic        mbist_running,
-  input  logic        mbist_done,
+  input  logic [1:0]  mbist_run_state,
   input  logic [39:0] mbist_fail
 );
 
@@ -73,18 +72,23 @@ module jtag_tap (
   end
 
   // synchronize core status
-  logic acknowledge_synced;
-  logic running_synced;
-  logic done_synced;
+  logic       acknowledge_synced;
+  logic [1:0] run_state_synced;
+  logic       running_synced;
+  logic       done_synced;
 
   sync_cell #(
     .WIDTH (3)
   ) u_core_sync (
     .clk   (tck),
     .rst_n (rst_n),
-    .d     ({mbist_start_acknowledge, mbist_running, mbist_done}),
-    .q     ({acknowledge_synced, running_synced, done_synced})
+    .d     ({mbist_start_acknowledge, mbist_run_state}),
+    .q     ({acknowledge_synced, run_state_synced})
   );
+
+  // The run state is Gray coded, so each sample is a state that the controller was in.
+  assign running_synced = (run_state_synced == 2'b01);
+  assign done_synced = (run_state_synced == 2'b11);
 
   // instruction register
   logic [3:0] instruction;
@@ -115,7 +119,7 @@ module jtag_tap (
   assign select_status = (instruction == IR_MBIST_STATUS);
   assign select_start = (instruction == IR_MBIST_START);
 
-  // The fail bits are stable while done is set, so they are read only then.
+  // The fail bits change only while MBIST runs, and a core reset keeps them, so they are read only beside done.
   assign status_word = {mbist_fail & {40{done_synced}}, running_synced, done_synced};
 
   always_ff @(posedge tck) begin

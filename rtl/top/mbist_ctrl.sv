@@ -6,8 +6,7 @@ module mbist_ctrl (
 
   input  logic        start_request,
   output logic        start_acknowledge,
-  output logic        running,
-  output logic        done,
+  output logic [1:0]  run_state,
   output logic [39:0] fail,
 
   input  logic [7:0]  test_ready,
@@ -30,6 +29,12 @@ module mbist_ctrl (
   localparam logic [2:0] OP_MBIST_EXIT = 3'd6;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  // Run state as the APB and TAP read it, Gray coded
+  localparam logic [1:0] RUN_IDLE = 2'b00;
+  localparam logic [1:0] RUN_RUNNING = 2'b01;
+  localparam logic [1:0] RUN_DONE = 2'b11;
+  localparam logic [1:0] RUN_CLEARED = 2'b10;
 
   // receive the start from the TAP
   logic start;
@@ -88,6 +93,9 @@ module mbist_ctrl (
   logic [2:0] status_channel;
   logic       exit_pending;
   logic [7:0] ready_flag;
+  logic       status_taken;
+
+  assign status_taken = (state == STATUS_WAIT) && (rsp_valid || (timer == 8'd255));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,9 +138,6 @@ module mbist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      running <= 1'b0;
-      done <= 1'b0;
-      fail <= 40'd0;
       element <= 3'd0;
       step <= 1'b0;
       address <= 8'd0;
@@ -144,9 +149,7 @@ module mbist_ctrl (
 
       case (state)
         IDLE: begin
-          if (start && !running) begin
-            running <= 1'b1;
-            done <= 1'b0;
+          if (start) begin
             state <= ENTER;
           end
         end
@@ -199,13 +202,10 @@ module mbist_ctrl (
         // A partition that does not answer within 256 cycles is reported as failing.
         STATUS_WAIT: begin
           timer <= timer + 8'd1;
-          if (rsp_valid || (timer == 8'd255)) begin
-            fail[5*status_channel +: 5] <= rsp_valid ? rsp_fail : 5'b11111;
+          if (status_taken) begin
             status_channel <= status_channel + 3'd1;
             if (status_channel == 3'd7) begin
               exit_pending <= 1'b1;
-              running <= 1'b0;
-              done <= 1'b1;
               state <= IDLE;
             end else begin
               state <= STATUS_ISSUE;
@@ -219,5 +219,39 @@ module mbist_ctrl (
       endcase
     end
   end
+
+  // fail bits
+  // They have no reset, so that a core reset leaves the last result in place
+  // while the TAP's copy of done can still be set. Every run writes all 40
+  // before it reports done.
+  always_ff @(posedge clk) begin
+    if (rst_n && status_taken) begin
+      fail[5*status_channel +: 5] <= rsp_valid ? rsp_fail : 5'b11111;
+    end
+  end
+
+  // run state
+  // A core reset takes done to idle through 10, one bit at each of its edges,
+  // so that the readers never see a code that the controller was not in. The
+  // reset lasts at least two edges, and a start can't come sooner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_state <= {run_state[1] && run_state[0], 1'b0};
+    end else if ((state == IDLE) && start) begin
+      run_state <= RUN_RUNNING;
+    end else if (status_taken && (status_channel == 3'd7)) begin
+      run_state <= RUN_DONE;
+    end else if (run_state == RUN_CLEARED) begin
+      run_state <= RUN_IDLE;
+    end
+  end
+
+  // The APB and TAP sample the run state at any time, so every change, reset included, moves one bit.
+  run_state_one_bit: assert property (@(posedge clk)
+      !$isunknown($past(run_state)) |-> ($countones(run_state ^ $past(run_state)) <= 1));
+
+  // The TAP reads the fail bits beside its synchronized done, so they change only while running.
+  fail_only_while_running: assert property (@(posedge clk)
+      !$isunknown($past(fail)) && (fail != $past(fail)) |-> ($past(run_state) == RUN_RUNNING));
 
 endmodule

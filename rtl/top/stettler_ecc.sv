@@ -490,8 +490,8 @@ module stettler_ecc (
   logic        apb_acknowledge;
   logic        apb_response_error;
   logic [63:0] apb_response_data;
-  logic        mbist_running;
-  logic        mbist_done;
+  logic [1:0]  mbist_run_state;
+
   apb_regs u_apb_regs (
     .pclk                 (apb_clock),
     .prst_n               (apb_reset_n),
@@ -506,8 +506,7 @@ module stettler_ecc (
     .apb_pready           (apb_pready),
     .apb_pslverr          (apb_pslverr),
     .core_ready           (apb_core_ready),
-    .mbist_running        (mbist_running),
-    .mbist_done           (mbist_done),
+    .mbist_run_state      (mbist_run_state),
     .request              (apb_request),
     .request_target       (apb_request_target),
     .request_write        (apb_request_write),
@@ -652,8 +651,7 @@ module stettler_ecc (
     .rst_n               (core_reset_n),
     .start_request       (mbist_start_request),
     .start_acknowledge   (mbist_start_acknowledge),
-    .running             (mbist_running),
-    .done                (mbist_done),
+    .run_state           (mbist_run_state),
     .fail                (mbist_fail),
     .test_ready          (test_ready),
     .readout_outstanding (readout_outstanding),
@@ -704,8 +702,7 @@ module stettler_ecc (
     .tdo                     (tap_tdo),
     .mbist_start_request     (mbist_start_request),
     .mbist_start_acknowledge (mbist_start_acknowledge),
-    .mbist_running           (mbist_running),
-    .mbist_done              (mbist_done),
+    .mbist_run_state         (mbist_run_state),
     .mbist_fail              (mbist_fail)
   );
 
