@@ -339,7 +339,8 @@ Each SRAM takes the addresses below its depth. The controller then waits 16
 cycles for the last compares and reads the STATUS of each partition in turn.
 A partition that does not answer within 256 cycles is reported with all five
 fail bits set. MBIST_EXIT is broadcast when the last status has been read,
-and done rises at the same time.
+and done rises at the same time. The March starts once every partition is in
+the test state and no log read is waiting for its ring response.
 
 MBIST status
 ~~~~~~~~~~~~
@@ -462,7 +463,10 @@ MBIST
      - MBIST commands have priority on the ring, so a ``LOG_DATA_LO`` or
        ``LOG_STATUS`` read and the CONFIG broadcast of a ``CTRL`` write wait
        until the March sequence and the status reads have finished. A read
-       then returns the log entry as the test left it.
+       then returns the log entry as the test left it. A read whose command
+       is already on the ring when MBIST starts is answered first, because
+       the March waits for its response, and returns the entry from before
+       the test.
    * - MBIST_START while MBIST runs
      - The request is acknowledged and ignored.
    * - MBIST exit

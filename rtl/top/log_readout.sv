@@ -40,7 +40,8 @@ module log_readout (
   // Give up 256 cycles after the command left, because a node in reset drops it.
   assign timeout = (state == WAIT) && (timer == 8'd255);
 
-  // Hold the command while MBIST collects its status responses, to keep one response on the ring.
+  // Hold the command while MBIST runs, so that it never meets the March at a log port and never answers
+  // in place of a status response.
   assign cmd_valid = (state == ISSUE) && !mbist_hold;
   assign cmd_op = status ? OP_STATUS : OP_LOG_READ;
   assign cmd_chan = channel;

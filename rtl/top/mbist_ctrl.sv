@@ -105,7 +105,7 @@ module mbist_ctrl (
     end
   end
 
-  assign readout_hold = (state == DRAIN) || (state == STATUS_ISSUE) || (state == STATUS_WAIT);
+  assign readout_hold = (state != IDLE);
 
   always_comb begin
     cmd_valid = 1'b0;
@@ -161,8 +161,10 @@ module mbist_ctrl (
           state <= WAIT_READY;
         end
 
+        // Start the March only once a log readout already on the ring has had its response,
+        // because a partition's log port then belongs to MBIST until the March ends.
         WAIT_READY: begin
-          if (&ready_flag) begin
+          if ((&ready_flag) && !readout_outstanding) begin
             state <= MARCH;
           end
         end
@@ -183,12 +185,11 @@ module mbist_ctrl (
           end
         end
 
-        // Let the last operation reach the eastmost partition and its compare finish, and let
-        // a log readout already on the ring take its response first.
+        // Let the last operation reach the eastmost partition and its compare finish.
         DRAIN: begin
           if (timer != 8'd15) begin
             timer <= timer + 8'd1;
-          end else if (!readout_outstanding) begin
+          end else begin
             status_channel <= 3'd0;
             state <= STATUS_ISSUE;
           end
