@@ -514,14 +514,23 @@ While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no access ends. ``LOG_SEL``, ``LOG_DATA_HI`` and the
 request side of the handshake are cleared. A request that the core has
 already started is finished there and not repeated, because the core acts
-only on a request that it has seen rise after seeing it low. After the reset
-the slave waits for that acknowledge to fall before it sends its next
-request. The core, the counters, the log and the TAP go on unchanged.
+only on a request that it has seen rise after seeing it low. The core, the
+counters, the log and the TAP go on unchanged.
+
+After the reset the slave first sends a request of its own, a ``CTRL`` read
+whose answer it discards, and waits for its acknowledge to rise and fall.
+While the core is still serving the access that the reset cut, the
+acknowledge that comes is that access's, so it is never taken for the
+answer to a later access. The first core access after the reset therefore
+waits until the cut access has finished in the core, which takes the whole
+March when a log read was waiting for MBIST. A core reset ends the wait at
+once, because it leaves no access in flight.
 
 The slave starts an access only at its setup phase. An access in its setup
-phase in the first cycle after the reset ends is served normally. An access
-whose setup phase fell inside the reset is never answered, so the APB master
-must be reset by the same ``presetn``.
+phase in the first cycle after the reset ends is served normally, a core
+access after the wait above. An access whose setup phase fell inside the
+reset is never answered, so the APB master must be reset by the same
+``presetn``.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~

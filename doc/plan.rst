@@ -593,15 +593,19 @@ clock                     port or source              period     setup / hold
 ``shift_g3``              only
 ========================= =========================== ========== ===================
 
-The three source clocks are asynchronous to each other. Every handshake
-between them is reset from both sides, so a reset of one domain alone can't
-leave a request pending or repeat one. ``core_rst_n``, ``presetn`` and
-``trst_n`` assert asynchronously and release through a ``reset_sync`` in their
-domain after two edges of its clock. Each partition synchronizes
-``core_rst_n`` itself. ASAP7's scan flops have no asynchronous reset, so every
-other register uses a synchronous reset, and the reset synchronizers stay out
-of the scan chains. In test mode the synchronizers are bypassed so that the
-tester drives the reset directly.
+The three source clocks are asynchronous to each other. A reset of one
+domain alone can't leave a request pending or repeat one. The receiving
+side of every handshake acts only on a request that it has seen rise after
+seeing it low, and answers an older one without acting on it. After an APB
+reset the APB side first completes a handshake of its own, so the
+acknowledge of an access that the reset cut is never taken for the next
+one (see :doc:`interface`, section "APB reset alone"). ``core_rst_n``,
+``presetn`` and ``trst_n`` assert asynchronously and release through a
+``reset_sync`` in their domain after two edges of its clock. Each partition
+synchronizes ``core_rst_n`` itself. ASAP7's scan flops have no asynchronous
+reset, so every other register uses a synchronous reset, and the reset
+synchronizers stay out of the scan chains. In test mode the synchronizers
+are bypassed so that the tester drives the reset directly.
 
 ======== ============= =========== ==================================================
 mode     ``test_mode`` ``scan_en`` clocks at the partitions

@@ -146,17 +146,19 @@ module apb_regs (
   } state_t;
 
   state_t state;
+  logic   flushed;
+
+  // A request goes out only once the handshake has been flushed after reset and the acknowledge is low. The
+  // fields are loaded as it rises, from the bus, which the master holds through the access phase.
+  logic handshake_free;
+  logic load_request;
+
+  assign handshake_free = flushed && !acknowledge_synced;
+  assign load_request = handshake_free && (((state == IDLE) && setup && !refused && needs_core)
+                                           || ((state == WAIT_CLEAR) && core_ready));
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      state <= IDLE;
-      request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
-      log_channel <= 3'd0;
-      log_index <= 8'd0;
-      log_data_high <= 32'd0;
       request_target <= TARGET_CTRL;
       request_write <= 1'b0;
       request_value <= 1'b0;
@@ -165,9 +167,47 @@ module apb_regs (
       request_index <= 8'd0;
       request_counter_pc <= 4'd0;
       request_counter_kind <= 3'd0;
+    end else if (load_request) begin
+      request_target <= setup_target;
+      request_write <= apb_pwrite;
+      request_value <= apb_pwdata[0];
+      request_strobe <= apb_pstrb[0];
+      request_channel <= log_channel;
+      request_index <= log_index;
+      request_counter_pc <= {apb_paddr[9], apb_paddr[7:5]};
+      request_counter_kind <= apb_paddr[4:2];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      flushed <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= 32'd0;
+      log_channel <= 3'd0;
+      log_index <= 8'd0;
+      log_data_high <= 32'd0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
+
+      // Flush the handshake once after reset with a request of the reset fields, a CTRL read. The core may
+      // still be serving an access that the reset cut, and its acknowledge then answers this request, not
+      // the next access. A core reset leaves nothing in flight.
+      if (!flushed) begin
+        if (!core_ready) begin
+          request <= 1'b0;
+          flushed <= 1'b1;
+        end else if (request && acknowledge_synced) begin
+          request <= 1'b0;
+          flushed <= 1'b1;
+        end else if (!request && !acknowledge_synced) begin
+          request <= 1'b1;
+        end
+      end
 
       case (state)
         IDLE: begin
@@ -177,19 +217,11 @@ module apb_regs (
               apb_pslverr <= 1'b1;
               apb_prdata <= 32'd0;
             end else if (needs_core) begin
-              request_target <= setup_target;
-              request_write <= apb_pwrite;
-              request_value <= apb_pwdata[0];
-              request_strobe <= apb_pstrb[0];
-              request_channel <= log_channel;
-              request_index <= log_index;
-              request_counter_pc <= {apb_paddr[9], apb_paddr[7:5]};
-              request_counter_kind <= apb_paddr[4:2];
-              if (acknowledge_synced) begin
-                state <= WAIT_CLEAR;
-              end else begin
+              if (load_request) begin
                 request <= 1'b1;
                 state <= WAIT_ACK;
+              end else begin
+                state <= WAIT_CLEAR;
               end
             end else begin
               apb_pready <= 1'b1;
@@ -212,7 +244,7 @@ module apb_regs (
             apb_pslverr <= 1'b1;
             apb_prdata <= 32'd0;
             state <= IDLE;
-          end else if (!acknowledge_synced) begin
+          end else if (load_request) begin
             request <= 1'b1;
             state <= WAIT_ACK;
           end
