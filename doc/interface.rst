@@ -128,6 +128,9 @@ APB
 ~~~
 
 All APB ports are at the top, clocked by ``pclk``, with a budget of 1.8 ns.
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` leave their registers
+through an AND with the synchronized APB reset, so they fall as soon as
+``presetn`` asserts.
 
 =================== ===== ===== ============================================
 port                dir   width meaning

@@ -145,8 +145,11 @@ module apb_regs (
     WAIT_ACK
   } state_t;
 
-  state_t state;
-  logic   flushed;
+  state_t      state;
+  logic        flushed;
+  logic        access_ready;
+  logic        access_error;
+  logic [31:0] access_data;
 
   // A request goes out only once the handshake has been flushed after reset and the acknowledge is low. The
   // fields are loaded as it rises, from the bus, which the master holds through the access phase.
@@ -184,15 +187,15 @@ module apb_regs (
       state <= IDLE;
       request <= 1'b0;
       flushed <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
+      access_ready <= 1'b0;
+      access_error <= 1'b0;
+      access_data <= 32'd0;
       log_channel <= 3'd0;
       log_index <= 8'd0;
       log_data_high <= 32'd0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      access_ready <= 1'b0;
+      access_error <= 1'b0;
 
       // Flush the handshake once after reset with a request of the reset fields, a CTRL read. The core may
       // still be serving an access that the reset cut, and its acknowledge then answers this request, not
@@ -213,9 +216,9 @@ module apb_regs (
         IDLE: begin
           if (setup) begin
             if (refused) begin
-              apb_pready <= 1'b1;
-              apb_pslverr <= 1'b1;
-              apb_prdata <= 32'd0;
+              access_ready <= 1'b1;
+              access_error <= 1'b1;
+              access_data <= 32'd0;
             end else if (needs_core) begin
               if (load_request) begin
                 request <= 1'b1;
@@ -224,8 +227,8 @@ module apb_regs (
                 state <= WAIT_CLEAR;
               end
             end else begin
-              apb_pready <= 1'b1;
-              apb_prdata <= apb_pwrite ? 32'd0 : local_data;
+              access_ready <= 1'b1;
+              access_data <= apb_pwrite ? 32'd0 : local_data;
               if (apb_pwrite && is_log_sel) begin
                 if (apb_pstrb[0]) begin
                   log_channel <= apb_pwdata[2:0];
@@ -240,9 +243,9 @@ module apb_regs (
 
         WAIT_CLEAR: begin
           if (!core_ready) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            access_ready <= 1'b1;
+            access_error <= 1'b1;
+            access_data <= 32'd0;
             state <= IDLE;
           end else if (load_request) begin
             request <= 1'b1;
@@ -252,18 +255,18 @@ module apb_regs (
 
         WAIT_ACK: begin
           if (acknowledge_synced) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= response_error;
-            apb_prdata <= (request_write || response_error) ? 32'd0 : response_data[31:0];
+            access_ready <= 1'b1;
+            access_error <= response_error;
+            access_data <= (request_write || response_error) ? 32'd0 : response_data[31:0];
             if ((request_target == TARGET_LOG_DATA) && !response_error) begin
               log_data_high <= response_data[63:32];
             end
             request <= 1'b0;
             state <= IDLE;
           end else if (!core_ready) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            access_ready <= 1'b1;
+            access_error <= 1'b1;
+            access_data <= 32'd0;
             request <= 1'b0;
             state <= IDLE;
           end
@@ -276,5 +279,11 @@ module apb_regs (
       endcase
     end
   end
+
+  // Quiet the bus outputs as soon as the reset asserts, not only from its first edge, so that no access
+  // ends in reset.
+  assign apb_pready = access_ready && prst_n;
+  assign apb_pslverr = access_error && prst_n;
+  assign apb_prdata = access_data & {32{prst_n}};
 
 endmodule
