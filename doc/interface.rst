@@ -128,6 +128,9 @@ APB
 ~~~
 
 All APB ports are at the top, clocked by ``pclk``, with a budget of 1.8 ns.
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` leave their registers
+through an AND with the synchronized APB reset, so they fall as soon as
+``presetn`` asserts.
 
 =================== ===== ===== ============================================
 port                dir   width meaning
@@ -287,8 +290,8 @@ address        name            domain access   reset         contents
 In ``COUNT``, p = 2 x channel + pseudo-channel (0 to 15) and k selects the
 event: 0 corrected, 1 poisoned, 2 link retry, 3 overrun, 4 log overflow.
 Addresses with k from 5 to 7 are unused. ``STATUS`` bit 0 is 1 while
-``core_rst_n`` is low and for two pclk edges after it rises. Bits 2:1 follow
-the MBIST controller through a synchronizer and read 0 after a core reset.
+``core_rst_n`` is low and for two pclk edges after it rises. Bits 2:1 give
+the MBIST run state as described in `MBIST status`_.
 
 These accesses end at once with ``apb_pslverr`` high and ``apb_prdata`` 0:
 
@@ -330,9 +333,8 @@ others                   1      as ``BYPASS``
 
 In ``MBIST_STATUS`` the five fail bits of partition k are at bits 2 + 5k to
 6 + 5k, in the order of the STATUS response in :doc:`plan` (p0 64x256, p0
-64x28, p1 64x256, p1 64x28, log). They read 0 until done is set. The IR
-captures 0001. ``tap_tdo`` changes on the falling edge of ``tck`` and is 0
-outside Shift-DR and Shift-IR.
+64x28, p1 64x256, p1 64x28, log). The IR captures 0001. ``tap_tdo`` changes
+on the falling edge of ``tck`` and is 0 outside Shift-DR and Shift-IR.
 
 MBIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 up r0) over addresses 0 to 255, one operation per core cycle, 2,560 in all.
@@ -340,7 +342,32 @@ Each SRAM takes the addresses below its depth. The controller then waits 16
 cycles for the last compares and reads the STATUS of each partition in turn.
 A partition that does not answer within 256 cycles is reported with all five
 fail bits set. MBIST_EXIT is broadcast when the last status has been read,
-and done rises at the same time.
+and done rises at the same time. The March starts once every partition is in
+the test state and no log read is waiting for its ring response.
+
+MBIST status
+~~~~~~~~~~~~
+
+The MBIST controller passes its run state to the APB registers and to the
+TAP as a two-bit Gray code, and each side synchronizes it through two flops
+of its own clock. Every change moves one bit, a core reset included, so
+every reading is a state that the controller was in. A reading trails the
+controller by up to two edges of the reader's clock. These are the only
+readings:
+
+================ ================= ===================== ==================
+state            ``STATUS`` 2:1    ``MBIST_STATUS`` 1:0  fail bits
+================ ================= ===================== ==================
+idle             00                00                    0
+running          01                10                    0
+done             10                01                    the run's result
+================ ================= ===================== ==================
+
+Idle is the state after every core reset, so a core reset during a run
+abandons it. The fail bits change only while MBIST runs, and a core reset
+leaves them as they are, so a reading of done always carries the run's own
+result. After a finished run, a core reset can still read as done with that
+result for up to two edges of the reader's clock.
 
 
 Where requests meet
@@ -456,7 +483,10 @@ MBIST
      - MBIST commands have priority on the ring, so a ``LOG_DATA_LO`` or
        ``LOG_STATUS`` read and the CONFIG broadcast of a ``CTRL`` write wait
        until the March sequence and the status reads have finished. A read
-       then returns the log entry as the test left it.
+       then returns the log entry as the test left it. A read whose command
+       is already on the ring when MBIST starts is answered first, because
+       the March waits for its response, and returns the entry from before
+       the test.
    * - MBIST_START while MBIST runs
      - The request is acknowledged and ignored.
    * - MBIST exit
@@ -512,14 +542,23 @@ While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no access ends. ``LOG_SEL``, ``LOG_DATA_HI`` and the
 request side of the handshake are cleared. A request that the core has
 already started is finished there and not repeated, because the core acts
-only on a request that it has seen rise after seeing it low. After the reset
-the slave waits for that acknowledge to fall before it sends its next
-request. The core, the counters, the log and the TAP go on unchanged.
+only on a request that it has seen rise after seeing it low. The core, the
+counters, the log and the TAP go on unchanged.
+
+After the reset the slave first sends a request of its own, a ``CTRL`` read
+whose answer it discards, and waits for its acknowledge to rise and fall.
+While the core is still serving the access that the reset cut, the
+acknowledge that comes is that access's, so it is never taken for the
+answer to a later access. The first core access after the reset therefore
+waits until the cut access has finished in the core, which takes the whole
+March when a log read was waiting for MBIST. A core reset ends the wait at
+once, because it leaves no access in flight.
 
 The slave starts an access only at its setup phase. An access in its setup
-phase in the first cycle after the reset ends is served normally. An access
-whose setup phase fell inside the reset is never answered, so the APB master
-must be reset by the same ``presetn``.
+phase in the first cycle after the reset ends is served normally, a core
+access after the wait above. An access whose setup phase fell inside the
+reset is never answered, so the APB master must be reset by the same
+``presetn``.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~

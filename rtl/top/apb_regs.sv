@@ -16,8 +16,7 @@ module apb_regs (
   output logic        apb_pslverr,
 
   input  logic        core_ready,
-  input  logic        mbist_running,
-  input  logic        mbist_done,
+  input  logic [1:0]  mbist_run_state,
 
   output logic        request,
   output logic [2:0]  request_target,
@@ -42,18 +41,23 @@ module apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h5EC0_0100;
 
   // synchronize core status
-  logic acknowledge_synced;
-  logic running_synced;
-  logic done_synced;
+  logic       acknowledge_synced;
+  logic [1:0] run_state_synced;
+  logic       running_synced;
+  logic       done_synced;
 
   sync_cell #(
     .WIDTH (3)
   ) u_core_sync (
     .clk   (pclk),
     .rst_n (prst_n),
-    .d     ({acknowledge, mbist_running, mbist_done}),
-    .q     ({acknowledge_synced, running_synced, done_synced})
+    .d     ({acknowledge, mbist_run_state}),
+    .q     ({acknowledge_synced, run_state_synced})
   );
+
+  // The run state is Gray coded, so each sample is a state that the controller was in.
+  assign running_synced = (run_state_synced == 2'b01);
+  assign done_synced = (run_state_synced == 2'b11);
 
   // bits without a meaning here
   logic [27:0] ignored_unused;
@@ -141,18 +145,23 @@ module apb_regs (
     WAIT_ACK
   } state_t;
 
-  state_t state;
+  state_t      state;
+  logic        flushed;
+  logic        access_ready;
+  logic        access_error;
+  logic [31:0] access_data;
+
+  // A request goes out only once the handshake has been flushed after reset and the acknowledge is low. The
+  // fields are loaded as it rises, from the bus, which the master holds through the access phase.
+  logic handshake_free;
+  logic load_request;
+
+  assign handshake_free = flushed && !acknowledge_synced;
+  assign load_request = handshake_free && (((state == IDLE) && setup && !refused && needs_core)
+                                           || ((state == WAIT_CLEAR) && core_ready));
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      state <= IDLE;
-      request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
-      log_channel <= 3'd0;
-      log_index <= 8'd0;
-      log_data_high <= 32'd0;
       request_target <= TARGET_CTRL;
       request_write <= 1'b0;
       request_value <= 1'b0;
@@ -161,35 +170,65 @@ module apb_regs (
       request_index <= 8'd0;
       request_counter_pc <= 4'd0;
       request_counter_kind <= 3'd0;
+    end else if (load_request) begin
+      request_target <= setup_target;
+      request_write <= apb_pwrite;
+      request_value <= apb_pwdata[0];
+      request_strobe <= apb_pstrb[0];
+      request_channel <= log_channel;
+      request_index <= log_index;
+      request_counter_pc <= {apb_paddr[9], apb_paddr[7:5]};
+      request_counter_kind <= apb_paddr[4:2];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      flushed <= 1'b0;
+      access_ready <= 1'b0;
+      access_error <= 1'b0;
+      access_data <= 32'd0;
+      log_channel <= 3'd0;
+      log_index <= 8'd0;
+      log_data_high <= 32'd0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      access_ready <= 1'b0;
+      access_error <= 1'b0;
+
+      // Flush the handshake once after reset with a request of the reset fields, a CTRL read. The core may
+      // still be serving an access that the reset cut, and its acknowledge then answers this request, not
+      // the next access. A core reset leaves nothing in flight.
+      if (!flushed) begin
+        if (!core_ready) begin
+          request <= 1'b0;
+          flushed <= 1'b1;
+        end else if (request && acknowledge_synced) begin
+          request <= 1'b0;
+          flushed <= 1'b1;
+        end else if (!request && !acknowledge_synced) begin
+          request <= 1'b1;
+        end
+      end
 
       case (state)
         IDLE: begin
           if (setup) begin
             if (refused) begin
-              apb_pready <= 1'b1;
-              apb_pslverr <= 1'b1;
-              apb_prdata <= 32'd0;
+              access_ready <= 1'b1;
+              access_error <= 1'b1;
+              access_data <= 32'd0;
             end else if (needs_core) begin
-              request_target <= setup_target;
-              request_write <= apb_pwrite;
-              request_value <= apb_pwdata[0];
-              request_strobe <= apb_pstrb[0];
-              request_channel <= log_channel;
-              request_index <= log_index;
-              request_counter_pc <= {apb_paddr[9], apb_paddr[7:5]};
-              request_counter_kind <= apb_paddr[4:2];
-              if (acknowledge_synced) begin
-                state <= WAIT_CLEAR;
-              end else begin
+              if (load_request) begin
                 request <= 1'b1;
                 state <= WAIT_ACK;
+              end else begin
+                state <= WAIT_CLEAR;
               end
             end else begin
-              apb_pready <= 1'b1;
-              apb_prdata <= apb_pwrite ? 32'd0 : local_data;
+              access_ready <= 1'b1;
+              access_data <= apb_pwrite ? 32'd0 : local_data;
               if (apb_pwrite && is_log_sel) begin
                 if (apb_pstrb[0]) begin
                   log_channel <= apb_pwdata[2:0];
@@ -204,11 +243,11 @@ module apb_regs (
 
         WAIT_CLEAR: begin
           if (!core_ready) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            access_ready <= 1'b1;
+            access_error <= 1'b1;
+            access_data <= 32'd0;
             state <= IDLE;
-          end else if (!acknowledge_synced) begin
+          end else if (load_request) begin
             request <= 1'b1;
             state <= WAIT_ACK;
           end
@@ -216,18 +255,18 @@ module apb_regs (
 
         WAIT_ACK: begin
           if (acknowledge_synced) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= response_error;
-            apb_prdata <= (request_write || response_error) ? 32'd0 : response_data[31:0];
+            access_ready <= 1'b1;
+            access_error <= response_error;
+            access_data <= (request_write || response_error) ? 32'd0 : response_data[31:0];
             if ((request_target == TARGET_LOG_DATA) && !response_error) begin
               log_data_high <= response_data[63:32];
             end
             request <= 1'b0;
             state <= IDLE;
           end else if (!core_ready) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            access_ready <= 1'b1;
+            access_error <= 1'b1;
+            access_data <= 32'd0;
             request <= 1'b0;
             state <= IDLE;
           end
@@ -240,5 +279,11 @@ module apb_regs (
       endcase
     end
   end
+
+  // Quiet the bus outputs as soon as the reset asserts, not only from its first edge, so that no access
+  // ends in reset.
+  assign apb_pready = access_ready && prst_n;
+  assign apb_pslverr = access_error && prst_n;
+  assign apb_prdata = access_data & {32{prst_n}};
 
 endmodule
