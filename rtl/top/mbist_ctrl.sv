@@ -232,9 +232,9 @@ module mbist_ctrl (
   end
 
   // run state
-  // A core reset takes done to idle through 10, one bit at each of its edges,
-  // so that the readers never see a code that the controller was not in. The
-  // reset lasts at least two edges, and a start can't come sooner.
+  // A core reset takes done to idle through 10, one bit at each edge, so that
+  // the readers never see a code that the controller was not in. The receiver
+  // gives no start within two edges of a reset, so 10 is left before a start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_state <= {run_state[1] && run_state[0], 1'b0};
