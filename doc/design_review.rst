@@ -94,10 +94,14 @@ the constraints still need.
      - serious
      - A synchronized core-in-reset flag ends such accesses at once with
        PSLVERR, and both ends of every handshake reset when either domain
-       does.
+       does. The core can't reset its end on an APB reset alone, so after
+       that reset the slave first sends a request of its own and waits for
+       its acknowledge to rise and fall, and the acknowledge of an access
+       that the reset cut never answers a later access.
      - Bench run test=resets, core, APB and TAP reset each alone in
        mid-traffic, with accesses during the core reset and right after each
-       reset ends: pass.
+       reset ends: pass. Bench run test=apb_reset, an APB reset during a
+       log read that waits for its response: pending.
    * - DR-8
      - MBIST overwrites retry slots with all-zero words, a valid codeword that
        a later report replays unnoticed, and a log write can collide with a

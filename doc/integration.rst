@@ -262,7 +262,10 @@ reset alone      effect
                  reset.
 ================ ============================================================
 
-The first access after each reset ends is served normally. In test mode the
+The first access after each reset ends is served normally. After an APB
+reset alone, a core register access first waits until the core has finished
+an access that the reset cut, which can take the whole March when a log read
+was waiting for MBIST. In test mode the
 reset synchronizers are bypassed, so ``core_rst_n`` reaches the flops
 directly, the stagger logic's included.
 
