@@ -2836,6 +2836,366 @@ module stettler_tb;
     tap_check_idcode("IDCODE after reset");
   endtask
 
+  // MBIST entry cases
+  // Each case is timed from the cycle in which its partition finds MBIST_ENTER on cmd_in. The ring
+  // registers commands once a partition, so partition k finds it k cycles after u_chan0.
+  localparam logic [2:0] OP_MBIST_ENTER = 3'd4;
+
+  typedef enum {
+    ENTRY_NONE,
+    ENTRY_REPORT_AT_IDLE,
+    ENTRY_LATE_REPORT,
+    ENTRY_READS
+  } entry_case_e;
+
+  entry_case_e entry_case [PCS];
+  int entry_parameter [PCS];
+  longint enter_cycle [CHANNELS];
+  longint entry_write [PCS];
+  bit entry_writing [PCS];
+  bit entry_reading [PCS];
+  int entry_reads_left [PCS];
+  int entry_drops [PCS];
+  longint entry_last_return [PCS];
+  int entry_retry_drops [PCS];
+  int entry_retry_returns [PCS];
+  bit entry_finished [PCS];
+
+  function automatic bit enter_on_ring(int channel);
+    case (channel)
+      0: return dut.u_chan0.cmd_in_valid === 1'b1 && dut.u_chan0.cmd_in_op === OP_MBIST_ENTER;
+      1: return dut.u_chan1.cmd_in_valid === 1'b1 && dut.u_chan1.cmd_in_op === OP_MBIST_ENTER;
+      2: return dut.u_chan2.cmd_in_valid === 1'b1 && dut.u_chan2.cmd_in_op === OP_MBIST_ENTER;
+      3: return dut.u_chan3.cmd_in_valid === 1'b1 && dut.u_chan3.cmd_in_op === OP_MBIST_ENTER;
+      4: return dut.u_chan4.cmd_in_valid === 1'b1 && dut.u_chan4.cmd_in_op === OP_MBIST_ENTER;
+      5: return dut.u_chan5.cmd_in_valid === 1'b1 && dut.u_chan5.cmd_in_op === OP_MBIST_ENTER;
+      6: return dut.u_chan6.cmd_in_valid === 1'b1 && dut.u_chan6.cmd_in_op === OP_MBIST_ENTER;
+      default: return dut.u_chan7.cmd_in_valid === 1'b1 && dut.u_chan7.cmd_in_op === OP_MBIST_ENTER;
+    endcase
+  endfunction
+
+  // Let the stack fail a write that it has already received, as its link check would have on arrival.
+  function automatic void fail_after_receipt(int p, longint write_number);
+    if (receiver[p].discarding || write_number >= receiver[p].expected) begin
+      fail($sformatf("%s case not set up: the stack has not stored write %0d", describe(p), write_number));
+      return;
+    end
+    receiver[p].discarding = 1'b1;
+    receiver[p].discard_from = write_number;
+    receiver[p].expected = write_number;
+  endfunction
+
+  function automatic read_item_t due_read();
+    read_item_t item;
+    int position;
+    item = clean_read(2'b00);
+    position = random_below(SYMBOLS);
+    item.word = code::flip(code::flip(item.word, position, random_error()), other_position(position), random_error());
+    return item;
+  endfunction
+
+  // Report, in the cycle after wr_ready falls, the write that is a given number of writes older than the
+  // newest one taken.
+  function automatic void report_at_refusal(int p, longint n);
+    int age;
+    longint target;
+    age = entry_parameter[p];
+    target = write_count[p] - 1 - age;
+    entry_writing[p] = 1'b0;
+    if (slot_accept_cycle[p][slot_of(p, write_count[p] - 1)] != n - 1 ||
+        slot_accept_cycle[p][slot_of(p, target)] != n - 1 - age) begin
+      fail($sformatf("%s case not set up: writes not taken back to back up to wr_ready falling in cycle %0d",
+                     describe(p), n));
+      entry_finished[p] = 1'b1;
+      return;
+    end
+    entry_write[p] = target;
+    fail_after_receipt(p, target);
+    order_report(p, n + 1, slot_of(p, target));
+    entry_reading[p] = 1'b1;
+    entry_reads_left[p] = age + 16;
+    $display("  %s: wr_ready falls in cycle %0d, %0d cycles after MBIST_ENTER; slot %0d (age %0d) reported in cycle %0d",
+             describe(p), n, n - enter_cycle[channel_of(p)], slot_of(p, target), age, n + 1);
+  endfunction
+
+  // Steer the cases of one cycle, after the cycle has been accounted for
+  function automatic void step_entry_cases(longint n);
+    int channel;
+    longint relative;
+    for (channel = 0; channel < CHANNELS; channel++)
+      if (enter_cycle[channel] < 0 && enter_on_ring(channel)) begin
+        enter_cycle[channel] = n;
+        if (channel > 0 && n != enter_cycle[0] + channel)
+          fail($sformatf("c%0d found MBIST_ENTER on cmd_in in cycle %0d, expected %0d", channel, n,
+                         enter_cycle[0] + channel));
+      end
+
+    for (int p = 0; p < PCS; p++) begin
+      if (entry_case[p] == ENTRY_NONE || entry_finished[p])
+        continue;
+      channel = channel_of(p);
+      relative = enter_cycle[0] < 0 ? -1000 : n - enter_cycle[0] - channel;
+
+      // Keep a write offered in every cycle until the refusal.
+      if (entry_writing[p] && write_queue[p].size() == 0)
+        queue_write(p, random_data(), 1'b0);
+
+      case (entry_case[p])
+        ENTRY_REPORT_AT_IDLE: begin
+          if (entry_writing[p] && relative >= 0 && wr_ready[p] === 1'b0)
+            report_at_refusal(p, n);
+        end
+
+        // Offer one write in the cycle before MBIST_ENTER, fail it on arrival and report it d cycles later.
+        ENTRY_LATE_REPORT: begin
+          if (relative == -2) begin
+            entry_write[p] = write_count[p];
+            order_corruption(p, write_count[p], 0, entry_parameter[p], 1'b0);
+            queue_write(p, random_data(), 1'b0);
+          end else if (relative == 0) begin
+            if (write_count[p] != entry_write[p] + 1 || slot_accept_cycle[p][slot_of(p, entry_write[p])] != n - 1)
+              fail($sformatf("%s case not set up: the write offered in cycle %0d was not taken", describe(p), n - 1));
+            else
+              $display("  %s: slot %0d offered in the cycle before MBIST_ENTER, reported %0d cycles after it left",
+                       describe(p), slot_of(p, entry_write[p]), entry_parameter[p]);
+            entry_finished[p] = 1'b1;
+          end
+        end
+
+        // Send back-to-back uncorrectable reads from MBIST_ENTER at u_chan0 until the test state drops them.
+        ENTRY_READS: begin
+          if (relative >= -channel && !entry_reading[p])
+            entry_reading[p] = 1'b1;
+        end
+
+        default: begin
+        end
+      endcase
+
+      // Watch the reads that return in this cycle.
+      if (read_ring[p][(n - READ_LATENCY) & 7].present && read_ring[p][(n - READ_LATENCY) & 7].cycle == n - READ_LATENCY) begin
+        if (rd_valid[p] === 1'b1) begin
+          entry_last_return[p] = n;
+          entry_drops[p] = 0;
+          if (wr_retry[p] === 1'b1)
+            entry_retry_returns[p]++;
+        end else begin
+          entry_drops[p]++;
+          if (wr_retry[p] === 1'b1 && entry_case[p] == ENTRY_REPORT_AT_IDLE) begin
+            if (entry_retry_drops[p] == 0)
+              fail($sformatf("%s read of cycle %0d dropped while wr_retry is high, %0d cycles after MBIST_ENTER",
+                             describe(p), n - READ_LATENCY, n - enter_cycle[channel]));
+            entry_retry_drops[p]++;
+          end
+        end
+      end
+
+      if (entry_reading[p]) begin
+        if (entry_case[p] == ENTRY_READS) begin
+          queue_read(p, due_read().word, 2'b00, 1'b0);
+          if (entry_drops[p] >= 8) begin
+            entry_reading[p] = 1'b0;
+            entry_finished[p] = 1'b1;
+            $display("  %s: last read returned in cycle %0d, %0d cycles after MBIST_ENTER, then reads dropped", describe(p),
+                     entry_last_return[p], entry_last_return[p] - enter_cycle[channel]);
+          end else if (relative > 400) begin
+            fail($sformatf("%s reads still returned 400 cycles after MBIST_ENTER", describe(p)));
+            entry_reading[p] = 1'b0;
+            entry_finished[p] = 1'b1;
+          end
+        end else begin
+          queue_read(p, clean_read(2'b00).word, 2'b00, 1'b0);
+          entry_reads_left[p]--;
+          if (entry_reads_left[p] == 0) begin
+            entry_reading[p] = 1'b0;
+            entry_finished[p] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit entry_cases_done();
+    for (int p = 0; p < PCS; p++)
+      if (entry_case[p] != ENTRY_NONE && !entry_finished[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic steer_entry_cases();
+    int waited;
+    waited = 0;
+    while (!entry_cases_done() && waited < 6000) begin
+      @(cycle_done);
+      step_entry_cases(cycle - 1);
+      waited++;
+    end
+    if (!entry_cases_done())
+      fail(enter_cycle[0] < 0 ? "MBIST_ENTER never reached u_chan0" : "MBIST entry cases did not finish");
+  endtask
+
+  // Compare the log after MBIST exit with the newest records made before it.
+  // Exit clears the log pointer, and records still queued at the start of the test state are then written
+  // from index 0. The newest of them is the record of the last read returned.
+  task automatic check_records_kept(int channel, record_t kept_expect [16], record_t kept_care [16], longint kept_cycle [16],
+                                    int made);
+    int pointer;
+    select_log(channel, 0);
+    apb_fetch(ADDRESS_LOG_STATUS, -1, "LOG_STATUS read after MBIST exit");
+    pointer = int'(apb_read_data[7:0]);
+    $display("  c%0d: %0d records kept over MBIST, the newest expected from the read returned in cycle %0d", channel,
+             pointer, kept_cycle[15]);
+    if (pointer == 0 || pointer > 16 || pointer > made) begin
+      fail($sformatf("c%0d log pointer %0d after MBIST exit, the record of the read returned in cycle %0d is lost",
+                     channel, pointer, kept_cycle[15]));
+      return;
+    end
+    for (int index = 0; index < pointer; index++) begin
+      log_expect[channel][index] = kept_expect[16 - pointer + index];
+      log_care[channel][index] = kept_care[16 - pointer + index];
+      log_cycle[channel][index] = kept_cycle[16 - pointer + index];
+      log_known[channel][index] = 1'b1;
+    end
+    log_pointer[channel] = pointer;
+    records_logged[channel] = pointer;
+    log_checked[channel] = 0;
+    check_new_log_entries(channel, -1);
+  endtask
+
+  // Run MBIST once through the TAP with the cases set in entry_case and entry_parameter.
+  task automatic mbist_entry_round(string what);
+    int first_logged [CHANNELS];
+    int made [CHANNELS];
+    record_t kept_expect [CHANNELS][16];
+    record_t kept_care [CHANNELS][16];
+    longint kept_cycle [CHANNELS][16];
+    bit reading [CHANNELS];
+    int index;
+
+    $display("mbist_entry: %s", what);
+    drain_traffic(20);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      enter_cycle[channel] = -1;
+      first_logged[channel] = records_logged[channel];
+      reading[channel] = 1'b0;
+    end
+    for (int p = 0; p < PCS; p++) begin
+      entry_write[p] = -1;
+      entry_writing[p] = entry_case[p] == ENTRY_REPORT_AT_IDLE;
+      entry_reading[p] = 1'b0;
+      entry_reads_left[p] = 0;
+      entry_drops[p] = 0;
+      entry_last_return[p] = -1;
+      entry_retry_drops[p] = 0;
+      entry_retry_returns[p] = 0;
+      entry_finished[p] = entry_case[p] == ENTRY_NONE;
+      if (entry_case[p] == ENTRY_READS)
+        reading[channel_of(p)] = 1'b1;
+    end
+
+    // Start MBIST while the cases are steered.
+    fork
+      steer_entry_cases();
+      begin
+        wait_cycles(60);
+        start_mbist();
+      end
+    join
+    for (int p = 0; p < PCS; p++)
+      if (entry_case[p] == ENTRY_REPORT_AT_IDLE) begin
+        $display("  %s returned %0d reads and dropped %0d while wr_retry was high", describe(p), entry_retry_returns[p],
+                 entry_retry_drops[p]);
+        if (entry_retry_returns[p] + entry_retry_drops[p] == 0)
+          fail($sformatf("%s case not set up: no read met the recovery", describe(p)));
+      end
+    wait_mbist_done();
+    wait_cycles(100);
+
+    // Require a replay of every failed write, before or during MBIST.
+    for (int p = 0; p < PCS; p++)
+      if ((entry_case[p] == ENTRY_REPORT_AT_IDLE || entry_case[p] == ENTRY_LATE_REPORT) && entry_write[p] >= 0) begin
+        if (sent(p, entry_write[p]) < 2)
+          fail($sformatf("%s write %0d in slot %0d, failed and reported, was never replayed", describe(p), entry_write[p],
+                         slot_of(p, entry_write[p])));
+      end
+
+    // Keep the newest records of the reading channels before the model's log is cleared.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      made[channel] = records_logged[channel] - first_logged[channel];
+      if (reading[channel])
+        for (int slot = 0; slot < 16; slot++) begin
+          index = (log_pointer[channel] - 16 + slot) & 255;
+          kept_expect[channel][slot] = log_expect[channel][index];
+          kept_care[channel][slot] = log_care[channel][index];
+          kept_cycle[channel][slot] = log_cycle[channel][index];
+        end
+    end
+    close_mbist_window();
+    check_mbist_status(1'b1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (reading[channel])
+        check_records_kept(channel, kept_expect[channel], kept_care[channel], kept_cycle[channel], made[channel]);
+      else
+        check_log_status(channel);
+    end
+
+    // Write at half rate after MBIST exit.
+    for (int p = 0; p < PCS; p++)
+      if (entry_case[p] == ENTRY_REPORT_AT_IDLE || entry_case[p] == ENTRY_LATE_REPORT)
+        write_rate[p] = 50;
+    wait_cycles(200);
+    stop_random_traffic();
+    drain_traffic(40);
+    check_delivery();
+  endtask
+
+  // Set the cases of one MBIST run, and describe them.
+  function automatic string set_entry_round(int round);
+    int late_delays [6] = '{7, 16, 24, 32, 40, 47};
+    for (int p = 0; p < PCS; p++)
+      entry_case[p] = ENTRY_NONE;
+    case (round)
+      0: begin
+        for (int channel = 3; channel < CHANNELS; channel++)
+          entry_case[2 * channel + channel % 2] = ENTRY_READS;
+        return "uncorrectable reads every cycle on one pseudo-channel of c3 to c7 until the test state drops them";
+      end
+      1: begin
+        for (int channel = 2; channel < CHANNELS; channel++) begin
+          entry_case[2 * channel] = ENTRY_LATE_REPORT;
+          entry_parameter[2 * channel] = channel - 1;
+        end
+        return "one write on p0 of c2 to c7 just before MBIST_ENTER, reported 1 to 6 cycles after it left";
+      end
+      2: begin
+        for (int channel = 2; channel < CHANNELS; channel++) begin
+          entry_case[2 * channel + 1] = ENTRY_LATE_REPORT;
+          entry_parameter[2 * channel + 1] = late_delays[channel - 2];
+        end
+        return "one write on p1 of c2 to c7 just before MBIST_ENTER, reported 7 to 47 cycles after it left";
+      end
+      default: begin
+        entry_case[0] = ENTRY_REPORT_AT_IDLE;
+        entry_parameter[0] = 21;
+        entry_case[3] = ENTRY_REPORT_AT_IDLE;
+        entry_parameter[3] = 40;
+        return "writes every cycle on c0_p0 and c1_p1, reported 21 and 40 writes back as wr_ready falls";
+      end
+    endcase
+  endfunction
+
+  // Each round is called from one place, because the simulator build copies a timed task at every call.
+  // The replays into the test state run last. Where such a replay meets the March, the SRAM wrappers'
+  // port_exclusive assertion stops the simulation.
+  task automatic test_mbist_entry();
+    tap_to_idle();
+    for (int round = 0; round < 4; round++)
+      mbist_entry_round(set_entry_round(round));
+
+    $display("mbist_entry: checking counters");
+    check_all_counters();
+  endtask
+
   // Main sequence and watchdog
 
   initial begin
@@ -2866,6 +3226,7 @@ module stettler_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "mixed": test_mixed();
+      "mbist_entry": test_mbist_entry();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
