@@ -92,7 +92,7 @@
       "+test=capture",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_entry",
+      "+test=mbist_entry", "+test=reset_edge",
       "+test=mixed"
     ]
   },

@@ -3196,6 +3196,119 @@ module stettler_tb;
     check_all_counters();
   endtask
 
+  // Core reset against a write offered at the edge
+  // Every edge is judged 50 ps before it. The logic is in reset at an edge while core_rst_n is low and at
+  // the two edges after it rises, which the partitions' synchronizers still hold.
+  bit reset_watch_on = 1'b0;
+  realtime reset_fall_time = 0.0;
+  int reset_cases = 0;
+  int reset_edges_judged = 0;
+  int reset_writes_lost = 0;
+
+  bit reset_taken [PCS][4];
+  data_t reset_taken_data [PCS][4];
+  realtime reset_taken_after_fall [PCS][4];
+
+  // Judge one pseudo-channel just before core edge edge_index.
+  function automatic void judge_reset_edge(int p, longint edge_index, bit reset_edge);
+    int now;
+    int later;
+    now = int'(edge_index & 3);
+    later = int'((edge_index + 3) & 3);
+
+    // Look for the write taken three edges ago on the PHY port.
+    if (reset_taken[p][now]) begin
+      reset_taken[p][now] = 1'b0;
+      if (wrdata_en[p] !== 1'b1 || wrdata[p] !== reset_taken_data[p][now]) begin
+        reset_writes_lost++;
+        fail($sformatf("%s took a write at a core edge in reset, %0.2f ns after core_rst_n fell, and the write never reached the PHY port",
+                       describe(p), reset_taken_after_fall[p][now]));
+      end
+    end
+    if (!reset_edge)
+      return;
+
+    reset_edges_judged++;
+    if (wr_ready[p] === 1'b1 && wr_valid[p] === 1'b1) begin
+      reset_taken[p][later] = 1'b1;
+      reset_taken_data[p][later] = wr_poison[p] ? POISON_DATA : wr_data[p];
+      reset_taken_after_fall[p][later] = $realtime + 0.05 - reset_fall_time;
+    end else if (wr_ready[p] !== 1'b0) begin
+      fail($sformatf("%s wr_ready %b at a core edge in reset", describe(p), wr_ready[p]));
+    end
+  endfunction
+
+  task automatic watch_reset_edges();
+    int edges_since_rise;
+    longint edge_index;
+    edges_since_rise = 3;
+    edge_index = 0;
+    for (int p = 0; p < PCS; p++)
+      for (int index = 0; index < 4; index++)
+        reset_taken[p][index] = 1'b0;
+    while (reset_watch_on) begin
+      @(posedge core_clk);
+      #(core_period - 0.05);
+      edge_index++;
+      if (core_rst_n === 1'b0)
+        edges_since_rise = 0;
+      else if (edges_since_rise < 3)
+        edges_since_rise++;
+      for (int p = 0; p < PCS; p++)
+        judge_reset_edge(p, edge_index, core_rst_n === 1'b0 || edges_since_rise <= 2);
+    end
+  endtask
+
+  // Drop core_rst_n a given time before the next core edge, with a write offered on every pseudo-channel.
+  task automatic fall_before_edge(real lead);
+    @(posedge core_clk);
+    #(core_period - lead);
+    for (int p = 0; p < PCS; p++) begin
+      if (wr_valid[p] !== 1'b1 || wr_ready[p] !== 1'b1)
+        fail($sformatf("%s case not set up: wr_valid %b wr_ready %b as core_rst_n falls", describe(p), wr_valid[p],
+                       wr_ready[p]));
+      else
+        reset_cases++;
+    end
+    core_reset_request = 1'b1;
+    core_rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    reset_assert_cycle = cycle;
+    clear_core_model();
+  endtask
+
+  task automatic test_reset_edge();
+    real leads [4] = '{0.9, 0.7, 0.3, 0.1};
+    $display("reset_edge: core_rst_n falls while every pseudo-channel takes writes back to back");
+    reset_watch_on = 1'b1;
+    fork
+      watch_reset_edges();
+    join_none
+    foreach (leads[round]) begin
+      // Top the queues up rather than add a fixed count, which the simulator build would unroll.
+      for (int p = 0; p < PCS; p++)
+        while (write_queue[p].size() < 40)
+          queue_write(p, random_data(), random_below(16) == 0);
+      wait_cycles(20);
+      $display("  core_rst_n falls %0.1f ns before a core edge", leads[round]);
+      fall_before_edge(leads[round]);
+      wait_cycles(8);
+      release_core_reset();
+      wait_cycles(20);
+    end
+    drain_traffic(20);
+    reset_watch_on = 1'b0;
+    wait_cycles(4);
+    $display("reset_edge: %0d of %0d writes offered at the first edge in reset were taken and lost, %0d pseudo-channel edges in reset judged",
+             reset_writes_lost, reset_cases, reset_edges_judged);
+
+    $display("reset_edge: checking delivery, counters and logs");
+    check_delivery();
+    check_all_counters();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_log_status(channel);
+  endtask
+
   // Main sequence and watchdog
 
   initial begin
@@ -3227,6 +3340,7 @@ module stettler_tb;
       "mbist": test_mbist();
       "mixed": test_mixed();
       "mbist_entry": test_mbist_entry();
+      "reset_edge": test_reset_edge();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
