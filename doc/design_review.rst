@@ -435,10 +435,11 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
        partition 25 ps ahead at FF and 5% OCV on both branches, an output
        that just meets its budget misses hold at the top by about 53 ps.
      - serious
-     - None in the budget: the outputs' own paths (clock-to-output, port
-       buffer) keep more than the budget, and the top times them whole.
-     - Top sign-off output hold and the flat timing script
-       (``runs/make-signoff-4.rst``).
+     - The partition's outputs hold for the 25 ps offset (a minimum output
+       delay of -25 ps), and the OCV is left out of the budget, because the
+       top times these paths whole.
+     - Top sign-off output hold: pass. Flat timing script: miss, -23.5 ps
+       at FF in func (``runs/stettler_ecc-output-hold-1.rst``).
    * - R3-2
      - Ring ports have no hold budget, and a hop across stagger groups at FF
        can need about 108 ps of data delay.

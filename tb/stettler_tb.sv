@@ -2432,12 +2432,27 @@ module stettler_tb;
         $stable({apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb, apb_pprot}))
     else fail("apb_steady_in_capture: an APB pin changed between the last shift edge and five core edges after capture");
 
+  // The shift constraints hold core_rst_n inactive, as the tester does.
+  core_reset_steady_in_shift: assert property (@(posedge core_clk) scan_en |-> $stable(core_rst_n))
+    else fail("core_reset_steady_in_shift: core_rst_n changed while scan_en was high");
+
   // Shift and capture with no traffic and the APB in reset, then reset the core back into func mode.
   task automatic shift_and_capture();
     drain_traffic(10);
     presetn = 1'b0;
     scan_window = 1'b1;
     test_mode = 1'b1;
+
+    // Pulse the core reset inside the first shift, to see the check fail
+    if ($test$plusargs("reset_moves_in_shift"))
+      fork
+        begin
+          wait_cycles(50);
+          core_reset_request = 1'b1;
+          wait_cycles(2);
+          core_reset_request = 1'b0;
+        end
+      join_none
     shift_with_checks(100, "shift");
     scan_en = 1'b0;
     wait_cycles(10);

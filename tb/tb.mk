@@ -44,6 +44,14 @@ bench-fault-apb-capture: $(BENCH_BINARY)
 	  echo "the bench passed with an APB pin moving in capture"; exit 1; fi
 	@grep -q "ERROR.*apb_steady_in_capture" $(BENCH_DIR)/apb-capture-fault.log && echo "apb_steady_in_capture caught the moving pin"
 
+# Pulse the core reset inside a shift and require the bench to fail on it
+.PHONY: bench-fault-reset-shift
+bench-fault-reset-shift: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=resets +period_ns=1 +reset_moves_in_shift > $(BENCH_DIR)/reset-shift-fault.log 2>&1 || true
+	@if $(call bench_verdict,$(BENCH_DIR)/reset-shift-fault.log); then \
+	  echo "the bench passed with core_rst_n moving in shift"; exit 1; fi
+	@grep -q "ERROR.*core_reset_steady_in_shift" $(BENCH_DIR)/reset-shift-fault.log && echo "core_reset_steady_in_shift caught the moving reset"
+
 bench-four-state: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/four-state
 	@failed=0; \

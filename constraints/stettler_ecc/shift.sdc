@@ -28,6 +28,13 @@ set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $gate_load
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the core reset inactive
+# The tester holds core_rst_n high from the rise of scan_en to the end of the
+# capture window, so no shift edge sees it move. In test mode the partitions'
+# reset synchronizers are bypassed, and the raw reset would otherwise reach
+# each partition's wr_ready gate and output ports against the scan budget.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # Cut the pclk leg of the APB clock mux
 # Case analysis on test_mode selects group 0's clock, but the timer's clock
 # search still sees pclk through the mux, so the leg is cut as well.
