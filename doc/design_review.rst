@@ -389,7 +389,8 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
        are taken by registers that clear with that reset at the same edge,
        so they are ignored there already.
      - Bench run test=reset_edge, with writes offered back to back on both
-       pseudo-channels as ``core_rst_n`` falls inside a cycle: pending.
+       pseudo-channels as ``core_rst_n`` falls inside a cycle: pass (all
+       64 writes were lost before the fix).
    * - DR-14
      - The partition's port budgets were the top's plus wire and OCV, with
        no term for the offset of a partition's clock pin and mean insertion
@@ -439,7 +440,7 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
        delay of -25 ps), and the OCV is left out of the budget, because the
        top times these paths whole.
      - Top sign-off output hold: pass. Flat timing script: miss, -23.5 ps
-       at FF in func (``runs/stettler_ecc-output-hold-1.rst``).
+       at FF in func (``runs/mended-rtl-layout-1.rst``).
    * - R3-2
      - Ring ports have no hold budget, and a hop across stagger groups at FF
        can need about 108 ps of data delay.
