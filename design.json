@@ -92,6 +92,7 @@
       "+test=capture",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_crossings",
       "+test=mixed"
     ]
   },

@@ -2819,6 +2819,227 @@ module stettler_tb;
     end
   endtask
 
+  // Two bad symbols in a random codeword, read as DUE whatever the SEV
+  function automatic codeword_t due_word();
+    int position;
+    position = random_below(SYMBOLS);
+    return code::flip(code::flip(encoded(random_data()), position, random_error()), other_position(position),
+                      random_error());
+  endfunction
+
+  // MBIST status crossings
+  // The pclk and tck sides pass each of these bits through a synchronizer of its own, so a core edge that moves
+  // two of them can be read as a state the controller never held. Each vector lists what one side synchronizes.
+  wire [1:0] mbist_status_to_pclk = {dut.u_mbist_ctrl.running, dut.u_mbist_ctrl.done};
+  wire [1:0] mbist_status_to_tck = {dut.u_mbist_ctrl.running, dut.u_mbist_ctrl.done};
+  bit mbist_status_checked = 1'b0;
+
+  mbist_status_pclk_one_bit: assert property (@(posedge core_clk) disable iff (!mbist_status_checked)
+      $countones(mbist_status_to_pclk ^ $past(mbist_status_to_pclk)) <= 1)
+    else fail($sformatf("mbist_status_pclk_one_bit: the MBIST bits synchronized to pclk moved from %b to %b at one core edge",
+                        $past(mbist_status_to_pclk), $sampled(mbist_status_to_pclk)));
+
+  mbist_status_tck_one_bit: assert property (@(posedge core_clk) disable iff (!mbist_status_checked)
+      $countones(mbist_status_to_tck ^ $past(mbist_status_to_tck)) <= 1)
+    else fail($sformatf("mbist_status_tck_one_bit: the MBIST bits synchronized to tck moved from %b to %b at one core edge",
+                        $past(mbist_status_to_tck), $sampled(mbist_status_to_tck)));
+
+  // Log readout against the start of the March
+
+  localparam int CROSSING_LOG_INDEX = 100;
+  localparam int STREAM_CYCLES = 600;
+
+  // Stream records without their timestamps
+  bit stream_records [logic [63:0]];
+
+  function automatic logic [63:0] record_fields(logic [63:0] value);
+    record_t mask;
+    mask = '1;
+    mask.timestamp = '0;
+    mask.poison_codeword = 1'b0;
+    return value & mask;
+  endfunction
+
+  // DUE reads on both pseudo-channels of one channel, one record each per cycle
+  function automatic void queue_due_stream(int channel, int cycles);
+    codeword_t word;
+    decode_t decoded;
+    for (int index = 0; index < cycles; index++)
+      for (int pc = 0; pc < 2; pc++) begin
+        word = due_word();
+        decoded = code::decode(word);
+        stream_records[record_fields(code::read_record(pc[0], decoded, code::arbitrate(decoded, 2'b00), 2'b00, 1'b0))] = 1'b1;
+        queue_read(2 * channel + pc, word, 2'b00, 1'b0);
+      end
+  endfunction
+
+  // Set up a LOG_DATA_LO read about offset_ns from the Update-DR of MBIST_START, with the log port busy.
+  task automatic readout_at_mbist_start(int channel, int offset_ns);
+    realtime update_time;
+    realtime setup_time;
+    realtime end_time;
+    real offset;
+    bit read_done;
+    bit read_error;
+    int read_waits;
+    logic [31:0] low_word;
+    logic [63:0] entry;
+    string what;
+
+    stream_records.delete();
+    queue_due_stream(channel, STREAM_CYCLES);
+    tap_instruction(IR_MBIST_START);
+    select_log(channel, CROSSING_LOG_INDEX);
+    wait_cycles(40);
+
+    // Count from a falling tck edge: Update-DR takes effect at the sixth rising edge, 130 ns on.
+    @(negedge tck);
+    update_time = $realtime + 130.0;
+    fork
+      begin
+        tap_data_register(1, 64'h1, 1'b1);
+        mbist_window = 1'b1;
+        tap_cycle(1'b1, 1'b0);
+        mbist_start_cycle = cycle;
+        tap_cycle(1'b0, 1'b0);
+      end
+      begin
+        // The setup phase is sampled 6 ns after the falling pclk edge found here.
+        #(real'(122 + offset_ns));
+        @(negedge pclk);
+        setup_time = $realtime + 6.0;
+        apb_transfer(1'b0, ADDRESS_LOG_DATA_LO, '0, '0);
+        end_time = $realtime;
+        read_done = apb_done;
+        read_error = apb_error;
+        read_waits = apb_waits;
+        low_word = apb_read_data;
+      end
+    join
+    offset = (setup_time - update_time) / core_period;
+    what = $sformatf("c%0d LOG_DATA_LO read set up %0.1f core cycles from MBIST_START's Update-DR", channel, offset);
+
+    // Check the read: a quick one returns a stream record, one that outlasts the March the zeros it left.
+    entry = '0;
+    if (read_done && read_error) begin
+      fail($sformatf("%s ended with PSLVERR after %0d pclk cycles", what, read_waits));
+    end else if (read_done) begin
+      apb_fetch(ADDRESS_LOG_DATA_HI, 0, "LOG_DATA_HI read");
+      entry = {apb_read_data, low_word};
+      if (end_time - setup_time > MBIST_OPERATIONS * core_period) begin
+        if (entry !== 64'h0)
+          fail($sformatf("%s returned %h after the March, expected the zeros that the March left", what, entry));
+      end else if (!stream_records.exists(record_fields(entry))) begin
+        fail($sformatf("%s returned %h, which is no record of the error stream", what, entry));
+      end
+    end
+    $display("  %s: %s after %0d pclk cycles", what, read_error ? "PSLVERR" : $sformatf("entry %h", entry), read_waits);
+
+    // Let the run finish, and require a clean result.
+    wait_mbist_done();
+    wait_cycles(100);
+    close_mbist_window();
+    check_mbist_status(1'b1);
+  endtask
+
+  // Core reset against a capture of MBIST_STATUS
+
+  localparam int PLANTED_REQUEST = 15;
+  localparam int PLANTED_ADDRESS = 10;
+
+  // Run MBIST with one flipped retry SRAM bit, then assert the core reset lead_ns before a Capture-DR of MBIST_STATUS.
+  task automatic capture_at_core_reset(real lead_ns, bit check_macro);
+    logic [41:0] result;
+    logic [41:0] captured;
+    int flips;
+    int failing;
+    realtime capture_time;
+    realtime reset_time;
+    real lead;
+
+    // Plant the flip once the first element has written the address and before the second reads it back.
+    start_mbist();
+    wait_cycles(150);
+    if (check_macro) begin
+      flips = fakeram7_64x28_upset::count[PLANTED_REQUEST];
+      fakeram7_64x28_upset::address[PLANTED_REQUEST] = 6'(PLANTED_ADDRESS);
+      fakeram7_64x28_upset::expected[PLANTED_REQUEST] = '0;
+      fakeram7_64x28_upset::bit_index[PLANTED_REQUEST] = random_below(28);
+      fakeram7_64x28_upset::armed[PLANTED_REQUEST] = 1'b1;
+    end else begin
+      flips = fakeram7_64x256_upset::count[PLANTED_REQUEST];
+      fakeram7_64x256_upset::address[PLANTED_REQUEST] = 6'(PLANTED_ADDRESS);
+      fakeram7_64x256_upset::expected[PLANTED_REQUEST] = '0;
+      fakeram7_64x256_upset::bit_index[PLANTED_REQUEST] = random_below(256);
+      fakeram7_64x256_upset::armed[PLANTED_REQUEST] = 1'b1;
+    end
+    wait_mbist_done();
+    if (check_macro ? fakeram7_64x28_upset::armed[PLANTED_REQUEST] || fakeram7_64x28_upset::count[PLANTED_REQUEST] != flips + 1 :
+                      fakeram7_64x256_upset::armed[PLANTED_REQUEST] || fakeram7_64x256_upset::count[PLANTED_REQUEST] != flips + 1)
+      fail("the bit flip planted during the March did not land exactly once");
+    fakeram7_64x256_upset::armed[PLANTED_REQUEST] = 1'b0;
+    fakeram7_64x28_upset::armed[PLANTED_REQUEST] = 1'b0;
+    wait_cycles(20);
+    close_mbist_window();
+
+    // Read the run's result: done, and the fail bit of exactly one SRAM of the planted kind.
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data_register(42, '0, 1'b0);
+    result = tap_data[41:0];
+    failing = -1;
+    for (int index = 0; index < 40; index++)
+      if (result[2 + index])
+        failing = index;
+    if (result[1:0] !== 2'b01 || $countones(result[41:2]) != 1 || (failing % 5) % 2 != int'(check_macro) || failing % 5 == 4)
+      fail($sformatf("MBIST_STATUS %h after a run with one flipped %s bit, expected done and one fail bit of that kind",
+                     result, check_macro ? "64x28" : "64x256"));
+
+    // Capture-DR samples at the third rising tck edge after this falling one.
+    @(negedge tck);
+    capture_time = $realtime + 70.0;
+    fork
+      tap_data_register(42, '0, 1'b0);
+      begin
+        #(70.0 - lead_ns - 0.5);
+        core_reset_request = 1'b1;
+        @(negedge core_rst_n);
+        reset_time = $realtime;
+      end
+    join
+    captured = tap_data[41:0];
+    lead = capture_time - reset_time;
+    $display("  core reset %0.1f ns before Capture-DR, %0d tck edges between: captured %h, result %h", lead,
+             int'($floor(lead / 20.0)), captured, result);
+    if (captured !== result && captured !== 42'h0)
+      fail($sformatf("MBIST_STATUS captured %h with the core reset %0.1f ns before Capture-DR, expected the result %h or neither running nor done",
+                     captured, lead, result));
+
+    // Release the core and see the abandoned state from the APB side too.
+    release_core_reset();
+    wait_cycles(20);
+    apb_expect(1'b0, ADDRESS_STATUS, '0, '0, 1'b0, 32'h0, 0, "STATUS after the core reset");
+  endtask
+
+  task automatic test_mbist_crossings();
+    // Print every failure of the three checks, which can fire once for each MBIST run.
+    if (!$test$plusargs("error_limit="))
+      error_limit = 1000;
+    mbist_status_checked = 1'b1;
+    tap_to_idle();
+
+    $display("mbist_crossings: c7 LOG_DATA_LO reads from 40 ns before to 100 ns after MBIST_START, DUE reads on c7_p0 and c7_p1");
+    apb_wait_limit = 2000;
+    for (int offset_ns = -40; offset_ns <= 100; offset_ns += 4)
+      readout_at_mbist_start(7, offset_ns);
+    apb_wait_limit = 200;
+
+    $display("mbist_crossings: core reset alone after a run with a failing retry SRAM, 0 to 2 tck edges before Capture-DR");
+    for (int step = 0; step < 12; step++)
+      capture_at_core_reset(0.7 + 5.0 * step, step[0]);
+    check_mbist_status(1'b0);
+    mbist_status_checked = 1'b0;
+  endtask
+
   task automatic test_xcheck();
     $display("xcheck: short mixed traffic after reset, every control output known");
     for (int p = 0; p < PCS; p++) begin
@@ -2866,6 +3087,7 @@ module stettler_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "mixed": test_mixed();
+      "mbist_crossings": test_mbist_crossings();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
