@@ -92,7 +92,7 @@
       "+test=capture",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_crossings",
+      "+test=mbist_crossings", "+test=apb_reset",
       "+test=mixed"
     ]
   },

@@ -3040,6 +3040,151 @@ module stettler_tb;
     mbist_status_checked = 1'b0;
   endtask
 
+  // APB reset against a log read that waits for its ring response
+
+  localparam int ACCESS_CTRL_WRITE = 0;
+  localparam int ACCESS_CTRL_READ = 1;
+  localparam int ACCESS_COUNT_READ = 2;
+
+  // Cut a c7 LOG_DATA_LO read with presetn, then make one access in the first cycle the slave is out of reset.
+  task automatic access_after_apb_reset(int access, int cut_cycles, int reset_cycles, int records);
+    bit old_value;
+    bit read_ended;
+    bit access_error;
+    int access_waits;
+    logic [31:0] access_data;
+    logic [31:0] expected;
+    logic [11:0] count_address;
+    string what;
+    string outcome;
+
+    count_address = ADDRESS_COUNT + 12'(4 * (8 * 15 + EVENT_POISONED));
+    old_value = log_corrected_en;
+    select_log(7, (log_pointer[7] - 1) & 255);
+    for (int count = 0; count < records; count++)
+      queue_read(14, due_word(), 2'b00, 1'b0);
+
+    // Reset the bench's master with the slave, so that it drops the read at once.
+    read_ended = 1'b0;
+    fork
+      apb_transfer(1'b0, ADDRESS_LOG_DATA_LO, '0, '0);
+      begin
+        @(negedge pclk);
+        repeat (cut_cycles) @(negedge pclk);
+        read_ended = apb_done;
+        presetn = 1'b0;
+        apb_abort = 1'b1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    apb_abort = 1'b0;
+    repeat (reset_cycles - 1) @(negedge pclk);
+    presetn = 1'b1;
+    if (read_ended)
+      fail("apb_reset: the LOG_DATA_LO read ended before presetn fell");
+
+    // Set up the access at the third rising edge, the first after the slave's reset ends.
+    @(posedge pclk);
+    @(posedge pclk);
+    case (access)
+      ACCESS_CTRL_WRITE: begin
+        what = $sformatf("CTRL write of %b", !old_value);
+        apb_transfer(1'b1, ADDRESS_CTRL, {31'h0, !old_value}, 4'b0001);
+      end
+      ACCESS_CTRL_READ: begin
+        what = "CTRL read";
+        expected = {31'h0, old_value};
+        apb_transfer(1'b0, ADDRESS_CTRL, '0, '0);
+      end
+      default: begin
+        what = "COUNT read of c7_p1 poisoned";
+        expected = 32'(count_low[15][EVENT_POISONED]);
+        apb_transfer(1'b0, count_address, '0, '0);
+      end
+    endcase
+    what = $sformatf("%s after presetn cut a LOG_DATA_LO read %0d pclk cycles in for %0d", what, cut_cycles, reset_cycles);
+    access_error = apb_error;
+    access_waits = apb_waits;
+    access_data = apb_read_data;
+    if (!apb_done)
+      return;
+
+    // Judge the write by CTRL 100 core cycles later, and a read by its own register's value.
+    wait_cycles(100);
+    if (access == ACCESS_CTRL_WRITE) begin
+      apb_fetch(ADDRESS_CTRL, -1, "CTRL read after the write");
+      outcome = "done";
+      if (access_error)
+        outcome = "PSLVERR";
+      $display("  %s: %s after %0d pclk cycles, CTRL then %h", what, outcome, access_waits, apb_read_data);
+      if (!access_error && apb_read_data !== {31'h0, !old_value})
+        fail($sformatf("%s ended without PSLVERR, but CTRL reads %h 100 core cycles later", what, apb_read_data));
+      log_corrected_en = apb_read_data[0];
+    end else begin
+      $display("  %s: %s", what, access_error ? "PSLVERR" : $sformatf("%h", access_data));
+      if (!access_error && access_data !== expected)
+        fail($sformatf("%s returned %h, expected %h", what, access_data, expected));
+    end
+  endtask
+
+  // The same with the read held behind a running March
+  task automatic access_after_apb_reset_in_mbist(int access, int cut_cycles);
+    start_mbist();
+    wait_mbist_running();
+    wait_cycles(200);
+    apb_wait_limit = 2000;
+    access_after_apb_reset(access, cut_cycles, 1, 0);
+    apb_wait_limit = 200;
+    wait_mbist_done();
+    wait_cycles(100);
+    close_mbist_window();
+    check_mbist_status(1'b1);
+  endtask
+
+  task automatic test_apb_reset();
+    // Print every failing round, the MBIST ones at the end included.
+    if (!$test$plusargs("error_limit="))
+      error_limit = 1000;
+    tap_to_idle();
+
+    $display("apb_reset: DUE reads on c7 fill its log and poisoned counters");
+    for (int count = 0; count < 5; count++)
+      queue_read(15, due_word(), 2'b00, 1'b0);
+    for (int count = 0; count < 3; count++)
+      queue_read(14, due_word(), 2'b00, 1'b0);
+    drain_traffic(40);
+    check_counters(14, 15);
+    check_new_log_entries(7, -1);
+
+    $display("apb_reset: CTRL writes after presetn cuts a c7 LOG_DATA_LO read 2 to 4 pclk cycles in");
+    for (int round = 0; round < 4; round++)
+      for (int cut = 2; cut <= 4; cut++)
+        for (int length = 1; length <= 2; length++)
+          access_after_apb_reset(ACCESS_CTRL_WRITE, cut, length, 16 * round);
+
+    $display("apb_reset: CTRL and COUNT reads in the same place");
+    for (int access = ACCESS_CTRL_READ; access <= ACCESS_COUNT_READ; access++)
+      for (int cut = 2; cut <= 4; cut++)
+        for (int length = 1; length <= 2; length++)
+          access_after_apb_reset(access, cut, length, 24 * (cut - 2));
+    drain_traffic(40);
+    check_counters(14, 15);
+    check_log_status(7);
+    check_new_log_entries(7, 8);
+
+    // A readout after the March returns zeros, so CTRL is set to 1 to tell it from the read's own data.
+    $display("apb_reset: the same while the read waits for MBIST");
+    access_after_apb_reset_in_mbist(ACCESS_CTRL_WRITE, 3);
+    access_after_apb_reset_in_mbist(ACCESS_CTRL_WRITE, 300);
+    apb_expect(1'b1, ADDRESS_CTRL, 32'h1, 4'b0001, 1'b0, '0, -1, "CTRL write");
+    log_corrected_en = 1'b1;
+    access_after_apb_reset_in_mbist(ACCESS_CTRL_READ, 100);
+    drain_traffic(40);
+    check_counters(14, 15);
+    check_log_status(7);
+  endtask
+
   task automatic test_xcheck();
     $display("xcheck: short mixed traffic after reset, every control output known");
     for (int p = 0; p < PCS; p++) begin
@@ -3087,7 +3232,7 @@ module stettler_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "mixed": test_mixed();
-      "mbist_crossings": test_mbist_crossings();
+      "mbist_crossings": test_mbist_crossings(); "apb_reset": test_apb_reset();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
