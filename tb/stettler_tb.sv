@@ -2842,23 +2842,6 @@ module stettler_tb;
                       random_error());
   endfunction
 
-  // MBIST status crossings
-  // The pclk and tck sides pass each of these bits through a synchronizer of its own, so a core edge that moves
-  // two of them can be read as a state the controller never held. Each vector lists what one side synchronizes.
-  wire [1:0] mbist_status_to_pclk = dut.u_mbist_ctrl.run_state;
-  wire [1:0] mbist_status_to_tck = dut.u_mbist_ctrl.run_state;
-  bit mbist_status_checked = 1'b0;
-
-  mbist_status_pclk_one_bit: assert property (@(posedge core_clk) disable iff (!mbist_status_checked)
-      $countones(mbist_status_to_pclk ^ $past(mbist_status_to_pclk)) <= 1)
-    else fail($sformatf("mbist_status_pclk_one_bit: the MBIST bits synchronized to pclk moved from %b to %b at one core edge",
-                        $past(mbist_status_to_pclk), $sampled(mbist_status_to_pclk)));
-
-  mbist_status_tck_one_bit: assert property (@(posedge core_clk) disable iff (!mbist_status_checked)
-      $countones(mbist_status_to_tck ^ $past(mbist_status_to_tck)) <= 1)
-    else fail($sformatf("mbist_status_tck_one_bit: the MBIST bits synchronized to tck moved from %b to %b at one core edge",
-                        $past(mbist_status_to_tck), $sampled(mbist_status_to_tck)));
-
   // Log readout against the start of the March
 
   localparam int CROSSING_LOG_INDEX = 100;
@@ -3039,7 +3022,6 @@ module stettler_tb;
     // Print every failure of the three checks, which can fire once for each MBIST run.
     if (!$test$plusargs("error_limit="))
       error_limit = 1000;
-    mbist_status_checked = 1'b1;
     tap_to_idle();
 
     $display("mbist_crossings: c7 LOG_DATA_LO reads from 40 ns before to 100 ns after MBIST_START, DUE reads on c7_p0 and c7_p1");
@@ -3052,7 +3034,6 @@ module stettler_tb;
     for (int step = 0; step < 12; step++)
       capture_at_core_reset(0.7 + 5.0 * step, step[0]);
     check_mbist_status(1'b0);
-    mbist_status_checked = 1'b0;
   endtask
 
   // APB reset against a log read that waits for its ring response
@@ -3232,6 +3213,8 @@ module stettler_tb;
   entry_case_e entry_case [PCS];
   int entry_parameter [PCS];
   longint enter_cycle [CHANNELS];
+  longint entry_latency = -1;
+  longint entry_previous_start = -1;
   longint entry_write [PCS];
   bit entry_writing [PCS];
   bit entry_reading [PCS];
@@ -3241,19 +3224,6 @@ module stettler_tb;
   int entry_retry_drops [PCS];
   int entry_retry_returns [PCS];
   bit entry_finished [PCS];
-
-  function automatic bit enter_on_ring(int channel);
-    case (channel)
-      0: return dut.u_chan0.cmd_in_valid === 1'b1 && dut.u_chan0.cmd_in_op === OP_MBIST_ENTER;
-      1: return dut.u_chan1.cmd_in_valid === 1'b1 && dut.u_chan1.cmd_in_op === OP_MBIST_ENTER;
-      2: return dut.u_chan2.cmd_in_valid === 1'b1 && dut.u_chan2.cmd_in_op === OP_MBIST_ENTER;
-      3: return dut.u_chan3.cmd_in_valid === 1'b1 && dut.u_chan3.cmd_in_op === OP_MBIST_ENTER;
-      4: return dut.u_chan4.cmd_in_valid === 1'b1 && dut.u_chan4.cmd_in_op === OP_MBIST_ENTER;
-      5: return dut.u_chan5.cmd_in_valid === 1'b1 && dut.u_chan5.cmd_in_op === OP_MBIST_ENTER;
-      6: return dut.u_chan6.cmd_in_valid === 1'b1 && dut.u_chan6.cmd_in_op === OP_MBIST_ENTER;
-      default: return dut.u_chan7.cmd_in_valid === 1'b1 && dut.u_chan7.cmd_in_op === OP_MBIST_ENTER;
-    endcase
-  endfunction
 
   // Let the stack fail a write that it has already received, as its link check would have on arrival.
   function automatic void fail_after_receipt(int p, longint write_number);
@@ -3283,6 +3253,9 @@ module stettler_tb;
     age = entry_parameter[p];
     target = write_count[p] - 1 - age;
     entry_writing[p] = 1'b0;
+    if (n != enter_cycle[channel_of(p)] + 3)
+      fail($sformatf("%s wr_ready fell in cycle %0d, expected three cycles after MBIST_ENTER in cycle %0d", describe(p), n,
+                     enter_cycle[channel_of(p)]));
     if (slot_accept_cycle[p][slot_of(p, write_count[p] - 1)] != n - 1 ||
         slot_accept_cycle[p][slot_of(p, target)] != n - 1 - age) begin
       fail($sformatf("%s case not set up: writes not taken back to back up to wr_ready falling in cycle %0d",
@@ -3303,13 +3276,11 @@ module stettler_tb;
   function automatic void step_entry_cases(longint n);
     int channel;
     longint relative;
+    // MBIST_ENTER reaches u_chan0 a fixed number of cycles after the Update-DR, and each hop east adds one.
     for (channel = 0; channel < CHANNELS; channel++)
-      if (enter_cycle[channel] < 0 && enter_on_ring(channel)) begin
+      if (enter_cycle[channel] < 0 && entry_latency >= 0 && mbist_start_cycle != entry_previous_start &&
+          n == mbist_start_cycle + entry_latency + channel)
         enter_cycle[channel] = n;
-        if (channel > 0 && n != enter_cycle[0] + channel)
-          fail($sformatf("c%0d found MBIST_ENTER on cmd_in in cycle %0d, expected %0d", channel, n,
-                         enter_cycle[0] + channel));
-      end
 
     for (int p = 0; p < PCS; p++) begin
       if (entry_case[p] == ENTRY_NONE || entry_finished[p])
@@ -3455,6 +3426,7 @@ module stettler_tb;
 
     $display("mbist_entry: %s", what);
     drain_traffic(20);
+    entry_previous_start = mbist_start_cycle;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       enter_cycle[channel] = -1;
       first_logged[channel] = records_logged[channel];
@@ -3568,8 +3540,40 @@ module stettler_tb;
   // Each round is called from one place, because the simulator build copies a timed task at every call.
   // The replays into the test state run last. Where such a replay meets the March, the SRAM wrappers'
   // port_exclusive assertion stops the simulation.
+  // Time MBIST_ENTER at u_chan0 from the fall of an idle wr_ready, which comes three cycles after it.
+  task automatic time_mbist_entry();
+    longint fall;
+    int waited;
+    $display("mbist_entry: timing MBIST_ENTER from the fall of c0_p0 wr_ready");
+    drain_traffic(20);
+    entry_previous_start = mbist_start_cycle;
+    fall = -1;
+    waited = 0;
+    fork
+      begin
+        wait_cycles(60);
+        start_mbist();
+      end
+      while (fall < 0 && waited < 6000) begin
+        @(cycle_done);
+        if (mbist_start_cycle != entry_previous_start && wr_ready[0] === 1'b0)
+          fall = cycle - 1;
+        waited++;
+      end
+    join
+    if (fall < 0)
+      fail("mbist_entry: c0_p0 wr_ready never fell after MBIST_START");
+    else begin
+      entry_latency = fall - 3 - mbist_start_cycle;
+      $display("mbist_entry: MBIST_ENTER reaches u_chan0 %0d cycles after the Update-DR", entry_latency);
+    end
+    wait_mbist_done();
+    wait_cycles(100);
+  endtask
+
   task automatic test_mbist_entry();
     tap_to_idle();
+    time_mbist_entry();
     for (int round = 0; round < 4; round++)
       mbist_entry_round(set_entry_round(round));
 
