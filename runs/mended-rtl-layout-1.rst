@@ -66,23 +66,25 @@ stays a 'tool:' row.
 Project checks
 --------------
 
-==================================  =================================  =======
-Check                               Result                             Verdict
-==================================  =================================  =======
-pass-through ports                  17,568, worst wire 4.46 um of 6 um pass
-channels                            9.828 um                           pass
-SLVT, each level                    0% / 0%                            pass
-hold cells, partition / top         7.70% / 1.92%                      pass
-partition utilization               53.12%                             pass
-core skew, SS                       86.3 ps                            pass
-flat setup, func SS                 +22.2 ps                           pass
-flat shift, SS                      setup +110.3, hold +30.8 ps        pass
-flat shift, FF                      hold +9.4 ps                       pass
-flat hold, func FF / SS             -23.5 / -7.8 ps                    fail
-flat hold, capture FF / SS          -18.5 / -7.7 ps                    fail
-flat hold, mbist FF / SS            -23.5 / -7.8 ps                    fail
-stagger gaps 0-1, 1-2, 2-3, 3-0     1,009.0, 992.3, 993.2, 994.0 ps    fail
-==================================  =================================  =======
+================================  ==================================  =======
+Check                             Result                              Verdict
+================================  ==================================  =======
+pass-through ports                17,568, worst wire 4.46 um of 6 um  pass
+channels                          9.828 um                            pass
+SLVT, each level                  0% / 0%                             pass
+hold cells, partition / top       7.70% / 1.92%                       pass
+partition utilization             53.12%                              pass
+scan shift, partition / top       4 chains / chains 1,491 to 1,555    pass
+MBIST, 40 macros, final netlists  40 of 40, 4,220 core cycles         pass
+core skew, SS                     86.3 ps                             pass
+flat setup, func SS               +22.2 ps                            pass
+flat shift, SS                    setup +110.3, hold +30.8 ps         pass
+flat shift, FF                    hold +9.4 ps                        pass
+flat hold, func FF / SS           -23.5 / -7.8 ps                     fail
+flat hold, capture FF / SS        -18.5 / -7.7 ps                     fail
+flat hold, mbist FF / SS          -23.5 / -7.8 ps                     fail
+stagger gaps 0-1, 1-2, 2-3, 3-0   1,009.0, 992.3, 993.2, 994.0 ps     fail
+================================  ==================================  =======
 
 Flat hold at the partitions' outputs improved by 4.9 ps at FF and 9.2 ps
 at SS with the restored budget, and still misses (worst
@@ -114,8 +116,8 @@ Not run
 
 The top's DRC, LVS, IR, power, bench, coverage, mutants, equivalence and
 its four constraint audits were not run on this layout, and neither was
-``make handoff``. The results of the scan shift, MBIST and IR scripts are
-in the table of the README where they finished before the landing.
+``make handoff``. The project's IR script did not run, because it reads the
+sign-off runs' power reports from the folders that ``make signoff`` gives.
 
 .. image:: mended-rtl-top.png
    :width: 700
