@@ -101,7 +101,8 @@ the constraints still need.
      - Bench run test=resets, core, APB and TAP reset each alone in
        mid-traffic, with accesses during the core reset and right after each
        reset ends: pass. Bench run test=apb_reset, an APB reset during a
-       log read that waits for its response: pending.
+       log read that waits for its response: pass (18 of 24 writes were
+       lost before the flush).
    * - DR-8
      - MBIST overwrites retry slots with all-zero words, a valid codeword that
        a later report replays unnoticed, and a log write can collide with a
