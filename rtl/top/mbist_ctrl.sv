@@ -247,12 +247,23 @@ module mbist_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks one edge after time zero
+  // At the first edge $past gives the simulator's initial fill, not a sampled
+  // value, and in a run that fills registers at random it differs from them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= 1'b1;
+  end
+
   // The APB and TAP sample the run state at any time, so every change, reset included, moves one bit.
   run_state_one_bit: assert property (@(posedge clk)
-      !$isunknown($past(run_state)) |-> ($countones(run_state ^ $past(run_state)) <= 1));
+      checks_armed && !$isunknown($past(run_state)) |-> ($countones(run_state ^ $past(run_state)) <= 1));
 
   // The TAP reads the fail bits beside its synchronized done, so they change only while running.
   fail_only_while_running: assert property (@(posedge clk)
-      !$isunknown($past(fail)) && (fail != $past(fail)) |-> ($past(run_state) == RUN_RUNNING));
+      checks_armed && !$isunknown($past(fail)) && (fail != $past(fail)) |-> ($past(run_state) == RUN_RUNNING));
+`endif
 
 endmodule
