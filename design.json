@@ -92,7 +92,7 @@
       "+test=capture",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_entry", "+test=reset_edge", "+test=mbist_crossings", "+test=apb_reset",
+      "+test=mbist_entry", "+test=reset_edge", "+test=mbist_crossings", "+test=apb_reset", "+test=apb_reset_answer",
       "+test=mixed"
     ]
   },

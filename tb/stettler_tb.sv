@@ -3190,6 +3190,188 @@ module stettler_tb;
     check_log_status(7);
   endtask
 
+  // APB reset while an answer is on the bus
+
+  localparam int ANSWERS = 8;
+  localparam int ANSWER_LOG_SEL_READ = 3;
+  localparam int ANSWER_CUT_BY_CORE_RESET = 6;
+  localparam int ANSWER_IN_CORE_RESET = 7;
+
+  bit answer_write;
+  logic [11:0] answer_address;
+  bit answer_error;
+  logic [31:0] answer_data;
+  logic [31:0] answer_log_sel;
+
+  // Set the access of one case and its expected answer, and describe it.
+  function automatic string set_answer(int answer, int round);
+    logic [11:0] count_address;
+    count_address = ADDRESS_COUNT + 12'(4 * (8 * 15 + EVENT_POISONED));
+    answer_write = 1'b0;
+    answer_error = 1'b0;
+    answer_data = '0;
+    case (answer)
+      0: begin
+        answer_address = REGISTER_ALIASES[round] | 12'(4 * round);
+        answer_error = 1'b1;
+        return $sformatf("read of unused 0x%03h", answer_address);
+      end
+      1: begin
+        answer_write = 1'b1;
+        answer_address = round[0] ? ADDRESS_LOG_DATA_HI : ADDRESS_ID;
+        answer_error = 1'b1;
+        return round[0] ? "write to LOG_DATA_HI" : "write to ID";
+      end
+      2: begin
+        answer_address = ADDRESS_ID;
+        answer_data = BLOCK_ID;
+        return "ID read";
+      end
+      ANSWER_LOG_SEL_READ: begin
+        answer_address = ADDRESS_LOG_SEL;
+        answer_data = answer_log_sel;
+        return "LOG_SEL read";
+      end
+      4: begin
+        answer_address = ADDRESS_CTRL;
+        answer_data = {31'h0, log_corrected_en};
+        return "CTRL read";
+      end
+      5: begin
+        answer_address = count_address;
+        answer_data = 32'(count_low[15][EVENT_POISONED]);
+        return "COUNT read of c7_p1 poisoned";
+      end
+      ANSWER_CUT_BY_CORE_RESET: begin
+        answer_address = ADDRESS_LOG_DATA_LO;
+        answer_error = 1'b1;
+        return "c7 LOG_DATA_LO read cut by the core reset";
+      end
+      default: begin
+        answer_address = round[0] ? count_address : ADDRESS_CTRL;
+        answer_error = 1'b1;
+        return round[0] ? "COUNT read in core reset" : "CTRL read in core reset";
+      end
+    endcase
+  endfunction
+
+  // Make the access, check its answer as the edge puts it on the bus, then assert presetn a given time after
+  // that edge and require the bus outputs to be quiet 0.1 ns later. The master is reset with the slave.
+  task automatic cut_apb_answer(real offset, string what);
+    int waits;
+
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = answer_address;
+    apb_pwrite = answer_write;
+    apb_pwdata = random32();
+    apb_pstrb = answer_write ? 4'b1111 : 4'b0000;
+    apb_pprot = random32()[2:0];
+
+    // Look for the answer just after each edge, the setup edge first, which answers a refused access.
+    @(posedge pclk);
+    #0.1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < apb_wait_limit) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      @(posedge pclk);
+      #0.1;
+      waits++;
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_reset_answer: %s has no answer after %0d pclk cycles", what, waits));
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_busy = 1'b0;
+      return;
+    end
+    if (apb_pslverr !== answer_error)
+      fail($sformatf("apb_reset_answer: %s answers with PSLVERR %b, expected %b", what, apb_pslverr, answer_error));
+    else if (!answer_write && !answer_error && apb_prdata !== answer_data)
+      fail($sformatf("apb_reset_answer: %s answers %h, expected %h", what, apb_prdata, answer_data));
+
+    // Enter the access phase at the falling edge if the cut comes after it.
+    if (!apb_penable && offset > 2.0) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      #(offset - 2.0);
+    end else begin
+      #(offset - 0.1);
+    end
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 12'(random32());
+    #0.1;
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+      fail($sformatf("apb_reset_answer: %s, presetn %0.1f ns after its answer: pready %b pslverr %b prdata %h 0.1 ns later",
+                     what, offset, apb_pready, apb_pslverr, apb_prdata));
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic test_apb_reset_answer();
+    real offset;
+    string what;
+    longint release_cycle;
+    int polls;
+
+    for (int round = 0; round < 4; round++) begin
+      offset = 0.5 + round;
+      $display("apb_reset_answer: presetn falls %0.1f ns after the answer of each access", offset);
+
+      // Give the poisoned counter of c7_p1 a value, and LOG_SEL one.
+      for (int count = 0; count <= round; count++)
+        queue_read(15, due_word(), 2'b00, 1'b0);
+      drain_traffic(40);
+
+      for (int answer = 0; answer < ANSWERS; answer++) begin
+        if (answer == ANSWER_LOG_SEL_READ) begin
+          answer_log_sel = {16'h0, 8'(random32()), 5'h0, 3'(random32())};
+          apb_expect(1'b1, ADDRESS_LOG_SEL, answer_log_sel, 4'b0011, 1'b0, '0, 0, "LOG_SEL write");
+        end else if (answer == ANSWER_CUT_BY_CORE_RESET) begin
+          select_log(7, 3);
+        end
+        what = set_answer(answer, round);
+        $display("  %s", what);
+        fork
+          cut_apb_answer(offset, what);
+          if (answer == ANSWER_CUT_BY_CORE_RESET) begin
+            wait_cycles(8);
+            core_reset_request = 1'b1;
+          end
+        join
+
+        // Set up an access at the third rising edge, the first after the slave's reset ends.
+        @(posedge pclk);
+        @(posedge pclk);
+        apb_expect(1'b0, ADDRESS_ID, '0, '0, 1'b0, BLOCK_ID, 0, $sformatf("ID read after the cut of the %s", what));
+      end
+
+      // End the core reset, and require the first core access after it to be served.
+      release_core_reset_at(release_cycle);
+      polls = 0;
+      do begin
+        apb_fetch(ADDRESS_STATUS, 0, "STATUS read");
+        polls++;
+      end while (apb_read_data[0] !== 1'b0 && polls < 20);
+      if (apb_read_data[0] !== 1'b0)
+        fail("apb_reset_answer: STATUS bit 0 stays high after the core reset");
+      apb_expect(1'b0, ADDRESS_CTRL, '0, '0, 1'b0, {31'h0, log_corrected_en}, -1, "CTRL read after the core reset");
+    end
+
+    $display("apb_reset_answer: checking counters and the c7 log");
+    drain_traffic(40);
+    check_counters(14, 15);
+    check_log_status(7);
+  endtask
+
   task automatic test_xcheck();
     $display("xcheck: short mixed traffic after reset, every control output known");
     for (int p = 0; p < PCS; p++) begin
@@ -3737,6 +3919,7 @@ module stettler_tb;
       "reset_edge": test_reset_edge();
       "mbist_crossings": test_mbist_crossings();
       "apb_reset": test_apb_reset();
+      "apb_reset_answer": test_apb_reset_answer();
       "mbist_reset_status": test_mbist_reset_status();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));

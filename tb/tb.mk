@@ -1,6 +1,6 @@
 # Testbench runs
 
-BENCH_RUNS ?= workload errors retry capture resets mbist mixed mbist_entry reset_edge mbist_crossings apb_reset mbist_reset_status
+BENCH_RUNS ?= workload errors retry capture resets mbist mixed mbist_entry reset_edge mbist_crossings apb_reset apb_reset_answer mbist_reset_status
 BENCH_THREADS ?= 3
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/channel/*.sv) $(wildcard rtl/top/*.sv) \
