@@ -3032,8 +3032,9 @@ module stettler_tb;
     check_mbist_status(1'b1);
   endtask
 
-  // The sign-off command's mutant runs read the RTL through Yosys, and there the planted retry SRAM fault
-  // is never reported, so this run is in make bench and not in the sign-off command's list.
+  // Keep this run in make bench only. The sign-off command's mutant runs simulate the design as Yosys
+  // writes it, where Verilator leaves the fail bits of channels 1 to 7 at zero, and the planted fault
+  // lands in one of those channels there.
   task automatic test_mbist_reset_status();
     if (!$test$plusargs("error_limit="))
       error_limit = 1000;
