@@ -49,6 +49,7 @@ make-signoff-6 (partition)           sign-off    +20.8      0      +8.9       0 
 make-signoff-6 (top, tenth run)      sign-off    +6.9       0      +4.4       0         0      2,941
 mended-rtl-layout-1 (partition)      sign-off    +16.8      0      +5.7       0         0      5,193
 mended-rtl-layout-1 (top)            sign-off    +30.5      0      +9.0       0         n/a    n/a
+mbist-reset-status-1                 RTL         n/a        n/a    n/a        n/a       n/a    n/a
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
