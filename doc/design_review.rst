@@ -441,7 +441,7 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
        delay of -25 ps), and the OCV is left out of the budget, because the
        top times these paths whole.
      - Top sign-off output hold: pass. Flat timing script: miss, -23.5 ps
-       at FF in func (``runs/mended-rtl-layout-1.rst``).
+       at FF in func (``runs/make-signoff-7.rst``).
    * - R3-2
      - Ring ports have no hold budget, and a hop across stagger groups at FF
        can need about 108 ps of data delay.
@@ -456,7 +456,9 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
      - moderate
      - open: a finer step and a balance at both corners.
      - The partitions' offsets at SS in the top's route log
-       (``runs/make-signoff-4.rst``).
+       (``runs/make-signoff-4.rst``). A partition layout with a 25 ps SRAM
+       clock lead moved ``u_chan7``'s pin 20 ps later at FF and the top
+       missed input hold by 11.2 ps (``runs/sram-clock-lead-1.rst``).
    * - R3-4
      - The IR section still gave the old split.
      - moderate

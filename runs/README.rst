@@ -52,6 +52,8 @@ mended-rtl-layout-1 (top)            sign-off    +30.5      0      +9.0       0 
 sram-clock-lead-1 (partition)        sign-off    +23.6      0      +5.7       0         n/a    5,141
 sram-clock-lead-1 (top)              sign-off    +30.7      0      -11.2      0         n/a    n/a
 mbist-reset-status-1                 RTL         n/a        n/a    n/a        n/a       n/a    n/a
+make-signoff-7 (partition)           sign-off    +16.8      0      +5.7       0         0      5,193
+make-signoff-7 (top, eleventh run)   sign-off    +32.4      0      +9.8       0         0      2,972
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
