@@ -70,6 +70,15 @@ Lines / branches covered        98.7 / 98.3%       96.5 / 93.8%
 Mutants caught, all / control   30 of 30, 20 of 20  28 of 30, 19 of 20
 ==============================  ==================  ==================
 
+The partition has nothing in ``signoff/pending``, so its release bars were
+run as well, on the same build (``make release-ecc_channel``)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ecc_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true``, with the record check against the
+figures that the run had just written among the 28.
+
 The top's three survivors were 10, 16 and 106. Commit 6a842be adds the
 bench run ``apb_reset_answer``, and with it the command's mutant check on
 the same draw catches 16 (29 of 30). Mutants 10 and 106 change no port
