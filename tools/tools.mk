@@ -31,6 +31,8 @@ PNR_HOOK = $(ROOT)/tools/pnr_hook.tcl
 export PNR_HOOK
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
 CHECK_RUN = $(OPENROAD) -exit -no_init -no_splash
+EXTRACT_RUN = $(OPENROAD) -exit -no_init -no_splash
+export EXTRACT_RUN
 GDS_TECH_RUN = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py
 GDS_MERGE_RUN = $(KLAYOUT) -zz -r $(FLOW_HOME)/util/def2stream.py
 EQUIV_RUN = $(ROOT)/tools/equiv.sh
