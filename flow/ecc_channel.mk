@@ -214,7 +214,7 @@ $(ECC_HANDOFF)/ecc_channel.v: $(ECC_DIR)/final.odb
 	@mkdir -p $(dir $@)
 	cp $(ECC_DIR)/final.v $@
 
-$(ECC_HANDOFF)/ecc_channel_%.spef: $(ECC_DIR)/final.odb flow/common/views.tcl
+$(ECC_HANDOFF)/ecc_channel_%.spef: $(ECC_DIR)/final.odb flow/common/views.tcl flow/common/extract.tcl
 	@mkdir -p $(dir $@)
 	$(ECC_ENV) STAGE_DB=$(abspath $(ECC_DIR)/final.odb) FLOW_CORNER=$* FLOW_TREE_BUILT=1 \
 	VIEW_KIND=spef VIEW_OUT=$(abspath $@) \

@@ -111,7 +111,8 @@ TOP_CORNER_ENV = MACRO_LIBS_SS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_SS.lib)" 
                  CHANNEL_VIEW_FF="$(abspath $(CHANNEL_VIEWS)/ecc_channel_FF.lib)"
 TOP_CHANNEL_VIEWS = $(CHANNEL_LEF) $(CHANNEL_VIEWS)/ecc_channel_SS.lib $(CHANNEL_VIEWS)/ecc_channel_FF.lib
 TOP_STAGE_FLOW = flow/stettler_ecc/corners.tcl flow/stettler_ecc/settings.tcl flow/stettler_ecc/stagger.tcl \
-                 flow/stettler_ecc/clocks.tcl flow/stettler_ecc/ports.tcl flow/common/stage_checks.tcl tools/pnr_hook.tcl
+                 flow/stettler_ecc/clocks.tcl flow/stettler_ecc/ports.tcl flow/common/stage_checks.tcl tools/pnr_hook.tcl \
+                 flow/common/extract.tcl
 
 # Clock tree, balance of the groups and repair at both corners
 $(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEWS) $(TOP_STAGE_FLOW) \
@@ -226,7 +227,7 @@ $(TOP_HANDOFF)/stettler_ecc_%.lib: $(TOP_DIR)/final.odb flow/common/views.tcl $(
 	VIEW_KIND=lib VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_lib_$*.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/handoff_lib_$*.log; exit 1; }
 
-$(TOP_HANDOFF)/stettler_ecc_%.spef: $(TOP_DIR)/final.odb flow/common/views.tcl
+$(TOP_HANDOFF)/stettler_ecc_%.spef: $(TOP_DIR)/final.odb flow/common/views.tcl flow/common/extract.tcl
 	@mkdir -p $(dir $@)
 	$(TOP_VIEW_ENV) MACRO_LIBS="$(abspath $(CHANNEL_VIEWS)/ecc_channel_$*.lib)" FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_CORNER=$* \
 	VIEW_KIND=spef VIEW_OUT=$(abspath $@) $(PNR_RUN) flow/common/views.tcl > $(TOP_LOGS)/handoff_spef_$*.log 2>&1 \

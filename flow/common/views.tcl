@@ -68,8 +68,16 @@ if {$::env(VIEW_KIND) eq "lef"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_OUT)
 } elseif {$::env(VIEW_KIND) eq "spef"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(VIEW_OUT)
+
+  # Extract with OpenROAD's extractor, as sign-off does
+  # The router's own extractor read the top's clock trunks up to 57 ps early
+  # at FF against sign-off's extraction of the same layout.
+  close [file tempfile def /tmp/view.def]
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $::env(VIEW_OUT)
+  exec {*}$::env(EXTRACT_RUN) $::env(FLOW_DIR)/common/extract.tcl > $def.log 2>@1
+  file delete $def $def.log
 } elseif {$::env(VIEW_KIND) eq "sdc"} {
   write_sdc -map_hpins $::env(VIEW_OUT)
 } else {

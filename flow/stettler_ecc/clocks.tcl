@@ -164,12 +164,12 @@ proc report_group_arrivals {clock_of_group corner insertion label} {
 # Return the mean arrival of a group's sinks, partitions with their insertion
 # The APB registers behind their test clock mux have no core clock in func
 # mode and are left out here.
-proc group_mean {group inside} {
+proc group_mean {group inside {corner SS}} {
   set total 0.0
   set count 0
   foreach sink [dict get [group_sinks] $group] {
     lassign $sink pin kind
-    set arrival [pin_arrival $pin core_clk SS]
+    set arrival [pin_arrival $pin core_clk $corner]
     if {$arrival eq ""} {
       continue
     }
@@ -264,42 +264,102 @@ proc delay_string {name from_net loads count master location} {
   return $net
 }
 
+# Return the delay of one cell of a string at each corner, as {SS s FF s}
+# The step is measured along the string's own cells where it has two or more.
+# Otherwise the guess stands at SS, and at FF the ratio of the two corners'
+# steps along the longest group string, which always has several cells.
+proc string_steps {name guess} {
+  set cells [string_cells $name]
+  set scaled 0
+  if {[llength $cells] < 2} {
+    set scaled 1
+    foreach group {0 1 2 3} {
+      set group_cells [string_cells u_stagger.clock_string_g$group]
+      if {[llength $group_cells] > [llength $cells]} {
+        set cells $group_cells
+      }
+    }
+  }
+  if {[llength $cells] < 2} {
+    error "clock strings: no string of two cells or more to measure a step on"
+  }
+  set steps {}
+  foreach corner {SS FF} {
+    set first [mean_arrival [list [[lindex $cells 0] getName]/Y] core_clk $corner]
+    set last [mean_arrival [list [[lindex $cells end] getName]/Y] core_clk $corner]
+    dict set steps $corner [expr {($last - $first) / ([llength $cells] - 1)}]
+  }
+  if {$scaled} {
+    set ratio [expr {[dict get $steps FF] / [dict get $steps SS]}]
+    set steps [dict create SS $guess FF [expr {$guess * $ratio}]]
+  }
+  return $steps
+}
+
+# Return the change of a string, in cells, that brings its errors at both
+# corners closest to zero
+# Errors are the delay wanted at each corner, as {SS ps FF ps}. A string of
+# one kind of cell moves both corners together, so the count that makes the
+# larger of the two remaining errors smallest is taken, which splits the
+# drift between the corners evenly.
+proc cells_for_both_corners {errors steps lowest highest} {
+  set best {}
+  for {set change $lowest} {$change <= $highest} {incr change} {
+    set worst 0.0
+    foreach corner {SS FF} {
+      set worst [expr {max($worst, abs([dict get $errors $corner] - $change * [dict get $steps $corner]))}]
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 0.01} {
+      set best [list $change $worst]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Correct the delay strings once on the present wires
 # Each group and the stagger registers aim at the mean of them, so that the
 # latency does not grow, as far as the strings can shorten. Groups 2 and 3,
-# which clock partitions alone, aim partition_clock_lead ahead of it. A
-# string's step is measured along its own cells where it has two or more.
+# which clock partitions alone, aim partition_clock_lead ahead of it. Both
+# corners count: the partitions' trunks are mostly wire and shrink less from
+# SS to FF than the strings and the top's own branches, so groups balanced at
+# SS alone come apart at FF, and the partitions' inputs miss hold there.
+# Inside holds the partitions' insertion at each corner, as {SS ps FF ps}.
+# Returns the number of strings changed.
 proc rebalance_groups {inside master step_guess} {
   set block [ord::get_db_block]
+  set changed 0
   set port_net [[$block findBTerm core_clk] getNet]
   clock_data_arcs cut
-  set means {}
-  foreach group {0 1 2 3} {
-    dict set means $group [group_mean $group $inside]
-  }
-  dict set means core [mean_arrival [registers_below $port_net] core_clk SS]
-  set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+  set errors {}
+  foreach corner {SS FF} {
+    set means {}
+    foreach group {0 1 2 3} {
+      dict set means $group [group_mean $group [dict get $inside $corner] $corner]
+    }
+    dict set means core [mean_arrival [registers_below $port_net] core_clk $corner]
+    set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+    puts [format "clock rebalance %s: groups at %s ps, core at %.1f ps, aim %.1f ps" $corner \
+            [join [lmap group {0 1 2 3} {format %.1f [dict get $means $group]}] " "] [dict get $means core] $target]
 
-  # groups 2 and 3 clock partitions alone, which lead the top's registers
-  set aims {}
-  foreach key {0 1 2 3 core} {
-    dict set aims $key [expr {$key in {2 3} ? $target - $::partition_clock_lead : $target}]
+    # groups 2 and 3 clock partitions alone, which lead the top's registers
+    foreach key {0 1 2 3 core} {
+      set aim [expr {$key in {2 3} ? $target - $::partition_clock_lead : $target}]
+      dict set errors $key $corner [expr {$aim - [dict get $means $key]}]
+    }
   }
   foreach key {0 1 2 3 core} {
     set name [expr {$key eq "core" ? "u_stagger.clock_string_core" : "u_stagger.clock_string_g$key"}]
     set cells [string_cells $name]
     set count [llength $cells]
-    set step $step_guess
-    if {$count >= 2} {
-      set first [mean_arrival [list [[lindex $cells 0] getName]/Y] core_clk SS]
-      set last [mean_arrival [list [[lindex $cells end] getName]/Y] core_clk SS]
-      set step [expr {($last - $first) / ($count - 1)}]
-    }
-    set new_count [expr {max($key eq "core" ? 0 : 1, $count + round(([dict get $aims $key] - [dict get $means $key]) / $step))}]
-    puts [format "clock rebalance: %s at %.1f ps, string of %d cells to %d" $key [dict get $means $key] $count $new_count]
+    set steps [string_steps $name $step_guess]
+    set lowest [expr {($key eq "core" ? 0 : 1) - $count}]
+    set new_count [expr {$count + [cells_for_both_corners [dict get $errors $key] $steps $lowest 40]}]
+    puts [format "clock rebalance: %s off by %.1f ps at SS and %.1f ps at FF, cells of %.1f and %.1f ps, string of %d cells to %d" \
+            $key [dict get $errors $key SS] [dict get $errors $key FF] [dict get $steps SS] [dict get $steps FF] $count $new_count]
     if {$new_count == $count} {
       continue
     }
+    incr changed
 
     # take the string's loads from its last net, or the port's tree roots
     set end_net [expr {$count > 0 ? [[[lindex $cells end] findITerm Y] getNet] : $port_net}]
@@ -318,30 +378,44 @@ proc rebalance_groups {inside master step_guess} {
   }
   clock_data_arcs restore
   global_connect
-  return $target
+  return $changed
 }
 
 # Bring the partitions of group 0 and 1 in line with the group's registers
 # These groups hang two partitions and some 1,500 registers on one tree, and
 # the routes can move the partitions' branch apart from the registers'. The
-# partitions are held partition_clock_lead ahead of the registers, and strings
-# go ahead of whichever side is early against that.
-proc align_partitions {group inside master step} {
+# partitions are held partition_clock_lead ahead of the registers at both
+# corners as far as one count of cells allows, and strings go ahead of
+# whichever side is early against that. Steps hold a string cell's delay at
+# each corner, as {SS ps FF ps}.
+proc align_partitions {group inside master steps} {
   clock_data_arcs cut
-  lassign [group_branches $group $inside] partitions registers
-  set ahead [expr {$partitions - $registers + $::partition_clock_lead}]
-  set count [expr {round(abs($ahead) / $step)}]
-  puts [format "clock align: group %d partitions %.1f ps, registers %.1f ps, %d cells" $group $partitions $registers $count]
-  if {$count > 0} {
-    build_align_strings $group [expr {$ahead < 0 ? "partitions" : "registers"}] $count $master
+  set ahead [branch_offsets $group $inside]
+  set count [cells_for_both_corners $ahead $steps -40 40]
+  puts [format "clock align: group %d partitions ahead of their aim by %.1f ps at SS and %.1f ps at FF, %d cells ahead of the registers" \
+          $group [dict get $ahead SS] [dict get $ahead FF] $count]
+  if {$count != 0} {
+    build_align_strings $group [expr {$count < 0 ? "partitions" : "registers"}] [expr {abs($count)}] $master
   }
   clock_data_arcs restore
   global_connect
 }
 
+# Return by how much a group's partitions trail their aim at each corner
+# The aim is partition_clock_lead ahead of the group's registers, and a
+# positive figure asks for cells ahead of the registers.
+proc branch_offsets {group inside} {
+  set offsets {}
+  foreach corner {SS FF} {
+    lassign [group_branches $group [dict get $inside $corner] $corner] partitions registers
+    dict set offsets $corner [expr {$partitions - $registers + $::partition_clock_lead}]
+  }
+  return $offsets
+}
+
 # Return the mean arrivals of a group's partitions, with their insertion, and
 # of its registers, as {partitions registers}
-proc group_branches {group inside} {
+proc group_branches {group inside {corner SS}} {
   set partition_pins {}
   set register_pins {}
   foreach sink [dict get [group_sinks] $group] {
@@ -355,7 +429,7 @@ proc group_branches {group inside} {
       lappend register_pins $pin
     }
   }
-  return [list [expr {[mean_arrival $partition_pins core_clk SS] + $inside}] [mean_arrival $register_pins core_clk SS]]
+  return [list [expr {[mean_arrival $partition_pins core_clk $corner] + $inside}] [mean_arrival $register_pins core_clk $corner]]
 }
 
 # Delay one side of a group's tree by a string of cells
@@ -426,10 +500,10 @@ proc build_align_strings {group side count master} {
 # The strings that the first alignment left are counted in, as cells ahead of
 # the registers (positive) or of the partitions (negative), so that the new
 # count replaces them. Returns 1 when the strings changed.
-proc realign_partitions {group inside master step} {
+proc realign_partitions {group inside master steps} {
   set block [ord::get_db_block]
   clock_data_arcs cut
-  lassign [group_branches $group $inside] partitions registers
+  set ahead [branch_offsets $group $inside]
   clock_data_arcs restore
 
   # find the strings in place and the side they delay
@@ -450,9 +524,9 @@ proc realign_partitions {group inside master step} {
   }
   set count [expr {[llength $present] > 0 ? [lindex $present 0 3] : 0}]
   set placed [expr {$side eq "registers" ? $count : -$count}]
-  set wanted [expr {$placed + round(($partitions - $registers + $::partition_clock_lead) / $step)}]
-  puts [format "clock realign: group %d partitions %.1f ps, registers %.1f ps, %d cells ahead of the registers, now %d" \
-          $group $partitions $registers $placed $wanted]
+  set wanted [expr {$placed + [cells_for_both_corners $ahead $steps -40 40]}]
+  puts [format "clock realign: group %d partitions ahead of their aim by %.1f ps at SS and %.1f ps at FF, %d cells ahead of the registers, now %d" \
+          $group [dict get $ahead SS] [dict get $ahead FF] $placed $wanted]
   if {$wanted == $placed} {
     return 0
   }
@@ -471,21 +545,17 @@ proc realign_partitions {group inside master step} {
 }
 
 # Time the routed wires as sign-off extracts them
-# The kit's via resistances go into the database first, since the extractor
-# otherwise takes every cut as ideal, and the wires reach the timer through a
-# written SPEF, as in the hand-off. On the third clean run's layout that SPEF
-# gave clock arrivals within 20 ps of sign-off's, where the global routes read
-# the trunks up to 70 ps late.
+# The layout is written as DEF and extracted by OpenROAD's extractor with the
+# kit's rules and cut resistances, and the wires reach the timer through that
+# SPEF, as in the hand-off. The router's own extractor read the trunks to the
+# east partitions up to 57 ps early at FF against sign-off's extraction, so
+# the groups that it balanced came apart at sign-off.
 proc read_extracted_wires {spef} {
-  set tech [ord::get_db_tech]
-  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set text [read $file]
-  close $file
-  foreach {line via kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
-    [$tech findLayer $via] setResistance [expr {1000.0 * $kilohms}]
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec {*}$::env(EXTRACT_RUN) $::env(FLOW_DIR)/common/extract.tcl > [file rootname $spef].log 2>@1
   foreach scene {SS FF shift_SS shift_FF capture_SS capture_FF} {
     read_spef -corner $scene $spef
   }

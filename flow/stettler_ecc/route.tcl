@@ -56,15 +56,21 @@ estimate_parasitics -global_routing
 read_test_modes -global_routing
 report_corners "global route before repair"
 set insertion [partition_insertion $::env(CHANNEL_VIEW_SS) $partition_clock_slew]
+set inside [dict create SS [lindex $insertion 1] \
+              FF [lindex [partition_insertion $::env(CHANNEL_VIEW_FF) $partition_clock_slew] 1]]
 set string_master [[ord::get_db] findMaster $clock_delay_buffer]
+clock_data_arcs cut
+set cell_steps [string_steps u_stagger.clock_string_g0 $clock_delay_step]
+clock_data_arcs restore
+puts [format "clock align: %.1f ps a string cell at SS, %.1f ps at FF" [dict get $cell_steps SS] [dict get $cell_steps FF]]
 foreach group {0 1} {
-  align_partitions $group [lindex $insertion 1] $string_master $clock_delay_step
+  align_partitions $group $inside $string_master $cell_steps
 }
 detailed_placement
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-rebalance_groups [lindex $insertion 1] $string_master $clock_delay_step
+rebalance_groups $inside $string_master $clock_delay_step
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -101,32 +107,40 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_rou
 # 70 ps later than sign-off's extraction. The top's registers of groups 0 and
 # 1 were then 46 ps apart at sign-off, and the register nearest their mean,
 # which the port budgets count from, fell into either cluster from one mode
-# to the next. Each round routes the changed strings in place.
+# to the next. Each round routes the changed strings in place, and a second
+# round corrects what the first one's routes moved.
 set route_args [list -droute_end_iter $detailed_route_iterations \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 read_extracted_wires $results/route_extracted.spef
-set string_cells_g0 [string_cells u_stagger.clock_string_g0]
-set cell_step [expr {([mean_arrival [list [[lindex $string_cells_g0 end] getName]/Y] core_clk SS] \
-                      - [mean_arrival [list [[lindex $string_cells_g0 0] getName]/Y] core_clk SS]) \
-                     / ([llength $string_cells_g0] - 1)}]
-puts [format "clock realign: %.1f ps a string cell at SS" $cell_step]
-global_route -start_incremental
-set realigned 0
-foreach group {0 1} {
-  incr realigned [realign_partitions $group [lindex $insertion 1] $string_master $cell_step]
+foreach round {1 2} {
+  clock_data_arcs cut
+  set cell_steps [string_steps u_stagger.clock_string_g0 $clock_delay_step]
+  clock_data_arcs restore
+  puts [format "clock realign round %d: %.1f ps a string cell at SS, %.1f ps at FF" $round \
+          [dict get $cell_steps SS] [dict get $cell_steps FF]]
+  global_route -start_incremental
+  set realigned 0
+  foreach group {0 1} {
+    incr realigned [realign_partitions $group $inside $string_master $cell_steps]
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  if {$realigned > 0} {
+    detailed_route -output_drc $reports/route_align_drc.rpt {*}$route_args -verbose 1
+    read_extracted_wires $results/route_extracted.spef
+  }
+  global_route -start_incremental
+  set rebalanced [rebalance_groups $inside $string_master [dict get $cell_steps SS]]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  if {$rebalanced > 0} {
+    detailed_route -output_drc $reports/route_balance_drc.rpt {*}$route_args -verbose 1
+    read_extracted_wires $results/route_extracted.spef
+  }
+  if {$realigned == 0 && $rebalanced == 0} {
+    break
+  }
 }
-detailed_placement
-global_route -end_incremental -allow_congestion
-if {$realigned > 0} {
-  detailed_route -output_drc $reports/route_align_drc.rpt {*}$route_args -verbose 1
-  read_extracted_wires $results/route_extracted.spef
-}
-global_route -start_incremental
-rebalance_groups [lindex $insertion 1] $string_master $cell_step
-detailed_placement
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/route_balance_drc.rpt {*}$route_args -verbose 1
-read_extracted_wires $results/route_extracted.spef
 report_group_arrivals {core_clk core_clk core_clk core_clk} SS $insertion "route balanced"
 
 # Repair on extracted wires, where the tool has a step for it
