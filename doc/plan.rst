@@ -940,8 +940,13 @@ at FF. An input then reaches the partition at
 earlier against the partition's clock and an output is taken X ps later.
 The top's tree therefore holds every partition between 25 ps ahead of its
 registers and level with them, -25 <= X <= 0 at SS and at FF, and aims at
-X = -12.5 ps, so that its string cells of about 24 ps at SS leave the
-partitions inside the window. The inputs' setup budgets take the 25 ps (455 ps at the
+X = -12.5 ps. Its string cells, about 24 ps at SS and 14 ps at FF, move both
+corners together, so each string takes the count that leaves the larger of
+its two corners' errors smallest. That fits only while a partition and the
+top's registers drift apart by less than the window from SS to FF. The
+partitions' trunks are wire between buffers in the channels, about 150 um
+apart, and wire delay barely shrinks at FF, so the trunks are routed at five
+times the minimum width to keep that drift inside the window. The inputs' setup budgets take the 25 ps (455 ps at the
 PHY, 605 ps at the controller), and the outputs' hold budgets take it
 (25 ps). The outputs' setup and the inputs' hold gain from a partition that
 runs early, so they need no term. A window that allowed X > 0 would add the
@@ -989,10 +994,12 @@ register                                (estimate below), parity check and
 
 The SRAM's clock-to-output is 218 ps in its typical-only view and 240 ps with
 the 10% derate applied for SS, an estimate because no slow view exists. The
-SRAM clock pins take an early tap of the partition's tree, about 50 ps, to
-meet the macros' 50 ps hold without strings of hold buffers. The tap gives the
-SRAM-to-register paths 50 ps more and takes 50 ps from the register-to-SRAM
-paths. Read latency is 5 cycles against 6, and the spare cycle is kept as
+SRAM clock pins take an early tap of the partition's tree, about 25 ps, which
+with the data paths' own delay meets the macros' 50 ps hold without strings
+of hold buffers. The tap gives the SRAM-to-register paths 25 ps more and
+takes 25 ps from the register-to-SRAM paths. A partition SRAM is the earliest
+clock edge of its stagger group, so the tap also takes its lead from every
+stagger gap. Read latency is 5 cycles against 6, and the spare cycle is kept as
 margin, not spent.
 
 IR drop

@@ -57,13 +57,15 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_enable_buffer_cell HB4xp67_ASAP7_75t_R
 
 # Clock tree
-# The SRAMs are clocked about 50 ps ahead of the registers, which covers their
-# 50 ps hold requirement at the address and data pins without hold strings.
+# The SRAMs are clocked about 25 ps ahead of the registers. With their data
+# paths that covers the macros' 50 ps hold at the address and data pins
+# without hold strings. A larger lead takes as much from every stagger gap,
+# because a partition SRAM is its group's earliest clock edge.
 set clock_estimate_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
-set sram_clock_lead 50.0
+set sram_clock_lead 25.0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_tap_delay_guess 40.0

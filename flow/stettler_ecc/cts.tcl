@@ -75,10 +75,18 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
 set ::clock_tree_built 1
 stagger_check_cells
 
-# Route the trunks at double width and spacing
+# Route the trunks wide
 # A trunk is every tree net that reaches no register of the top, which takes in
-# the long nets along the strip to the partitions' clock pins.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# the long nets along the strip to the partitions' clock pins. Their buffers
+# can only sit in the channels, about 150 um apart, so the wire between them
+# is a large share of a partition's insertion. Wire delay barely changes from
+# SS to FF, while the strings ahead of the top's registers are 1.7 times
+# faster at FF, so a partition balanced at SS trails the top's registers at
+# FF and misses hold on its inputs there. Five times the width, the next
+# width above the minimum that the layers' width tables allow, made the trunk
+# to u_chan7 about 33 ps faster at FF and kept both corners inside the
+# partitions' window.
+create_ndr -name clock_trunk -width *5 -spacing *3
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -96,7 +104,7 @@ foreach net [$block getNets] {
     incr trunks
   }
 }
-puts "clock tree: $trunks trunk nets at double width and spacing"
+puts "clock tree: $trunks trunk nets at five times the width"
 estimate_parasitics -placement
 
 # Measure each group below its gate, and the stagger registers
