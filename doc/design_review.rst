@@ -101,8 +101,7 @@ the constraints still need.
      - Bench run test=resets, core, APB and TAP reset each alone in
        mid-traffic, with accesses during the core reset and right after each
        reset ends: pass. Bench run test=apb_reset, an APB reset during a
-       log read that waits for its response: pass (18 of 24 writes were
-       lost before the flush).
+       log read that waits for its response: pass.
    * - DR-8
      - MBIST overwrites retry slots with all-zero words, a valid codeword that
        a later report replays unnoticed, and a log write can collide with a
@@ -390,8 +389,7 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
        are taken by registers that clear with that reset at the same edge,
        so they are ignored there already.
      - Bench run test=reset_edge, with writes offered back to back on both
-       pseudo-channels as ``core_rst_n`` falls inside a cycle: pass (all
-       64 writes were lost before the fix).
+       pseudo-channels as ``core_rst_n`` falls inside a cycle: pass.
    * - DR-14
      - The partition's port budgets were the top's plus wire and OCV, with
        no term for the offset of a partition's clock pin and mean insertion
