@@ -54,6 +54,11 @@ sram-clock-lead-1 (top)              sign-off    +30.7      0      -11.2      0 
 mbist-reset-status-1                 RTL         n/a        n/a    n/a        n/a       n/a    n/a
 make-signoff-7 (partition)           sign-off    +16.8      0      +5.7       0         0      5,193
 make-signoff-7 (top, eleventh run)   sign-off    +32.4      0      +9.8       0         0      2,972
+stettler_ecc-two-corner-1 (A)        sign-off    +30.7      0      -11.2      0         n/a    n/a
+stettler_ecc-two-corner-1 (B)        sign-off    +33.0      0      -11.8      0         n/a    n/a
+stettler_ecc-two-corner-1 (C)        sign-off    +42.2      0      -17.9      0         n/a    n/a
+stettler_ecc-two-corner-1 (D)        sign-off    +30.4      0      -6.1       0         n/a    n/a
+stettler_ecc-two-corner-1 (E)        sign-off    +21.7      0      +8.6       0         n/a    n/a
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
