@@ -59,6 +59,8 @@ stettler_ecc-two-corner-1 (B)        sign-off    +33.0      0      -11.8      0 
 stettler_ecc-two-corner-1 (C)        sign-off    +42.2      0      -17.9      0         n/a    n/a
 stettler_ecc-two-corner-1 (D)        sign-off    +30.4      0      -6.1       0         n/a    n/a
 stettler_ecc-two-corner-1 (E)        sign-off    +21.7      0      +8.6       0         n/a    n/a
+make-signoff-8 (partition)           sign-off    +23.6      0      +5.7       0         0      5,141
+make-signoff-8 (top, twelfth run)    sign-off    +21.7      0      +8.6       0         0      2,981
 ===================================  ==========  =========  =====  =========  ========  =====  ==========
 
 DRC counts the router's markers for routed stages and the kit deck's markers
