@@ -134,13 +134,8 @@ the constraints still need.
        and capture bypass, and a stagger report of latest against earliest
        arrival. The derivation in the specification bounds the step from
        both ends (see R2-5).
-     - Stagger gaps of the rebuilt top at SS, 1,104 / 1,001 / 1,031 /
-       1,130 ps at the registers (``runs/stettler_ecc-signoff-1.rst``), and
-       916 ps at worst when the partitions' early SRAM clock taps count
-       (project overview, "Targets and results"): fail against 1.0 ns.
-       Stagger report from flat timing after the top's ECO trims the shift
-       strings: 1,002.3 ps at the smallest, SRAM taps included
-       (``runs/make-signoff-5.rst``): pass.
+     - Stagger report from flat timing, SRAM taps included: 1,025.0,
+       1,037.0, 1,031.2 and 1,023.9 ps (``runs/make-signoff-8.rst``): pass.
    * - DR-11
      - The plan's own cell and macro areas need about 15,600 um2 at 52%,
        more than its partition outline.
@@ -323,12 +318,9 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
      - Both bounds with their assumptions, the tightest pair corrected, the
        step sized by the slow Liberty, and the wrap gap in the stagger
        report.
-     - Stagger gaps of the rebuilt top at SS: the wrap from group 3 to
-       group 0 is 1,130 ps at the registers, the tightest 1,001 ps
-       (``runs/stettler_ecc-signoff-1.rst``), and 916 ps when the partitions'
-       early SRAM clock taps count (project overview, "Targets and
-       results"): fail against 1.0 ns. Stagger report from flat timing:
-       pending, the top's SPEF is not built.
+     - Stagger report from flat timing, SRAM taps included: the wrap from
+       group 3 to group 0 is 1,023.9 ps, the tightest gap
+       (``runs/make-signoff-8.rst``): pass.
    * - R2-6
      - Rule 4 held the last 52 writes, but the block accepts a report at age
        52, which names the 53rd-last write. The stack's bound did not say
@@ -411,9 +403,9 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
      - serious
      - Partition pins, the top's registers and the output registers line
        up within about 12 ps at both corners.
-     - open: three trials in ``runs/stettler_ecc-flat-hold-1.rst``; the
-       project's flat timing script in ``runs/make-signoff-5.rst``
-       (-28.4 ps at FF).
+     - open: the project's flat timing script misses by 22.4 ps at FF
+       (``runs/make-signoff-8.rst``); three trials in
+       ``runs/stettler_ecc-flat-hold-1.rst``.
    * - DR-16
      - The retry stack reaches 75.3 um (77.3 um with halo); the summed drops
        are 1.71% and 1.67%; the die goals rest on a 53.0% outline; the wider
@@ -438,8 +430,8 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
      - The partition's outputs hold for the 25 ps offset (a minimum output
        delay of -25 ps), and the OCV is left out of the budget, because the
        top times these paths whole.
-     - Top sign-off output hold: pass. Flat timing script: miss, -23.5 ps
-       at FF in func (``runs/make-signoff-7.rst``).
+     - Top sign-off output hold: pass. Flat timing script: miss, -22.4 ps
+       at FF in func (``runs/make-signoff-8.rst``).
    * - R3-2
      - Ring ports have no hold budget, and a hop across stagger groups at FF
        can need about 108 ps of data delay.
@@ -452,11 +444,13 @@ the cases R2-1 to R2-10. The fixes are in :doc:`plan` and :doc:`interface`.
      - A string cell of about 24 ps at SS can't hold every partition inside
        a 25 ps window at both corners.
      - moderate
-     - open: a finer step and a balance at both corners.
-     - The partitions' offsets at SS in the top's route log
-       (``runs/make-signoff-4.rst``). A partition layout with a 25 ps SRAM
-       clock lead moved ``u_chan7``'s pin 20 ps later at FF and the top
-       missed input hold by 11.2 ps (``runs/sram-clock-lead-1.rst``).
+     - Each string takes the count that makes the larger of its SS and FF
+       errors smallest, on OpenROAD's extraction, and the trunks to the
+       partitions are routed at five times the minimum width, which keeps a
+       partition's drift from SS to FF inside the window.
+     - Top sign-off hold at FF, +8.6 ps on the inputs of ``u_chan7``
+       (``runs/make-signoff-8.rst``): pass, short of the 10 ps aimed at.
+       Trials in ``runs/stettler_ecc-two-corner-1.rst``.
    * - R3-4
      - The IR section still gave the old split.
      - moderate

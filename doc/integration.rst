@@ -90,8 +90,8 @@ y = 89.10 um to its north edge at y = 131.76 um, for routes along the
 strip. The block's own M6 routes also run in it. The block's LEF claims M1
 to M7 over the rest of the core and leaves the band open across the whole
 width, with the block's own M6 wires in it as obstructions. In the LEF of
-the tenth ``make signoff`` (``runs/make-signoff-6.rst``) 46% of the band's
-area is open (591 of 1,220 um at 100 um from the south edge), but no track
+the twelfth ``make signoff`` (``runs/make-signoff-8.rst``) 47% of the band's
+area is open (574 of 1,220 um at 100 um from the south edge), but no track
 is open from end to end. Over ``u_chan0``, where the top logic's own routes
 run densely, the abstract claims the band whole, so a chip route along the
 strip can use the band only east of x = 176.2 um.
@@ -149,9 +149,9 @@ top         1.75%                2.1875%
 together    2.4%                 3.0%
 =========== ==================== ====================
 
-On the routed block (``runs/make-signoff-5.rst``) the sign-off command
-measured 0.56% on both rails for a partition and 1.21% (VDD) and 1.28% (VSS)
-for the top at workload power, and the project's script 2.148% and 2.255%
+On the routed block (``runs/make-signoff-8.rst``) the sign-off command
+measured 0.53% on both rails for a partition and 1.21% (VDD) and 1.28% (VSS)
+for the top at workload power, and the project's script 2.196% and 2.188%
 for both levels together at 1.25 times.
 
 The partition's figures rest on the fakeram views' own power, 2.69 mW for
@@ -200,7 +200,7 @@ shift          gate g passes core edge E0 + g of every five,    group 0 as func,
 
 A delay step is about 225 ps at SS, and the layout adds buffers behind the
 steps, so that every gap between groups is about 1.0 ns at SS with OCV
-(1,002.3 ps at the smallest in ``runs/make-signoff-5.rst``, SRAM taps
+(1,023.9 ps at the smallest in ``runs/make-signoff-8.rst``, SRAM taps
 included). The last few ps come from an ECO on the routed block that swaps
 some of those buffers for slower ones of the same outline. Func, capture and mbist
 bypass the steps. The clock reports give each group's insertion at SS and
@@ -383,11 +383,11 @@ stagger gaps, and the partition's power and static drop.
 What is open
 ------------
 
-* The measured figures of the routed block are in ``runs/make-signoff-5.rst``.
+* The measured figures of the routed block are in ``runs/make-signoff-8.rst``.
 * The project's flat timing, which counts the budgets from the block's mean
-  register as you see it, missed hold at the partitions' PHY and controller
-  outputs, by up to 28.4 ps at FF and 17.0 ps at SS in func. The sign-off
-  command, which counts them from the top's own registers, passed.
+  register as you see it, misses hold at the partitions' PHY and controller
+  outputs, by up to 22.4 ps at FF and 9.8 ps at SS. The sign-off command,
+  which counts them from the top's own registers, passes.
 * The sign-off command counts the 17,568 PHY and controller ports as ports
   without a buffer, because it reads each partition by its Liberty view. The
   project's pass-through check stands beside that item.

@@ -906,10 +906,10 @@ the tightest only near the upper bound.
 Liberty before placement. The layout sizes its cells to buffers and puts
 a string of buffers behind each group's last step, tuned on extracted wires
 so that every gap clears 1.0 ns with the SRAM taps. A string cell moves its
-group by about 24 ps at SS, and the four gaps add to only about 4,020 ps,
-so the ECO on the routed top then swaps some string cells for the RVT
-buffer of the same outline, each about 7 ps slower at SS, which needs no
-new routes. The stagger report measures the real gaps. It
+group by about 24 ps at SS, and the four gaps add to about 4,117 ps, five
+core periods less the groups' spreads, so the ECO on the routed top then
+swaps some string cells for the RVT buffer of the same outline, each about
+7 ps slower at SS, which needs no new routes. The stagger report measures the real gaps. It
 compares the latest clock arrival in group g with the earliest in group
 g + 1, and in group 3 with the earliest in group 0 one frame later, at SS
 with OCV. Delaying each group's tree in func mode instead would put over
